@@ -1,0 +1,139 @@
+Inlay-AHM verification
+======================
+
+The reference model (``model/``) is bit-exact in its arithmetic and exact to
+the edge at the ports. It writes the stimulus and the expected traces of each
+testbench run into ``tests/cases/RUN/``. The self-checking testbench
+(``tb/ahm_tb.sv``) drives ``ahm_top`` from those files, compares every
+``m_axis`` beat and its edge, every change of ``irq`` and its edge, and the data
+and error of every APB access, and asserts the AXI4-Stream and APB rules. The
+SRAM simulation models assert that no address is read and written at one
+edge.
+
+Time base
+---------
+
+Times are in picoseconds from zero. ``clk`` starts low and toggles every
+``H`` ps, with ``H = round(500 * period_ns)`` from the bench's ``+period_ns``
+(509 for 1.01725 ns), so ``clk`` edge *n* is at ``(2n - 1) H``. ``pclk`` starts
+low and toggles every 5000 ps, so ``pclk`` edge *n* is at ``(2n - 1) 5000``.
+The model writes its traces for ``H = 509``, and the bench fails a run whose
+``H`` differs.
+
+The bench changes ``clk``-domain inputs at falling edges of ``clk`` and APB
+inputs at falling edges of ``pclk``. Both resets are low from time zero and
+rise at the times given in ``params.hex``. Later reset pulses are listed in
+``resets.hex`` at absolute times.
+
+Case files
+----------
+
+Every file is read by ``$readmemh``, one word a line, most significant field
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+     - fields
+   * - ``params.hex``
+     - 32 bits, 16 words
+     - 0 beats in ``axis_in``, 1 runs in ``tready``, 2 APB accesses, 3 reset
+       pulses, 4 expected ``m_axis`` beats, 5 expected ``irq`` changes,
+       6 last edge of the run, 7 ``rst_n`` first release (ps), 8 ``presetn``
+       first release (ps), 9 1 for the workload run, 10 and 11 first and last
+       edge of phase 1, 12 and 13 of phase 2, 14 and 15 zero
+   * - ``axis_in.hex``
+     - 184 bits a beat
+     - ``[183:152]`` earliest edge, ``[151:148]`` ``tlast``, ``[147:144]`` 0,
+       ``[143:128]`` ``tuser``, ``[127:0]`` ``tdata``
+   * - ``tready.hex``
+     - 36 bits a run
+     - ``[35:32]`` value of ``m_axis_tready``, ``[31:0]`` its length in edges,
+       from edge 1; after the last run ``m_axis_tready`` stays 1
+   * - ``apb_in.hex``
+     - 80 bits an access
+     - ``[79:48]`` earliest ``pclk`` edge of the setup phase, ``[47:44]`` 1 for
+       a write, ``[43:32]`` ``paddr``, ``[31:0]`` ``pwdata``
+   * - ``apb_exp.hex``
+     - 40 bits an access
+     - ``[39:36]`` 1 to compare, 0 for an access aborted by ``presetn``,
+       ``[35:32]`` ``pslverr``, ``[31:0]`` ``prdata`` (compared for reads)
+   * - ``resets.hex``
+     - 68 bits a pulse
+     - ``[67:64]`` 1 for ``rst_n``, 2 for ``presetn``, ``[63:32]`` fall time,
+       ``[31:0]`` rise time (ps)
+   * - ``m_axis_exp.hex``
+     - 96 bits a beat
+     - ``[95:64]`` edge of the handshake, ``[63:0]`` ``tdata``
+   * - ``irq_exp.hex``
+     - 36 bits a change
+     - ``[35:32]`` new value, ``[31:0]`` the edge at which ``irq`` loads it
+
+A file with no entries holds one line of zeros, and its count in
+``params.hex`` is 0.
+
+Beat *k* of ``axis_in`` is offered for the first edge *n* with *n* at least its
+earliest edge and after the handshake of beat *k* - 1, and is held until its
+handshake. While ``rst_n`` is low the bench drives ``s_axis_tvalid`` low, and
+offers the same beat again once ``rst_n`` is high.
+
+APB access *k* has its setup edge at the first ``pclk`` edge at or after its
+earliest edge and after the completion edge of access *k* - 1, and its access
+phase lasts until ``pready``. While ``presetn`` is low the bench drives
+``psel`` and ``penable`` low, and an access cut off by ``presetn`` is dropped.
+
+A run ends at its last edge. It passes when every expected beat, ``irq``
+change and access was seen as expected and nothing else was seen.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - ``workload``
+     - the sustained workload at saturation: phase 1 with ascending subbands
+       (no lane repeats a subband), phase 2 with each lane repeating one
+       subband, no window close inside either; prints ``FIGURE
+       msnapshots_per_s``, ``FIGURE snapshot_cycles`` and ``FIGURE
+       ranks_per_cycle``, and gives the activity for power
+   * - ``wake``
+     - each lane woken from idle by a lone snapshot, then idle again
+   * - ``backpressure``
+     - random ``m_axis_tready`` under full load, with windows
+   * - ``malformed``
+     - early ``tlast``, missing ``tlast``, a one-beat snapshot, between good
+       snapshots
+   * - ``faults``
+     - windows with injected dead and noisy chains, thresholds, fault limit,
+       counters, status, ``irq`` and its clearing
+   * - ``windows``
+     - ``WINDOW`` = 1, idle lanes, all lanes closing together, a lane given
+       two close tokens with no snapshot between, and overlapping windows on
+       one column
+   * - ``adapt``
+     - ``adapt`` = 0 on same-subband pairs
+   * - ``init``
+     - initialisation of one subband against a snapshot of it in flight and
+       queued, and of every subband
+   * - ``reset_clk``
+     - ``rst_n`` alone in mid-traffic, while lanes are gated, with an access in
+       the first cycle after
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic and mid-access, with an access in the
+       first cycle after
+   * - ``reset_both``
+     - both resets at their minimum length, together, in each cycle of an APB
+       transfer between the clocks
+   * - ``registers``
+     - reset values, read and write, write-one-to-clear, unmapped addresses
+
+The workload figures are taken from the design's own reports. For each phase
+and each lane, the mean spacing of the lane's report edges inside the phase is
+taken; ``snapshot_cycles`` is the mean over the lanes of the worse phase, and
+``msnapshots_per_s`` is ``8000 / (snapshot_cycles * period_ns)``.
+``ranks_per_cycle`` is ``ahm_pkg::RANKS_PER_CYCLE``.
