@@ -450,20 +450,55 @@ subband to every lane, and takes priority over bit 8.
 APB bridge
 ----------
 
-The APB3 slave is in the ``pclk`` domain. It captures ``paddr``, ``pwrite`` and
-``pwdata`` in its holding registers at the setup edge and raises a request,
-which the ``clk`` side samples through three flops in series. The register
-access takes place at the first ``clk`` edge at which the third flop shows the
-request: a written value is in force from that edge, and the read data and
-error are captured there. An acknowledge returns through three ``pclk`` flops,
-and ``pready`` rises with ``prdata`` and ``pslverr`` valid. Request and
-acknowledge follow a four-phase handshake, so a new access waits until the
-previous acknowledge has fallen. An access takes 6 to 9 ``pclk`` edges from
-setup to completion when nothing else is pending.
+The APB3 slave is in the ``pclk`` domain and reaches the registers through a
+four-phase request and acknowledge handshake. ``paddr``, ``pwrite`` and
+``pwdata`` are captured in holding registers, which have no reset, at the
+setup edge. Each handshake signal crosses through three flops in series
+(reset to 0). The ``pclk`` side also sees the ``clk`` domain's synchronised
+reset (1 while that domain is in reset) through three ``pclk`` flops.
 
-While the ``clk`` domain is in reset as seen through a three-flop synchroniser
-on ``pclk``, an access completes in its first access cycle with ``pslverr``
-high, ``prdata`` 0, and has no effect.
+At each ``pclk`` edge the ``pclk`` side acts on the values seen before the
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - condition
+     - action
+   * - idle
+     - setup phase (``psel`` and not ``penable``), ``clk`` seen in reset
+     - capture; ``pready`` register loads 1 with ``pslverr`` 1 and ``prdata``
+       0; go to done
+   * - idle
+     - setup phase, otherwise
+     - capture; request loads 1 if the acknowledge is seen low; go to wait
+   * - wait
+     - ``clk`` seen in reset
+     - request loads 0; ``pready`` loads 1 with ``pslverr`` 1 and ``prdata``
+       0; go to done
+   * - wait
+     - request high, acknowledge seen high
+     - request loads 0; ``pready`` loads 1 with the captured ``pslverr`` and
+       ``prdata``; go to done
+   * - wait
+     - request low, acknowledge seen low
+     - request loads 1
+   * - done
+     - 
+     - ``pready`` loads 0; go to idle
+
+``pready`` is high for one ``pclk`` cycle, the last of the access phase.
+
+At each ``clk`` edge the ``clk`` side performs the access when the third
+request flop shows 1 and the acknowledge is 0: a written value is in force from
+that edge, the read data and error are captured, and the acknowledge loads 1.
+When the third request flop shows 0 the acknowledge loads 0. The read data and
+error captured on the ``clk`` side are taken by the ``pclk`` side only while
+the acknowledge is seen high, so they are stable when sampled.
+
+When nothing else is pending an access completes about four ``pclk`` edges
+after its setup edge. The exact count depends on the phase of the two clocks.
 
 Resets
 ------

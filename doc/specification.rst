@@ -9,9 +9,9 @@ snapshot it flags dead or noisy receive chains. It is one ASAP7 block at
 partitions, ``ahm_lane``, with twelve SRAM macros in each lane.
 
 The ports, registers, report formats and the outcome of every collision at the
-ports are in :doc:`interface`. This document gives the arithmetic, the
-structure, the lane schedule that fixes the cycle of every report, and the
-physical plan.
+ports are in :doc:`interface`, and the floorplan, clocking and power plan in
+:doc:`floorplan`. This document gives the arithmetic, the structure and the
+lane schedule that fixes the cycle of every report.
 
 Levels, clocks and modes
 ------------------------

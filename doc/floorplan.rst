@@ -1,0 +1,400 @@
+Inlay-AHM floorplan, clocking and power
+=======================================
+
+The block is one die of 530 x 340 um. Eight copies of the hardened lane
+``ahm_lane`` stand in two rows of four, facing a horizontal spine 30 um high
+that holds all units of ``ahm_top``. The lane is built once and placed eight
+times. The sizes below are planned figures. They are confirmed or corrected at
+the first synthesis and at placement, and the records of those runs give the
+measured values. Figures that rest on the kit's typical-only SRAM views are
+marked as estimates.
+
+Lane outline
+------------
+
+The lane outline is a rectangle sized for 53% starting utilisation, counting
+standard cells and macros against the core. Its height is set by the weight
+macros and its width by the area of the turnaround loop.
+
+The eight ``u_wgt`` macros (fakeregfile_128x64, 8.36 x 33.6 um in the kit's
+LEF) are stacked in two columns of four. A column of macros is 4 x 33.6 = 134.4
+um high, and about 10.6 um more is left for the gaps between macros and for the
+keep-outs at the core edges, so the lane is planned at 145 um high. The four
+64x64 macros (fakeregfile_64x64, 8.36 x 28.0 um) take 112 um of one column and
+do not set the height.
+
+The area comes from the multiplier inventory that the turnaround needs. The
+array computes 12 real 16 x 16 products a cycle (projection, residual and
+update of one rank). The gain unit forms ``h = P y`` one column a rank as each
+``y_c`` completes, which takes 11 to 14 real 32 x 16 products a cycle. A 16 x
+16 product is counted as 256 AND2x2 and 240 FAx1 cells (71 um2, taken as 75),
+and a 32 x 16 product as twice that.
+
+.. list-table:: Lane area inventory (estimate)
+   :header-rows: 1
+
+   * - item
+     - count
+     - area each (um2)
+     - area (um2)
+   * - fakeregfile_128x64
+     - 8
+     - 280.9
+     - 2,247
+   * - fakeregfile_64x64
+     - 4
+     - 234.1
+     - 936
+   * - flops, as the kit's scan flop SDFHx1
+     - 5,500
+     - 0.365
+     - 2,005
+   * - real 16 x 16 products of the array
+     - 12
+     - 75
+     - 900
+   * - real 32 x 16 products of ``h = P y``
+     - 14
+     - 150
+     - 2,100
+   * - adders, reciprocal, control and buffers (allowance)
+     -
+     -
+     - 1,100
+   * - total
+     -
+     -
+     - 9,300
+
+At 53%, 9,300 um2 needs a core of 17,500 um2, or 121 um at a height of 145 um.
+The lane is planned at 120 x 145 um (17,400 um2, 53.4%). The outline is fixed
+at the first synthesis from the synthesized cell area and the macro area at
+53%. A width that differs from 120 um then changes the die width by four times
+the difference. The estimate is corrected in the open and the design is not
+padded or cut to meet it.
+
+Lane arrangement
+----------------
+
+The lane is described as placed R0, with its spine edge to the north. All macro
+pins are on M4 along one short side (the west side at R0), so macros are
+mirrored but never rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - place
+   * - four ``u_wgt`` macros
+     - MY
+     - west column, pins facing east to the array
+   * - four ``u_wgt`` macros
+     - R0
+     - second column, pins facing west to the array
+   * - ``u_ring_lo``, ``u_ring_hi``
+     - R0
+     - east edge, north end, near the ports
+   * - ``u_pmat``, ``u_health``
+     - R0
+     - east edge, south of the ring macros
+
+The weight update array sits between the two weight columns. The gain unit, the
+health accumulators and the ring control fill the band between the second
+weight column and the east macros. The three macro columns take 25.1 um of
+width, and the array and the band share the rest. East-west nets cross the
+second weight column on M6, above the macros' M4 obstructions.
+
+A strip of about 2 um along each macro pin edge is kept clear of logic. The
+kit's macros need about 50 ps of hold buffering on each input at each corner,
+which is about five buffers an input, and they must sit next to the pins.
+
+The lane has 266 pins (197 inputs and 69 outputs), all on the north edge. They
+are placed on M5 two tracks (96 nm) apart, which takes about 25.5 um centred on
+the edge, with ``clk`` at the centre.
+
+Top arrangement
+---------------
+
+Each lane column is one south lane and the north lane above it, so column *c*
+holds ``u_lane``\ *c* and ``u_lane``\ *c+4*, matching the column arbiters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - lower left corner (um)
+   * - ``u_lane0`` to ``u_lane3``
+     - R0
+     - x = 10, 140, 270, 400, y = 10
+   * - ``u_lane4`` to ``u_lane7``
+     - MX
+     - x = 10, 140, 270, 400, y = 185
+
+The north lanes are mirrored so that their pins also face the spine. The
+channels between neighbouring lanes are 10 um wide (the limit is 12 um), and a
+margin of 10 um is kept at each die edge. The die width is 4 x 120 + 3 x 10 + 2
+x 10 = 530 um and its height 2 x 145 + 30 + 2 x 10 = 340 um. The spine runs
+from y = 155 to y = 185 over the whole width. The channels carry routing, power
+and clock buffers only, and placement blockages keep the top's cells out of
+them and off the lanes.
+
+The spine height is set by routing, not by area. The top's 16,000 cells (an
+estimate) include about 7,000 flops, which take 2,600 um2 at 0.365 um2 each.
+With about 9,000 logic cells at 0.25 um2 the total is near 5,000 um2, a third
+of the spine's 15,900 um2. No signal runs east-west over a lane, so all nets
+between the spine centre and the outer columns run along the spine on its
+horizontal layers. The cut counted is the one just east of the centre, between
+the central units and columns 2 and 3.
+
+.. list-table:: Nets crossing the spine beside the centre
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - column streams of columns 2 and 3 (64 data, kind, valid, ready)
+     - 134
+   * - snapshot broadcast (128 data, beat 4, subband 3, symbol 10, close)
+     - 146
+   * - per-lane strobes of four lanes (``snap_valid``, ``lane_wake``,
+       ``snap_credit``, ``cfg_init_valid``)
+     - 16
+   * - common configuration (``cfg_beta``, ``cfg_inv_beta``,
+       ``cfg_init_all``, ``cfg_init_subband``)
+     - 36
+   * - per-lane configuration of four lanes (``cfg_adapt``, ``cfg_floor``)
+     - 24
+   * - ``rst_n``, ``scan_en`` and four lanes' chain ports
+     - 18
+   * - total
+     - 374
+
+In 30 um, M4 offers 625 tracks (48 nm pitch) and M6 offers 468 (64 nm), so
+1,093 tracks in all. M2 is left to the pin access of the spine's own cells. The
+crossing nets take 34% of the M4 and M6 tracks, which leaves two thirds for the
+units' local wiring and the clock branches on the same layers. A 20 um spine
+would offer 728 tracks and the crossing nets would take 52%, which is why the
+spine is 30 um.
+
+The top's pins are on two edges. Each group is centred on the central channel
+of its edge (x = 265 um), so its buses reach the spine through that one
+channel. The 10 um margin at the die edge carries the nets that sit outside the
+channel's width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - width on M5 at 96 nm
+   * - south
+     - ``s_axis_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 186
+     - 17.9 um
+   * - north
+     - ``m_axis_*``, ``irq``, ``pclk``, ``presetn`` and the APB ports
+     - 150
+     - 14.4 um
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power
+   * - lane
+     - M1 to M6
+     - M1 rails, M5 and M6 straps, M5 straps over the macros' M4 supply pins,
+       supply pins on M6
+   * - top
+     - M1 to M7, with M7 (vertical) also crossing the lanes
+     - M1 rails and M5, M6 straps in the spine and channels, M7 straps down
+       to the lanes' M6, M8 and M9 straps
+
+Clock
+-----
+
+The ``clk`` pin is on the south edge at x = 265 um. The trunk runs north
+through the central channel to the spine centre (170 um), and an H-tree then
+branches east and west (130 um), to the four column centres (65 um), and north
+and south to the eight lane clock pins (15 um). The lane clock pins sit at the
+centre of each lane's spine edge, and neighbouring columns are 130 um apart, so
+each branch is 210 um long. The trunk and branches are routed on M6 and M7 with
+double spacing.
+
+Each lane's clock root is one clock gate at its clock pin. It opens for a
+pending or running pass, sweep or initialisation, a queued snapshot or token, a
+non-empty output queue, ``lane_wake``, reset and a configuration event. The
+ingress raises ``lane_wake`` two edges before a beat reaches the lane. The
+capture registers of ``rst_n``, ``lane_wake``, ``snap_close`` and the ``cfg_``
+ports are on the ungated clock, ahead of the gate.
+
+The SRAM clock pins are disconnected before clock tree synthesis and hung on
+the register tree afterwards. Left connected, the tree builder puts the macros
+on a separate tree, clocked well ahead of the flops, and hold repair then runs
+away. The top's register tree is built by the tree builder from taps of the
+H-tree and balanced to the lanes' internal latency, with few, coarse clock
+gates (merge and ingress).
+
+.. list-table:: Insertion delay at SS (planned)
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - ``clk`` pin to the lane clock pins (trunk and H-tree)
+     - 320
+   * - lane clock pin to its flops and macros, root gate included
+     - 240
+   * - margin
+     - 35
+   * - limit
+     - 595
+
+The top's flops are therefore balanced to about 560 ps from the ``clk`` pin.
+
+.. list-table:: Skew (planned)
+   :header-rows: 1
+
+   * - between
+     - ps
+   * - flops and macros of one lane
+     - 40
+   * - the eight lane clock pins
+     - 10
+   * - the top's own flops
+     - 25
+   * - the top's flops and the lanes' flops
+     - 25
+   * - limit
+     - 100
+
+Power grid and IR drop
+----------------------
+
+The lane has M1 rails, M5 and M6 straps, and M5 straps across the macros' M4
+supply pins. Its supply pins are its M6 straps. The top adds M7 straps that
+land on the lanes' M6 and on the spine's grid, and M8 and M9 straps above them.
+
+The top is fed on M9 from the parent's bump array, which has one VDD and one
+VSS bump every 50 um, about 60 of each over the die. The M8 and M9 straps
+alternate between VDD and VSS at a 25 um pitch, so each bump lies over a strap
+of its rail. The drop analysis feeds each bump only over its pad footprint on
+the straps under it, not over whole straps.
+
+.. list-table:: Static IR drop budget, at the typical supply of 0.7 V
+   :header-rows: 1
+
+   * - level
+     - share
+     - mV
+   * - lane, from its M6 pins
+     - 1.0%
+     - 7
+   * - top, from the bumps to the lane pins and spine cells
+     - 2.0%
+     - 14
+   * - limit
+     - 3.0%
+     - 21
+
+Each SRAM macro counts 1.2 mW, an estimate, so the 12 macros of a lane count
+14.4 mW and the 96 of the block 115.2 mW. At 0.7 V that alone is 165 mA, or
+about 2.7 mA a VDD bump. Standard-cell power comes from the ``workload`` run.
+
+Idle power
+----------
+
+The radio idles through each downlink slot with no snapshots and APB quiet. In
+that state standard-cell power must be at most 15% of the standard-cell power
+of the sustained workload. The lane root gates carry most of this. Once a lane
+has drained, its gate closes and only the gate and its ungated capture
+registers still see the clock. Gates on the merge and on the ingress stop the
+largest blocks of top flops, and the H-tree, the top's remaining register tree
+and the register file stay clocked.
+
+The root gate sits inside the lane's 240 ps insertion budget, so idle power and
+the insertion limit are traded in one place. The idle figure is measured by the
+project's power script on an interval of the ``wake`` run in which all lanes
+are gated and APB is quiet.
+
+Threshold voltage
+-----------------
+
+At most 28% of the cells of each level are SLVT. Synthesis is given LVT as its
+first flavour, so flops and clock buffers are LVT and SLVT is left to the paths
+that need it. The share is counted on the final netlist of each level.
+
+Scan
+----
+
+The mode ``shift`` has ``scan_en`` at 1 and both clocks at 100 MHz. The test
+enable of each clock gate is ``scan_en``, the lane root gates included, so
+chains shift through the gates. ``scan_en`` and the chain ports are buffered at
+the lane boundary, never registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents
+     - length (estimate)
+   * - 0 to 15
+     - ``clk``
+     - lane *k* holds chains 2k and 2k + 1, balanced, on its ``scan_in[1:0]``
+       and ``scan_out[1:0]``
+     - 2,750 flops
+   * - 16
+     - ``clk``
+     - the top's ``clk`` flops
+     - 7,000 flops
+   * - 17
+     - ``pclk``
+     - the top's ``pclk`` flops
+     - 90 flops
+
+No chain mixes clocks. Only the synchroniser flops and the clock gate latches
+stay off the chains, and no chain ends on a synchroniser's first stage. The
+kit's scan flop has only a QN output, so the data inverts at each stage. Chain
+16 is the longest because it holds the merge's 4,096 sum bits.
+
+Lane port budgets
+-----------------
+
+Each lane port except the scan ports is registered on both sides, so a boundary
+path runs from a register in one level to a register in the other in one
+period, less the 30 ps setup uncertainty (987 ps at 983.04 MHz). Budgets count
+from the mean clock arrival at the registers, and the top's flops are balanced
+to the lanes' within 25 ps.
+
+The lane's side of such a path is a pin, a buffer and a register placed by the
+pins. The top's side carries the wire along the spine, up to 210 um from a
+register at the spine centre to the outermost lane pins. The top therefore gets
+60% of the period and the lane the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - input and output delay, max
+     - min
+     - left to the lane in ``func``
+   * - ``rst_n``, ``lane_wake``, ``snap_*``, ``cfg_*``, ``out_*``
+     - 60% of the period (610 ps)
+     - 0
+     - 377 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 50% of the period (509 ps)
+     - 0
+     - 478 ps
+
+The scan ports are plain buffered wires on the top's side, up to about 400 um
+from the south pins, and get half the period (5 ns in ``shift``). The lane
+keeps at least 6 ps of hold margin inside, because flat timing reads hold
+inside a hardened block a few picoseconds worse than the block alone.
