@@ -1,0 +1,65 @@
+import argparse
+import sys
+
+import numpy as np
+
+import arithmetic
+from stimulus import Scene
+
+
+def subspace_error(weights, steering):
+    basis = weights.real + 1j * weights.imag
+    q_w, _ = np.linalg.qr(basis)
+    q_a, _ = np.linalg.qr(steering)
+    singular = np.linalg.svd(q_w.conj().T @ q_a, compute_uv=False)
+    cosines = np.clip(singular, 0.0, 1.0)
+    return float(np.sqrt(max(0.0, 1.0 - cosines.min() ** 2))), float(np.sqrt(np.sum(1.0 - cosines ** 2)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--snapshots", type=int, default=400)
+    parser.add_argument("--beta", type=int, default=0x7EB8)
+    parser.add_argument("--inv-beta", type=int, default=0x40A5)
+    parser.add_argument("--adapt", type=int, default=1)
+    parser.add_argument("--amplitude", type=float, default=0.1)
+    parser.add_argument("--noise", type=float, default=0.01)
+    parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--limit", type=float, default=0.2)
+    args = parser.parse_args()
+
+    scene = Scene(np.random.default_rng(args.seed), amplitude=args.amplitude, noise=args.noise)
+    weights = arithmetic.Weights.initial()
+    matrix = arithmetic.Matrix.initial()
+    start = subspace_error(weights, scene.steering)
+
+    checkpoints = {}
+    exponents = []
+    for n in range(1, args.snapshots + 1):
+        x_real, x_imag = scene.snapshot()
+        y = arithmetic.project(weights, x_real, x_imag)
+        snapshot_gain = arithmetic.gain(matrix, y, args.beta, args.inv_beta, args.adapt, 0)
+        exponents.append(snapshot_gain.exponent)
+        weights, matrix, _, _ = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
+        if n in (25, 50, 100, 200) or n == args.snapshots:
+            checkpoints[n] = subspace_error(weights, scene.steering)
+
+    column_norms = np.sqrt(((weights.real ** 2 + weights.imag ** 2).sum(axis=0))) / 32768
+    print(f"sources {np.degrees(scene.angles).round(1).tolist()} deg, amplitude {args.amplitude}, noise {args.noise}")
+    print(f"beta 0x{args.beta:04X}, inv_beta 0x{args.inv_beta:04X}, adapt {args.adapt}")
+    print(f"{'snapshots':>10} {'largest sin':>12} {'projector':>10}")
+    print(f"{0:>10} {start[0]:>12.4f} {start[1]:>10.4f}")
+    for n, (largest, frobenius) in sorted(checkpoints.items()):
+        print(f"{n:>10} {largest:>12.4f} {frobenius:>10.4f}")
+    print(f"column norms {column_norms.round(3).tolist()}, exponent range {min(exponents)} to {max(exponents)}")
+
+    final = checkpoints[args.snapshots][0]
+    if final > args.limit:
+        print(f"FAIL: largest principal angle sine {final:.4f} above {args.limit}")
+        return 1
+    print(f"PASS: largest principal angle sine {final:.4f} within {args.limit}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
