@@ -1,0 +1,47 @@
+source [file dirname [info script]]/platform.tcl
+
+read_db $::env(OUT_DIR)/2_pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# global placement
+buffer_ports
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# legalisation, where port and wire buffers that global placement left in the
+# top's channels move up to 200 um into the spine
+detailed_placement -max_displacement {200 200}
+optimize_mirroring
+check_placement -verbose
+
+# reports, in the flow's constraints and then with scan_en held low as in
+# the functional sign-off mode
+estimate_parasitics -placement
+set report $::env(OUT_DIR)/3_place.rpt
+file delete $report
+set figures {
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_worst_slack -min -digits 1}
+}
+foreach command [concat report_design_area $figures {
+  {report_check_types -max_slew -max_capacitance -max_fanout}
+  {report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1}
+}] {
+  tee -file $report -append $command
+}
+
+set_case_analysis 0 [get_ports scan_en]
+tee -file $report -append {puts "scan_en held at 0"}
+foreach command [concat $figures {
+  {report_checks -path_delay max -fields {slew capacitance fanout} -digits 1}
+}] {
+  tee -file $report -append $command
+}
+
+write_db $::env(OUT_DIR)/3_place.odb

@@ -1,0 +1,124 @@
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/scan_rules.tcl
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_of_output {iterm} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[[$iterm getInst] getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# drops a driver that is left with no load, as the tie cell of an unused scan_out is
+proc remove_if_unloaded {net} {
+  if {[$net getBTermCount] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    set input [$driver findITerm A]
+    set upstream [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    if {$upstream ne "NULL"} {
+      remove_if_unloaded $upstream
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# flops by clock
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && ![is_synchroniser $inst]} {
+    dict lappend domains [clock_source $inst] $inst
+  }
+}
+
+# chains of one clock share its flops west to east, and each chain runs
+# north and south in stripes so that it starts and ends near the pins
+set stripe [expr {round(6.0 * $dbu)}]
+foreach {clock flops} $domains {
+  set chains {}
+  foreach entry $::env(SCAN_CHAINS) {
+    lassign [split $entry :] chain chain_clock
+    if {$chain_clock eq $clock} {
+      lappend chains $chain
+    }
+  }
+  if {[llength $chains] == 0} {
+    utl::error FLW 20 "[llength $flops] scan flops on clock '$clock' have no chain"
+  }
+
+  set flops [lsort -integer -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+  set count [llength $flops]
+  set share [llength $chains]
+  for {set part 0} {$part < $share} {incr part} {
+    set chain [lindex $chains $part]
+    set first [expr {$part * $count / $share}]
+    set last [expr {($part + 1) * $count / $share - 1}]
+    set members [lrange $flops $first $last]
+
+    set x0 [lindex [[lindex $members 0] getLocation] 0]
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set column [expr {($x - $x0) / $stripe}]
+      set key [expr {$column % 2 ? $y : -$y}]
+      lappend keyed [list $column $key $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_$chain"]
+      $input connect $net
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set net [net_of_output [[lindex $loads 0] findITerm Y]]
+    }
+    # each QN feeds the next SI, so the shifted data inverts at every stage
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $net
+      set net [net_of_output [$inst findITerm QN]]
+    }
+
+    # the port keeps its output buffer, which loses the tie cell behind it
+    set old [$output getNet]
+    set driver [expr {$old ne "NULL" ? [$old getFirstOutput] : "NULL"}]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+    } else {
+      $output disconnect
+      $output connect $net
+    }
+    if {$old ne "NULL"} {
+      remove_if_unloaded $old
+    }
+    utl::info FLW 21 "scan chain $chain on $clock: [llength $ordered] flops"
+  }
+}
+
+write_db $::env(OUT_DB)
