@@ -1,0 +1,119 @@
+NUM_CORES ?= 4
+SIGNOFF = signoff run -j $(NUM_CORES)
+
+.PHONY: all test test-top test-lane cases synth-lane synth-top early early-lane early-top ci signoff
+
+all: synth-lane synth-top
+
+-include mk/pnr.mk
+
+# bench
+test: test-top test-lane
+
+test-top:
+	$(SIGNOFF) signoff/ahm_top.toml --only lock,design,bench --out build/signoff/top-bench
+
+test-lane:
+	$(SIGNOFF) signoff/ahm_lane.toml --only lock,design,bench --out build/signoff/lane-bench
+
+cases:
+	python3 model/gen_cases.py
+
+# synthesis
+# Synthesis maps to LVT and RVT only. SLVT is left to timing repair after
+# placement, so that it goes only where slack needs it, under its 28% cap.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+synth_flow := flow/synth/config.mk flow/synth/synth.tcl
+lane_rtl = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
+lane_synth_inputs = $(lane_rtl) flow/synth/ahm_lane.mk $(synth_flow)
+top_synth_inputs = $(wildcard rtl/common/*.sv rtl/top/*.sv) build/ahm_top/synth/ahm_lane_ports.v \
+                   flow/synth/ahm_top.mk $(synth_flow)
+
+synth-lane: build/ahm_lane/synth/1_synth.v build/ahm_lane/synth/1_synth.sdc
+synth-top: build/ahm_top/synth/1_synth.v build/ahm_top/synth/1_synth.sdc
+
+# A stamp is rewritten only when the contents of its inputs change, so that a
+# fresh checkout or a touched file does not redo synthesis.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ yosys -V; echo '$(DONT_USE_CELLS)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+build/ahm_lane/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(lane_synth_inputs))
+
+build/ahm_top/synth/inputs.sha256: build/ahm_top/synth/ahm_lane_ports.v FORCE
+	$(call content_stamp,$(top_synth_inputs))
+
+build/ahm_top/synth/lane_rtl.sha256: FORCE
+	$(call content_stamp,$(lane_rtl))
+
+# the lane's ports, for the top to read it as a black box
+kit_libs = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fakeregfile_64x64.lib fakeregfile_128x64.lib)
+build/ahm_top/synth/ahm_lane_ports.v: build/ahm_top/synth/lane_rtl.sha256
+	yosys -q -l $@.log -p "read_liberty -lib $(kit_libs); \
+	  read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top ahm_lane rtl/common/ahm_pkg.sv $(filter-out %/ahm_pkg.sv,$(lane_rtl)); \
+	  blackbox ahm_lane; select =ahm_lane; write_verilog -noattr -blackboxes -selected $@.new"
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+build/%/synth/1_synth.v: build/%/synth/inputs.sha256
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
+	rm -rf $(@D)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/$*.mk \
+	  RESULTS_DIR=$(abspath $(@D))/orfs LOG_DIR=$(abspath $(@D))/orfs/logs \
+	  REPORTS_DIR=$(abspath $(@D))/orfs/reports OBJECTS_DIR=$(abspath $(@D))/orfs/objects \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  $(abspath $(@D))/orfs/1_2_yosys.v
+	cp $(@D)/orfs/reports/synth_cells.txt $(@D)/cells.txt
+	cp $(@D)/orfs/1_2_yosys.v $@
+	@cat $(@D)/cells.txt
+
+# The netlist does not depend on the constraints, which the flow reads as they are.
+build/%/synth/1_synth.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Stages that mk/pnr.mk does not define yet stop here. These pattern rules
+# give way to its explicit ones.
+missing_stage = @echo "make: the stage $@ is not written yet (mk/pnr.mk)" >&2; exit 1
+place-%:
+	$(missing_stage)
+cts-%:
+	$(missing_stage)
+route-%:
+	$(missing_stage)
+final-%:
+	$(missing_stage)
+check-%:
+	$(missing_stage)
+
+# constraints and taps before routing
+LANE_PLACED_DB ?= build/ahm_lane/place/3_place.odb
+TOP_EARLY_INPUT ?= $(firstword $(wildcard build/ahm_top/place/3_place.odb) build/ahm_top/synth/1_synth.v)
+
+early: early-lane early-top
+
+early-lane: place-lane
+	$(SIGNOFF) signoff/ahm_lane.toml --early $(LANE_PLACED_DB)
+
+early-top: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) signoff/ahm_top.toml --early $(TOP_EARLY_INPUT)
+
+# The two benches elaborate the same RTL, single-threaded, so they run side by side.
+ci:
+	$(MAKE) -j2 test NUM_CORES=2
+	$(MAKE) -j2 synth-lane synth-top
+	$(MAKE) place-lane
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+signoff:
+	$(MAKE) synth-lane
+	$(MAKE) final-lane views-lane
+	$(SIGNOFF) signoff/ahm_lane.toml
+	$(MAKE) synth-top
+	$(MAKE) final-top
+	$(SIGNOFF) signoff/ahm_top.toml

@@ -1,0 +1,38 @@
+{
+  "top": "ahm_lane",
+  "files": [
+    "rtl/common/ahm_pkg.sv",
+    "rtl/common/ahm_clock_gate.sv",
+    "rtl/common/ahm_fifo.sv",
+    "rtl/common/ahm_reset_sync.sv",
+    "rtl/common/ahm_sram_1r1w.sv",
+    "rtl/common/ahm_sync.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ahm_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/ahm_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lane.py",
+  "macros": [
+    {"name": "fakeregfile_64x64", "model": "tb/sram/fakeregfile_64x64.sv"},
+    {"name": "fakeregfile_128x64", "model": "tb/sram/fakeregfile_128x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/synth/ahm_lane.mk", "sdc": ["constraints/ahm_lane.sdc"]},
+  "goal": {"figure": "bench_msnapshots_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

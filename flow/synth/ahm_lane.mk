@@ -1,0 +1,11 @@
+export DESIGN_NAME = ahm_lane
+export DESIGN_NICKNAME = ahm_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/common/ahm_pkg.sv \
+                       $(filter-out %/ahm_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv))
+export SYNTH_FLATTEN_MODULES = ahm_booth_encode ahm_booth_rows ahm_csa_tree ahm_dot_product
+
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -1,0 +1,12 @@
+export DESIGN_NAME = ahm_top
+export DESIGN_NICKNAME = ahm_top
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# The lanes are hardened blocks. Their ports come from a stub that the
+# Makefile writes from the lane RTL, because elaborating eight lanes takes
+# the frontend a quarter of an hour.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/common/ahm_pkg.sv \
+                       $(filter-out %/ahm_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                       $(PROJECT_DIR)/build/ahm_top/synth/ahm_lane_ports.v
+export SYNTH_BLACKBOXES = ahm_lane

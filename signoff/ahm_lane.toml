@@ -1,0 +1,52 @@
+include = "signoff/ahm_lane.limits.toml"
+design = "designs/ahm_lane.json"
+patience = 2
+
+[files]
+synth = "build/ahm_lane/synth/1_synth.v"
+odb = "build/ahm_lane/final/ahm_lane.odb"
+gds = "build/ahm_lane/views/ahm_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_lane.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/sram/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/sram/fakeregfile_128x64.sv"]
+
+# Lane budgets are the top's share of each registered boundary path. The
+# derivation is beside the delays in the lane's constraints.
+[[timing.port]]
+name = ["rst_n", "lane_wake", "snap_*", "cfg_*", "out_*"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_floor"]
+reason = "the floor field reaches the lane for the late change and is read by no logic in this revision"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and scan_en is low in functional use"

@@ -1,0 +1,57 @@
+include = "signoff/ahm_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ahm_top/synth/1_synth.v"
+odb = "build/ahm_top/final/ahm_top.odb"
+gds = "build/ahm_top/final/ahm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ahm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahm_top.sdc"]
+
+[[macro]]
+name = "ahm_lane"
+lef = "build/ahm_lane/views/ahm_lane.lef"
+gds = "build/ahm_lane/views/ahm_lane.gds"
+lib = { slow = "build/ahm_lane/views/ahm_lane_SS.lib", typical = "build/ahm_lane/views/ahm_lane_TT.lib", fast = "build/ahm_lane/views/ahm_lane_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/sram/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/sram/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asserted at the pin and released through their own three-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request*", "u_registers.acknowledge*", "u_reset_sync.rst_sync_n*"]
+stages = 3
+reason = "the bridge's request and acknowledge, and the clk side's reset state seen on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_*"]
+reason = "holding registers, loaded with the request and read on clk only once it has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data*", "u_registers.read_error*"]
+reason = "read data and error, loaded with the acknowledge and taken on pclk only once it has passed its synchroniser"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and scan_en is low in functional use"
