@@ -82,3 +82,16 @@ check-floorplan-lane: $(LANE_CHECK_DB)
 check-floorplan-top: $(TOP_CHECK_DB)
 	LEVEL=top FLOORPLAN_DB=$(TOP)/place/1_floorplan.odb PLACE_DB=$(TOP_CHECK_DB) \
 	  openroad -no_init -exit $(PNR)/check_floorplan.tcl
+
+# layout pictures for runs/
+.PHONY: images
+images: runs/ahm_lane_place.png runs/ahm_top_place.png
+
+build/%/place/3_place.def: build/%/place/3_place.odb flow/pnr/write_def.tcl
+	IN_DB=$< OUT_DEF=$@ $(OPENROAD) flow/pnr/write_def.tcl > $@.log 2>&1
+
+runs/ahm_lane_place.png: $(LANE)/place/3_place.def flow/pnr/layout_image.py
+	DEF=$< PNG=$@ WIDTH=1400 HEIGHT=1100 klayout -zz -r flow/pnr/layout_image.py
+
+runs/ahm_top_place.png: $(TOP)/place/3_place.def $(LANE_VIEWS)/ahm_lane.lef flow/pnr/layout_image.py
+	DEF=$< PNG=$@ WIDTH=1600 HEIGHT=700 EXTRA_LEFS=$(abspath $(LANE_VIEWS)/ahm_lane.lef) klayout -zz -r flow/pnr/layout_image.py
