@@ -1,7 +1,7 @@
 NUM_CORES ?= 4
 SIGNOFF = signoff run -j $(NUM_CORES)
 
-.PHONY: all test test-top test-lane cases synth-lane synth-top early early-lane early-top ci signoff
+.PHONY: all test test-top test-lane cases synth-lane synth-top early early-lane early-top ci ci-layout signoff
 
 all: synth-lane synth-top
 
@@ -103,8 +103,12 @@ early-top: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) signoff/ahm_top.toml --early $(TOP_EARLY_INPUT)
 
 # The two benches elaborate the same RTL, single-threaded, so they run side by side.
+# The bench builds spend most of their time in single-threaded elaboration,
+# so they run beside synthesis and placement rather than ahead of them.
 ci:
-	$(MAKE) -j2 test NUM_CORES=2
+	$(MAKE) -j4 test-top test-lane ci-layout
+
+ci-layout:
 	$(MAKE) -j2 synth-lane synth-top
 	$(MAKE) place-lane
 	$(MAKE) early

@@ -177,12 +177,8 @@ module ahm_gain_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (projection_valid || h_ready) begin
-      array_sum <= array_rows;
-    end
-    if (projection_valid) begin
-      column_held <= column;
-    end
+    array_sum <= array_rows;
+    column_held <= column;
   end
 
   // stage 2: h accumulated column by column, rounding constant preloaded
@@ -287,10 +283,8 @@ module ahm_gain_unit (
   logic denominator_carry;
 
   always_ff @(posedge clk) begin
-    if (denominator_rows_valid) begin
-      denominator_sum <= '{52'(denominator_reduced[0][51:12]), 52'(denominator_reduced[1][51:12])};
-      denominator_carry <= low_carry(64'(denominator_reduced[0][11:0]), 64'(denominator_reduced[1][11:0]), 12);
-    end
+    denominator_sum <= '{52'(denominator_reduced[0][51:12]), 52'(denominator_reduced[1][51:12])};
+    denominator_carry <= low_carry(64'(denominator_reduced[0][11:0]), 64'(denominator_reduced[1][11:0]), 12);
   end
 
   logic [39:0] denominator_scaled;
@@ -500,16 +494,10 @@ module ahm_gain_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (gain_step[0] || (matrix_update && (matrix_step == 3'd1 || matrix_step == 3'd4))) begin
-      tree_sum <= tree_rows;
-    end
-    if (matrix_update && matrix_step == 3'd2) begin
-      rounded_product <= product_total[48:15];
-      matrix_value_held <= matrix_value;
-    end
-    if (matrix_update && matrix_step == 3'd5) begin
-      scaled_product <= scaled_total[51:14];
-    end
+    tree_sum <= tree_rows;
+    rounded_product <= product_total[48:15];
+    matrix_value_held <= matrix_value;
+    scaled_product <= scaled_total[51:14];
     if (matrix_update && matrix_step == 3'd6) begin
       if (matrix_diagonal) begin
         diagonal[matrix_index[1:0]] <= saturate32(64'($signed(scaled_product)));
@@ -550,11 +538,9 @@ module ahm_gain_unit (
   assign gain_sum[1] = tree_sum[1][0] + tree_sum[1][1];
 
   always_ff @(posedge clk) begin
-    if (gain_step[1]) begin
-      // the shift by E is split: multiples of 8 here, the rest in stage 3
-      gain_total[0] <= $signed(gain_sum[0]) >>> {exponent[4:3], 3'b000};
-      gain_total[1] <= $signed(gain_sum[1]) >>> {exponent[4:3], 3'b000};
-    end
+    // the shift by E is split: multiples of 8 here, the rest in stage 3
+    gain_total[0] <= $signed(gain_sum[0]) >>> {exponent[4:3], 3'b000};
+    gain_total[1] <= $signed(gain_sum[1]) >>> {exponent[4:3], 3'b000};
     if (gain_step[2]) begin
       gain[gain_rank[2]] <= {saturate16(64'($signed(gain_total[1]) >>> exponent[2:0])),
                              saturate16(64'($signed(gain_total[0]) >>> exponent[2:0]))};

@@ -84,12 +84,10 @@ module ahm_lane_control
   end
 
   always_ff @(posedge clk) begin
-    if (snap_valid) begin
-      beat_data <= snap_data;
-      beat_number <= snap_beat;
-      beat_subband <= snap_subband;
-      beat_symbol <= snap_symbol;
-    end
+    beat_data <= snap_data;
+    beat_number <= snap_beat;
+    beat_subband <= snap_subband;
+    beat_symbol <= snap_symbol;
   end
 
   // ring fill; an abandoned snapshot is overwritten by the next beat 0
@@ -124,11 +122,9 @@ module ahm_lane_control
       fill_subband <= beat_subband;
       fill_symbol <= beat_symbol;
     end
-    if (beat_last) begin
-      commit_slot <= fill_slot;
-      commit_subband <= fill_subband;
-      commit_symbol <= fill_symbol;
-    end
+    commit_slot <= fill_slot;
+    commit_subband <= fill_subband;
+    commit_symbol <= fill_symbol;
   end
 
   // snapshot queue, oldest first

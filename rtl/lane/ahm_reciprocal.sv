@@ -49,8 +49,8 @@ module ahm_reciprocal (
   always_ff @(posedge clk) begin
     if (in_valid) begin
       denominator_exponent <= leading_one;
-      mantissa <= normalised[31:16];
     end
+    mantissa <= normalised[31:16];
   end
 
   // stage 2: seed table and digits of the mantissa
@@ -78,10 +78,8 @@ module ahm_reciprocal (
   );
 
   always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      estimate <= {1'b0, seed_value};
-      mantissa_digits <= {mantissa_negative, mantissa_two, mantissa_one};
-    end
+    estimate <= {1'b0, seed_value};
+    mantissa_digits <= {mantissa_negative, mantissa_two, mantissa_one};
   end
 
   // stage 3: 2^31 + 2^14 - m q0 as carry-save rows
@@ -102,9 +100,7 @@ module ahm_reciprocal (
   );
 
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      error_sum <= error_rows;
-    end
+    error_sum <= error_rows;
   end
 
   // stage 4: u and its digits
@@ -124,10 +120,8 @@ module ahm_reciprocal (
   );
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      correction_digits <= {correction_negative, correction_two, correction_one};
-      estimate_held <= estimate;
-    end
+    correction_digits <= {correction_negative, correction_two, correction_one};
+    estimate_held <= estimate;
   end
 
   // stage 5: q0 u + 2^14 as carry-save rows
@@ -148,9 +142,7 @@ module ahm_reciprocal (
   );
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      product_sum <= product_rows;
-    end
+    product_sum <= product_rows;
   end
 
   // stage 6: q and its digits

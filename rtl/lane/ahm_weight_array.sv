@@ -132,10 +132,8 @@ module ahm_weight_array (
   end
 
   always_ff @(posedge clk) begin
-    if (row_update[2]) begin
-      weight_row <= row_index[2][0] ? current_word[63:32] : current_word[31:0];
-      projection_row <= projection_digits[row_index[2][1:0]];
-    end
+    weight_row <= row_index[2][0] ? current_word[63:32] : current_word[31:0];
+    projection_row <= projection_digits[row_index[2][1:0]];
   end
 
   // stage 4: minus W y as carry-save rows
@@ -181,10 +179,8 @@ module ahm_weight_array (
   );
 
   always_ff @(posedge clk) begin
-    if (row_update[3]) begin
-      residual_sum_i <= residual_rows_i;
-      residual_sum_q <= residual_rows_q;
-    end
+    residual_sum_i <= residual_rows_i;
+    residual_sum_q <= residual_rows_q;
   end
 
   // stage 5: x 2^12 + 2^11 - s accumulated over the four ranks
@@ -226,12 +222,10 @@ module ahm_weight_array (
   );
 
   always_ff @(posedge clk) begin
-    if (row_update[4]) begin
-      residual_pair_i <= residual_next_i;
-      residual_pair_q <= residual_next_q;
-      residual_carry_i <= low_carry(64'(residual_next_i[0][11:0]), 64'(residual_next_i[1][11:0]), 12);
-      residual_carry_q <= low_carry(64'(residual_next_q[0][11:0]), 64'(residual_next_q[1][11:0]), 12);
-    end
+    residual_pair_i <= residual_next_i;
+    residual_pair_q <= residual_next_q;
+    residual_carry_i <= low_carry(64'(residual_next_i[0][11:0]), 64'(residual_next_i[1][11:0]), 12);
+    residual_carry_q <= low_carry(64'(residual_next_q[0][11:0]), 64'(residual_next_q[1][11:0]), 12);
   end
 
   // stage 6: residual e of the element
@@ -269,10 +263,8 @@ module ahm_weight_array (
   end
 
   always_ff @(posedge clk) begin
-    if (row_update[8]) begin
-      fanout_digits <= {pack_digits(gain_one[1], gain_two[1], gain_negative[1]),
-                        pack_digits(gain_one[0], gain_two[0], gain_negative[0])};
-    end
+    fanout_digits <= {pack_digits(gain_one[1], gain_two[1], gain_negative[1]),
+                      pack_digits(gain_one[0], gain_two[0], gain_negative[0])};
   end
 
   // weight held for the update
@@ -328,10 +320,8 @@ module ahm_weight_array (
   );
 
   always_ff @(posedge clk) begin
-    if (row_update[9]) begin
-      update_sum_i <= update_rows_i;
-      update_sum_q <= update_rows_q;
-    end
+    update_sum_i <= update_rows_i;
+    update_sum_q <= update_rows_q;
   end
 
   // stage 11: W 2^15 + 2^14 + e conj(g), the high part kept as two rows
@@ -394,25 +384,19 @@ module ahm_weight_array (
     );
     if (c == 0) begin : g_i
       always_ff @(posedge clk) begin
-        if (row_update[11]) begin
-          new_digits_i <= pack_digits(one, two, negative);
-        end
+        new_digits_i <= pack_digits(one, two, negative);
       end
     end else begin : g_q
       always_ff @(posedge clk) begin
-        if (row_update[11]) begin
-          new_digits_q <= pack_digits(one, two, negative);
-        end
+        new_digits_q <= pack_digits(one, two, negative);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_update[11]) begin
-      new_weight_i <= saturated_i;
-      new_weight_q <= saturated_q;
-      held_weight <= {new_weight_q, new_weight_i};
-    end
+    new_weight_i <= saturated_i;
+    new_weight_q <= saturated_q;
+    held_weight <= {new_weight_q, new_weight_i};
   end
 
   // stage 13: write-back of the word after its second rank
@@ -434,9 +418,7 @@ module ahm_weight_array (
   end
 
   always_ff @(posedge clk) begin
-    if (row_project[11] && !same_subband) begin
-      next_weight <= row_index[11][0] ? next_word[63:32] : next_word[31:0];
-    end
+    next_weight <= row_index[11][0] ? next_word[63:32] : next_word[31:0];
   end
 
   // next snapshot: beat and element digits
@@ -514,10 +496,8 @@ module ahm_weight_array (
   );
 
   always_ff @(posedge clk) begin
-    if (row_project[12]) begin
-      projection_sum_i <= projection_rows_i;
-      projection_sum_q <= projection_rows_q;
-    end
+    projection_sum_i <= projection_rows_i;
+    projection_sum_q <= projection_rows_q;
   end
 
   // stage 14: projection sums as row pairs, one a rank, rounding constant
@@ -628,9 +608,7 @@ module ahm_weight_array (
   );
 
   always_ff @(posedge clk) begin
-    if (row_update[12]) begin
-      leverage_sum <= leverage_rows;
-    end
+    leverage_sum <= leverage_rows;
   end
 
   // stage 14: leverage of the element over its four ranks, as a row pair
@@ -680,12 +658,8 @@ module ahm_weight_array (
   assign error_power = error_sum[0] + error_sum[1];
 
   always_ff @(posedge clk) begin
-    if (row_update[9] && row_index[9][1:0] == 2'd0) begin
-      error_sum <= error_rows;
-    end
-    if (row_update[10] && row_index[10][1:0] == 2'd0) begin
-      residual_power <= error_power[31:8];
-    end
+    error_sum <= error_rows;
+    residual_power <= error_power[31:8];
     if (row_update[11] && row_index[11][1:0] == 2'd0) begin
       residual_energy <= (row_index[11][7:2] == 6'd0 ? 32'd0 : residual_energy) + {8'd0, residual_power};
     end
@@ -716,14 +690,10 @@ module ahm_weight_array (
   end
 
   always_ff @(posedge clk) begin
-    if (row_update[17] && row_index[17][1:0] == 2'd0) begin
-      leverage_total <= leverage_sum_total[33:8];
-    end
-    if (row_update[18] && row_index[18][1:0] == 2'd0) begin
-      health_add_element <= row_index[18][7:2];
-      health_sum <= {add_saturate32(health_read_data[63:32], {8'd0, residual_power_held}),
-                     add_saturate32(health_read_data[31:0], {6'd0, leverage_total})};
-    end
+    leverage_total <= leverage_sum_total[33:8];
+    health_add_element <= row_index[18][7:2];
+    health_sum <= {add_saturate32(health_read_data[63:32], {8'd0, residual_power_held}),
+                   add_saturate32(health_read_data[31:0], {6'd0, leverage_total})};
   end
 
   assign health_write_enable = health_add_valid;
