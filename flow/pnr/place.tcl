@@ -16,6 +16,11 @@ repair_design
 # legalisation, where port and wire buffers that global placement left in the
 # top's channels move up to 200 um into the spine
 detailed_placement -max_displacement {200 200}
+
+# timing repair, sizing and SLVT swaps where the slack needs them
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
