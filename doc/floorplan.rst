@@ -1,7 +1,8 @@
 Inlay-AHM floorplan, clocking and power
 =======================================
 
-The block is one die of 530 x 340 um. Eight copies of the hardened lane
+The block was planned as one die of 530 x 340 um. The first synthesis
+corrected that to 802 x 331 um (see Size at the first synthesis). Eight copies of the hardened lane
 ``ahm_lane`` stand in two rows of four, facing a horizontal spine 30 um high
 that holds all units of ``ahm_top``. The lane is built once and placed eight
 times. The sizes below are planned figures. They are confirmed or corrected at
@@ -72,6 +73,23 @@ at the first synthesis from the synthesized cell area and the macro area at
 53%. A width that differs from 120 um then changes the die width by four times
 the difference. The estimate is corrected in the open and the design is not
 padded or cut to meet it.
+
+Size at the first synthesis
+---------------------------
+
+The first synthesis gave 82,913 cells for the lane (77,245 without buffers and
+ties, 8,825 flops) and about 24,000 for the top, against estimates of 27,000
+and 16,000. The block therefore holds about 690,000 cells rather than 232,000.
+Most of the difference is in the gain unit, whose column of 32 x 16
+products, denominator, reciprocal and matrix update take about 50,000 cells
+as Booth multipliers with carry-save trees, and in 8,800 flops against 5,500
+planned. The standard-cell area is about 11,100 um2. With 3,183 um2 of macros
+at 53%, the lane core is 188.8 x 145.0 um, so the lane outline is
+189.6 x 146.1 um. The height still follows from the weight columns. The top
+die follows as 4 x 189.6 um of lanes, three channels of 11.7 um and two margins
+of 4.3 um, or 802.2 um, by 2 x 146.1 um of lanes, a spine of 30.2 um and two
+margins, or 331.0 um. The planned figures in the rest of this document stand
+as the derivation, and these replace them as the outline.
 
 Lane arrangement
 ----------------
