@@ -18,7 +18,7 @@ small arithmetic modules, and the mapper placed buffers on every such
 boundary. The mapper also chose SLVT cells wherever they were faster, so the
 share was far over the 28% cap before any placement.
 
-The arithmetic helpers (``ahm_booth_encode``, ``ahm_booth_rows``,
+The small arithmetic modules (``ahm_booth_encode``, ``ahm_booth_rows``,
 ``ahm_csa_tree``, ``ahm_dot_product``) are now dissolved into their parents,
 while every other module keeps its hierarchy. Mapping uses LVT and RVT only,
 and SLVT is left to timing repair after placement, where slack decides.
