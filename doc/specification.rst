@@ -249,13 +249,17 @@ update multipliers as the first row of the next pass arrives there.
    * - reciprocal: normalise, seed table, one Newton step
      - 6
    * - gain ``g = h q``, shift by ``E``, round
-     - 2
+     - 3
    * - register fan-out to the update multipliers
      - 1
    * - total
-     - 21
+     - 22
 
-A pass therefore occupies 256 + 21 = 277 edges, and with every lane busy the
+The loop holds 22 register stages because the last row's update multiply
+follows its read by one edge more than the first row's update follows its
+own, so 22 stages fit in 21 edges without a read. The gain takes the spare
+stage as a two-step shift by ``E``. A pass therefore occupies 256 + 21 = 277
+edges, and with every lane busy the
 block processes ``8 * 983.04e6 / 277`` = 28.39 M snapshots/s.
 
 The gain unit holds P of the next snapshot's subband in registers. When the

@@ -181,9 +181,8 @@ module ahm_gain_unit (
     column_held <= column;
   end
 
-  // stage 2: h accumulated column by column, rounding constant preloaded
-  // h accumulated column by column as row pairs, rounding constant
-  // preloaded; only the high part is added after the last column
+  // stage 2: h as row pairs, column by column, rounding constant preloaded;
+  // only the carry out of the rounded-off bits is resolved here
   logic [51:0] h_sum [8][2];
   logic [39:0] h_high [8][2];
   logic [7:0]  h_carry;

@@ -501,7 +501,7 @@ module ahm_weight_array (
   end
 
   // stage 14: projection sums as row pairs, one a rank, rounding constant
-  // preloaded; the carry out of the rounded-off bits goes along for stage 15
+  // preloaded; the carry out of the rounded-off bits goes on to stage 15
   logic [39:0] accumulator_i [4][2];
   logic [39:0] accumulator_q [4][2];
   logic [39:0] accumulated_i [2];
