@@ -255,10 +255,10 @@ update multipliers as the first row of the next pass arrives there.
    * - total
      - 22
 
-The loop holds 22 register stages because the last row's update multiply
-follows its read by one edge more than the first row's update follows its
-own, so 22 stages fit in 21 edges without a read. The gain takes the spare
-stage as a two-step shift by ``E``. A pass therefore occupies 256 + 21 = 277
+The last row of one pass and the first row of the next are read 22 edges
+apart, the 21 edges without a read and the edge of the last read itself, so
+the loop between their update multiplies holds 22 register stages. The gain
+takes the extra stage as a two-step shift by ``E``. A pass therefore occupies 256 + 21 = 277
 edges, and with every lane busy the
 block processes ``8 * 983.04e6 / 277`` = 28.39 M snapshots/s.
 
