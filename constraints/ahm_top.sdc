@@ -84,6 +84,13 @@ set_input_delay {*}$at_pclk -min 0 -add_delay [get_ports {scan_en scan_in[17]}]
 set_output_delay {*}$at_pclk -max $pclk_scan_budget [get_ports {scan_out[17]}]
 set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[17]}]
 
+if {$mode eq "func"} {
+  # In functional use the chains hold and scan_out carries no data, so the
+  # ports keep their hold checks and are timed for setup only in shift.
+  set_false_path -setup -to $clk_scan_out
+  set_false_path -setup -to [get_ports {scan_out[17]}]
+}
+
 if {$mode eq "flow"} {
   # The flow leaves scan_en free so that hold repair sees the shift paths,
   # and each of its delays times only its own clock's gates and flops.

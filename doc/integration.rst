@@ -136,11 +136,14 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
      - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
      - south
      - ``clk``, ``pclk`` (chain 17)
-     - 20% of the period (2 ns in ``shift``)
+     - 2 ns in ``shift``; in ``func`` no setup budget
      - 7.97 ns in ``shift``
 
 The front end is adjacent to the south edge and the control subsystem is across
 the die, which is why the report stream has the larger outside budget.
+In functional mode the chains hold and ``scan_out`` carries no data, so the
+scan ports are timed for setup only in ``shift``. Their hold checks stand in
+both modes.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. The report stream has
 no ``tlast``, and each beat stands alone.
 

@@ -47,7 +47,7 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
@@ -64,3 +64,7 @@ min = 28.3
 figure = "turnaround_cycles"
 value = "bench_snapshot_cycles - 256 / bench_ranks_per_cycle"
 max = 21
+
+[[goal]]
+figure = "die_area_um2"
+max = 270130

@@ -19,7 +19,7 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT_DIR)/
 
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_repair.rpt

@@ -40,14 +40,15 @@ if {[dict size $weights] != 8 || [lsort [dict keys $east_macros]] ne [lsort $eas
   utl::error FLW 10 "expected u_wgt0 to u_wgt7, [join $east_order {, }] and the cells of u_array"
 }
 
-# outline: the weight columns set the height, the cell area at 53% the width
+# outline: the weight columns set the height; the width has stood fixed since
+# the RTL freeze, so a netlist change moves the utilisation and not the die
 set weight_master [[dict get $weights 0] getMaster]
 set macro_width [um [$weight_master getWidth]]
 set weight_height [um [$weight_master getHeight]]
 set column_gap 2.016
 set port_band 4.32
 set core_height [expr {ceil((4 * $weight_height + 3 * $column_gap + $port_band) / 0.27) * 0.27}]
-set core_width [snap [expr {$instance_area / 0.53 / $core_height}] 0.432]
+set core_width 192.240
 
 set core_x0 0.432
 set core_y0 0.54
@@ -59,8 +60,9 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
-utl::info FLW 11 [format "lane core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2 of cells and macros" \
-  $core_width $core_height $die_width $die_height $instance_area]
+utl::info FLW 11 [format "lane core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2 of cells and macros (%.1f%%)" \
+  $core_width $core_height $die_width $die_height $instance_area \
+  [expr {100.0 * $instance_area / ($core_width * $core_height)}]]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 

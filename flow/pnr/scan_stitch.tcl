@@ -144,8 +144,21 @@ foreach {clock flops} $domains {
       $input disconnect
       $input connect $net
     } else {
-      $output disconnect
-      $output connect $net
+      # a port tied in the RTL has no buffer: the chain end gets one at the pin
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      set pin_box [$output getBBox]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      if {$old ne "NULL"} {
+        $output disconnect
+      }
+      set port_net [odb::dbNet_create $block "scan_out_$chain"]
+      $output connect $port_net
+      [$buffer findITerm Y] connect $port_net
     }
     if {$old ne "NULL"} {
       remove_if_unloaded $old

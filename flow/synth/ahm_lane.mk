@@ -9,3 +9,8 @@ export SYNTH_FLATTEN_MODULES = ahm_booth_encode ahm_booth_rows ahm_csa_tree ahm_
 
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The lane's root gate stops every register at idle. Gates below it would
+# have to be balanced against the ungated branches by chains of delay
+# buffers, so the lane takes enables instead.
+export CLOCK_GATE_MIN_FLOPS = 1024

@@ -10,3 +10,4 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/common/ahm_pkg.sv \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
                        $(PROJECT_DIR)/build/ahm_top/synth/ahm_lane_ports.v
 export SYNTH_BLACKBOXES = ahm_lane
+export CLOCK_GATE_MIN_FLOPS = 4

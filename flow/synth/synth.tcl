@@ -26,8 +26,8 @@ if {!$::env(SYNTH_HIERARCHICAL)} {
 flatten
 opt -full -purge
 
-# clock gates
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# clock gates, only on register groups of CLOCK_GATE_MIN_FLOPS or more
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # Every inferred gate takes its test enable from scan_en, so that the chains
 # shift through it. The port is threaded down to each module that holds a gate.
