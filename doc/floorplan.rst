@@ -295,8 +295,9 @@ The top's flops are therefore balanced to about 560 ps from the ``clk`` pin.
 Power grid and IR drop
 ----------------------
 
-The lane has M1 rails, M5 and M6 straps, and M5 straps across the macros' M4
-supply pins. Its supply pins are its M6 straps. The top adds M7 straps that
+The lane has M1 rails, M5 straps at a 2.7 um pitch, M6 straps (0.416 um wide)
+at a 5.4 um pitch, and M5 straps across the macros' M4 supply pins. Its
+supply pins are its M6 straps. The top adds M7 straps that
 land on the lanes' M6 and on the spine's grid, and M8 and M9 straps above them.
 
 The top is fed on M9 from the parent's bump array, which has one VDD and one
@@ -321,9 +322,19 @@ the straps under it, not over whole straps.
      - 3.0%
      - 21
 
-Each SRAM macro counts 1.2 mW, an estimate, so the 12 macros of a lane count
-14.4 mW and the 96 of the block 115.2 mW. At 0.7 V that alone is 165 mA, or
-about 2.7 mA a VDD bump. Standard-cell power comes from the ``workload`` run.
+The drop analysis counts each SRAM macro at the power of its Liberty clock
+pins (about 5.3 mW at 983.04 MHz) plus the 1.2 mW estimate of its array, about
+6.5 mW a macro. The grid is built to the split at that figure, so the 12
+macros of a lane count 78 mW and the 96 of the block 624 mW. At 0.7 V that
+alone is 0.89 A, or about 15 mA a VDD bump. Standard-cell power comes from the
+``workload`` run. The lane's drop is highest beside the weight macros, whose
+clock buffers and supply pins share the straps, which is why its M5 pitch is
+half the M6 pitch and its M6 straps are wide.
+
+The top's spine rows keep one row height more than the halo from the lanes'
+north and south edges. The grid keeps its vias 0.54 um from a lane, so a row
+rail on that line had no via to the straps and its cells were fed only
+through the rail's far ends (a 16.8% drop at the spine's south row).
 
 Idle power
 ----------

@@ -151,13 +151,13 @@ LANE_LATENCY_FILE := $(LANE_VIEWS)/ahm_lane_latency_ps.txt
 
 cts-top: $(TOP)/cts/4_cts.odb
 
-$(TOP)/cts/4_cts.odb: $(TOP)/place/3_scan.odb $(TOP_SDC) $(TOP_ALL_VIEWS) $(LANE_LATENCY_FILE) $(call stamp,$(PNR)/top_cts.tcl $(PNR)/platform.tcl)
+$(TOP)/cts/4_cts.odb: $(TOP)/place/3_scan.odb $(TOP_SDC) $(TOP_ALL_VIEWS) $(LANE_LATENCY_FILE) $(call stamp,$(PNR)/top_cts.tcl $(PNR)/clock_balance.tcl $(PNR)/platform.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/top_cts.tcl)
 
 route-top: $(TOP)/route/5_2_route.odb
 
-$(TOP)/route/5_1_grt.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(call stamp,$(PNR)/global_route.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
+$(TOP)/route/5_1_grt.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(LANE_LATENCY_FILE) $(call stamp,$(PNR)/global_route.tcl $(PNR)/clock_balance.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
 
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)

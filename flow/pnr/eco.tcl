@@ -1,9 +1,8 @@
 source [file dirname [info script]]/platform.tcl
 
-# Timing ECO on the routed database by threshold swaps only. The flavours of
-# a cell share its outline and pins, so the wiring stands and only the GDS
-# changes. A run that reroutes the block after repair moved hold at FF from
-# +5.0 to -7.9 ps on the lane, so no cell is added, resized or moved here.
+# Timing and slew ECO on the routed database. Only new and changed cells are
+# legalised, and only the nets whose pins changed or moved lose their wires,
+# so the router's incremental pass leaves the rest of the wiring as it was.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set out_dir $::env(OUT_DIR)
@@ -30,52 +29,124 @@ proc figures {title} {
   }
 }
 
-# extracted parasitics of the routed database, from a session of its own
-exec env IN_DB=$::env(IN_DB) OUT_SPEF=$out_dir/5_3_eco.spef \
+proc read_parasitics {spef} {
+  global corners
+  foreach lib_corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $spef
+  }
+}
+
+# extracted parasitics, from a session of its own
+exec env IN_DB=$::env(IN_DB) OUT_SPEF=$out_dir/5_3_eco_before.spef \
   openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-foreach lib_corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $out_dir/5_3_eco.spef
-}
+read_parasitics $out_dir/5_3_eco_before.spef
 figures "before the ECO"
 
-# cells and places before
+# cells, masters and places, and the pins of each net, before
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [[$inst getMaster] getWidth]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
-# A master swap marks the cell's nets for the global router, which crashes
-# (signal 11 in addDirtyNet) unless it holds a routing of the block.
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
-global_route -congestion_iterations 100
+global_route -start_incremental
 
-repair_timing -setup -sequence vt_swap -setup_margin 3 -verbose
+# edits, on the extracted parasitics of every net they leave alone
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 3 -hold_margin 8 -repair_tns 100
 
-# every cell keeps its place and outline
-set swapped 0
+# legalisation of new and changed cells only
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    utl::error FLW 62 "the ECO added $name"
+    lappend changed $inst
+    continue
   }
-  lassign [dict get $before $name] master x y width
-  if {[list {*}[$inst getLocation] [[$inst getMaster] getWidth]] ne [list $x $y $width]} {
-    utl::error FLW 63 "the ECO moved or resized $name"
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    incr swapped
-    utl::info FLW 64 "$name: $master -> [[$inst getMaster] getName]"
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    lappend changed $inst
   }
 }
-if {[llength [$block getInsts]] != [dict size $before]} {
-  utl::error FLW 65 "the ECO removed cells"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-utl::info FLW 66 "$swapped cells changed flavour"
-figures "after the ECO"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the nets whose pins changed, moved or took another master
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set removed [expr {[dict size $before] - [llength [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] ? 1 : [continue]}}]]}]
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 66 [format "ECO: %d cells new or changed, %d moved, %d removed, %d nets to route again" \
+  [llength $changed] $moved $removed [dict size $touched]]
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $out_dir/5_3_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
 write_db $::env(OUT_DB)
+
+# the result, extracted in a session of its own
+exec env IN_DB=$::env(OUT_DB) OUT_SPEF=$out_dir/5_3_eco.spef \
+  openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+read_parasitics $out_dir/5_3_eco.spef
+figures "after the ECO"

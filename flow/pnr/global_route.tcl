@@ -17,9 +17,29 @@ set_global_routing_layer_adjustment M3-$top_layer 0.25
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT_DIR)/5_1_congestion.rpt -verbose
 
+# The top's tree was balanced on placement estimates short of the lanes'
+# register arrival. Its groups are now delayed to that arrival as global
+# routing gives it.
+if {[info exists ::env(LANE_LATENCY)]} {
+  source [file dirname [info script]]/clock_balance.tcl
+  set balance_parasitics -global_routing
+  set delay_prefix clock_trim
+  set block [ord::get_db_block]
+  estimate_parasitics -global_routing
+  worst_slack -max
+  set lanes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set lane_mean 0
+  foreach lane $lanes {
+    set lane_mean [expr {$lane_mean + [clock_arrival [get_pins [$lane getName]/clk] clk $corner] / [llength $lanes]}]
+  }
+  set goal [expr {$lane_mean + $::env(LANE_LATENCY)}]
+  utl::info FLW 51 [format "lane clock pins at %.1f ps at global route, the top's flops go to %.1f ps" $lane_mean $goal]
+  trim [$block findNet clk_regs_root] clk $goal
+}
+
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -max_wire_length 150 -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_repair.rpt

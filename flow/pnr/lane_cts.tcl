@@ -141,7 +141,7 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 # the stitched chains leave long scan nets unbuffered
-repair_design
+repair_design -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 12 -repair_tns 100

@@ -11,7 +11,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 
 # legalisation, where port and wire buffers that global placement left in the
 # top's channels move up to 200 um into the spine

@@ -68,21 +68,46 @@ proc serpentine {members} {
 # nets' mean place. Consecutive flops then share their clock path down to
 # the gate or the tree below it, and the early and late derates of the
 # shift path's hold check act only on the short branches they do not share.
-proc clock_net_order {flops} {
+# The nets run out from the chain's pins and back on each side, taking every
+# other net on the way out and the rest on the way back, so that the chain
+# starts and ends at the nets nearest its pins.
+proc clock_net_order {flops pin_x} {
   set nets [dict create]
   foreach inst $flops {
     dict lappend nets [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set keyed {}
+  set west {}
+  set east {}
   foreach {net members} $nets {
     set mean [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 0}]] / [llength $members]}]
-    lappend keyed [list $mean $net]
+    if {$mean < $pin_x} {
+      lappend west [list [expr {$pin_x - $mean}] $net]
+    } else {
+      lappend east [list [expr {$mean - $pin_x}] $net]
+    }
   }
   set ordered {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    lappend ordered {*}[serpentine [dict get $nets [lindex $entry 1]]]
+  foreach side [list $west $east] {
+    set out {}
+    set back {}
+    foreach entry [lsort -real -index 0 $side] {
+      if {[llength $out] == [llength $back]} {
+        lappend out [lindex $entry 1]
+      } else {
+        set back [linsert $back 0 [lindex $entry 1]]
+      }
+    }
+    foreach net [concat $out $back] {
+      lappend ordered {*}[serpentine [dict get $nets $net]]
+    }
   }
   return $ordered
+}
+
+proc pin_x {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
 }
 set by_clock_net [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_net"}]
 foreach {clock flops} $domains {
@@ -98,7 +123,8 @@ foreach {clock flops} $domains {
   }
 
   if {$by_clock_net} {
-    set flops [clock_net_order $flops]
+    set chain [lindex $chains 0]
+    set flops [clock_net_order $flops [expr {([pin_x "scan_in\[$chain\]"] + [pin_x "scan_out\[$chain\]"]) / 2}]]
   } else {
     set flops [lsort -integer -command {apply {{a b} {
       expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
@@ -124,6 +150,13 @@ foreach {clock flops} $domains {
       expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
     if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       set net [net_of_output [[lindex $loads 0] findITerm Y]]
+    } elseif {[llength $loads] == 0} {
+      # an unread port has no buffer: the chain start gets one
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$chain"]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm Y] connect $net
     }
     # each QN feeds the next SI, so the shifted data inverts at every stage
     foreach inst $ordered {
@@ -164,6 +197,30 @@ foreach {clock flops} $domains {
       remove_if_unloaded $old
     }
     utl::info FLW 21 "scan chain $chain on $clock: [llength $ordered] flops"
+  }
+}
+
+# Global placement draws a port's buffer towards its far end, which left
+# the wire from the buffer to the pin unbuffered. Each scan port's buffer
+# goes to its pin, and the tree stage legalises it and repairs the wire
+# behind it.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax] - $width) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax] - $height) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -199,6 +199,9 @@ foreach name $register_nets {
 # Register trees of clk from the taps and of pclk from its port. The tree
 # builder's own latency balancing looks for clock paths that start on a tap
 # net, finds none and warns at every sink, so the trees are balanced below.
+# Dummy loads that balanced leaves on placement estimates made the reset
+# synchroniser's leaf 100 ps late once routed; leaves are trimmed at global
+# route instead.
 utl::info FLW 43 "register trees on [llength $register_nets] nets"
 suppress_message CTS 179
 clock_tree_synthesis \
@@ -210,7 +213,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 25 \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L \
   -macro_clustering_size 2 \
-  -macro_clustering_max_diameter 30
+  -macro_clustering_max_diameter 30 \
+  -dont_use_dummy_load
 
 # A gate on a root-level tap is that tap's only sink, which the tree builder
 # skips; the wire from the tap beside the root to a column gate 300 um away
@@ -248,168 +252,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean of early and late arrival of the rising clock edge at a pin, in ps.
-# The corner and clock of a path are read from its tag.
-proc clock_arrival {pin clock corner} {
-  global corners
-  set vertex [lindex [$pin vertices] 0]
-  set early {}
-  set late {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene path_clock]
-          && $path_clock eq $clock && ($scene eq $corner || [llength $corners] == 1)} {
-        lappend [expr {$side eq "min" ? "early" : "late"}] [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $early] || ![llength $late]} {
-    utl::error FLW 44 "no $clock arrival at [get_full_name $pin] at $corner"
-  }
-  expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}
-}
+source [file dirname [info script]]/clock_balance.tcl
 
-# arrival at every flop of a clock, by odb pin; the slack query brings the
-# path search up to date
-proc flop_arrivals {clock corner} {
-  worst_slack -max
-  set arrivals [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      dict set arrivals $iterm [clock_arrival $pin $clock $corner]
-    }
-  }
-  return $arrivals
-}
-
-# flop clock pins below a clock pin, through buffers and clock gates
-proc flops_below {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF)} $master]} {
-    return [list $iterm]
-  }
-  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return {}
-  }
-  set flops {}
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal] && [[$load getMTerm] getName] in {A CLK}} {
-      lappend flops {*}[flops_below $load]
-    }
-  }
-  return $flops
-}
-
-# clock gate pins below a net, through buffers only
-proc gates_below {net} {
-  set gates {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] ni {A CLK}} {
-      continue
-    }
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend gates $load
-    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend gates {*}[gates_below [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $gates
-}
-
-# points where a delay moves one group of flops: each clock gate, and each
-# buffer or flop whose tree holds no clock gate
-proc delay_points {net} {
-  set points {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] ni {A CLK}} {
-      continue
-    }
-    set inst [$load getInst]
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
-        && [llength [gates_below [$output getNet]]]} {
-      lappend points {*}[delay_points [$output getNet]]
-    } elseif {[llength [flops_below $load]]} {
-      lappend points $load
-    }
-  }
-  return $points
-}
-
-proc insert_delay {iterm count} {
-  global block delay_master
-  lassign [[$iterm getInst] getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set net [$iterm getNet]
-    set name clock_delay_[incr ::delay_count]
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $iterm connect $output
-  }
-}
-
-proc group_means {points clock} {
-  global corner
-  estimate_parasitics -placement
-  set arrivals [flop_arrivals $clock $corner]
-  lmap point $points {
-    set times [lmap flop [flops_below $point] {dict get $arrivals $flop}]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-  }
-}
-
-# Each group of flops below a clock net is delayed to the latest group, and
-# at least to the goal. Gated nets are balanced first, so that a gate moves
-# as one group. The step of a delay buffer is measured after each pass.
-proc balance {net clock goal} {
-  global delay_step
-  foreach gate [gates_below $net] {
-    balance [[[$gate getInst] findITerm GCLK] getNet] $clock 0
-  }
-  set points [delay_points $net]
-  if {[llength $points] < 2 && $goal == 0} {
-    return
-  }
-  set means [group_means $points $clock]
-  set target [tcl::mathfunc::max $goal {*}$means]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set counts [lmap mean $means {expr {max(0, int(($target - $mean) / $delay_step + 0.3))}}]
-    set inserted [tcl::mathop::+ {*}$counts]
-    utl::info FLW 45 [format "%s: %d groups from %.1f to %.1f ps, target %.1f ps, %d delay buffers of %.1f ps" \
-      [$net getName] [llength $points] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $inserted $delay_step]
-    if {!$inserted} {
-      break
-    }
-    foreach point $points count $counts {
-      insert_delay $point $count
-    }
-    set before $means
-    set means [group_means $points $clock]
-    set added 0.0
-    foreach old $before new $means count $counts {
-      set added [expr {$added + ($count ? $new - $old : 0.0)}]
-    }
-    set delay_step [expr {max(5.0, $added / $inserted)}]
-  }
-}
-
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_count 0
-set delay_step 25.0
 
 # the top's flops go to the lanes' register arrival at the first corner,
 # after a slack query brings the path search up to date
@@ -418,7 +262,9 @@ set lane_mean 0
 foreach lane $lanes {
   set lane_mean [expr {$lane_mean + [clock_arrival [get_pins [$lane getName]/clk] clk $corner] / [llength $lanes]}]
 }
-set goal [expr {$lane_mean + $::env(LANE_LATENCY)}]
+# The goal stops 30 ps short, since global routing moves the tree by tens of
+# picoseconds and its stage can only delay the leaves further.
+set goal [expr {$lane_mean + $::env(LANE_LATENCY) - 30}]
 utl::info FLW 46 [format "lane clock pins at %.1f ps, the top's flops go to %.1f ps" $lane_mean $goal]
 
 # The groups of the top's flops are first balanced to the latest of them.
@@ -482,7 +328,7 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 # the stitched chains leave long scan nets unbuffered
-repair_design
+repair_design -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 12 -repair_tns 100

@@ -44,8 +44,11 @@ for {set k 0} {$k < 8} {incr k} {
 # repair buffers that the spine cannot hold; the central south channel also
 # holds the clk pin's buffer (rows named clk_pin_row), which drives the trunk
 # so that the port's own weak driver sees only a short wire.
+# The grid keeps its vias 0.54 um off the lanes, so a row rail on that line
+# has none; the rows keep one row height more off the lanes' north and south
+# edges.
 set halo 0.54
-cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_rows -halo_width_x $halo -halo_width_y [expr {$halo + 0.27}]
 set channel_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -86,7 +89,9 @@ place_pin -pin_name clk -layer M7 -location [list [expr {round($centre_x / 0.064
   -pin_size {0.032 0.128} -force_to_die_boundary
 set_io_pin_constraint -region bottom:$channel_x0-$channel_x1 -pin_names $south
 set_io_pin_constraint -region top:$channel_x0-$channel_x1 -pin_names $north
-place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance 1 -min_distance_in_tracks \
+# M7 pins on neighbouring tracks break its spacing rule, so the pins keep
+# to M3 and M5
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks \
   -group_pins [lsort -dictionary [lsearch -all -inline $pins s_axis_tdata*]] \
   -group_pins [lsort -dictionary [lsearch -all -inline $pins m_axis_tdata*]]
 
