@@ -4,6 +4,21 @@ set top $::env(DESIGN_NAME)
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $top
 
+# memory word widths, before synthesis widens the words
+set memories {}
+if {[env_var_equals SYNTH_MEMORY_WORD_NAMES 1]} {
+  foreach line [split [tee -q -s result.string dump m:*] "\n"] {
+    if {[regexp {^module \\?(\S+)$} $line -> module]} {
+      continue
+    }
+    if {[regexp {^\s*memory (.*)\\(\S+)$} $line -> geometry name]} {
+      set width 1
+      regexp {width (\d+)} $geometry -> width
+      lappend memories $module $name $width
+    }
+  }
+}
+
 # generic synthesis, module by module
 synth -top $top -run :check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v {*}$::env(SYNTH_ARGS)
 chformal -remove
@@ -12,6 +27,42 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # flops keep their register names
 splitnets
+
+# Where every port of a memory reaches a whole group of words, synthesis
+# widens the memory to one word per group, and its registers then carry a bit
+# index across the group. They are renamed to the word and bit of the RTL's
+# array, through a temporary name because the old and new names overlap.
+foreach {module name width} $memories {
+  yosys cd $module
+  set bits {}
+  foreach wire [tee -q -s result.string select -list w:*] {
+    set wire [string range $wire [expr {[string first / $wire] + 1}] end]
+    if {[string equal -length [string length $name] $name $wire] &&
+        [regexp {^\[(\d+)\]\[(\d+)\]$} [string range $wire [string length $name] end] -> group bit]} {
+      lappend bits $group $bit
+    }
+  }
+  set group_width 0
+  foreach {group bit} $bits {
+    set group_width [expr {max($group_width, $bit + 1)}]
+  }
+  if {$group_width > $width && $group_width % $width == 0} {
+    set factor [expr {$group_width / $width}]
+    set renames {}
+    foreach {group bit} $bits {
+      lappend renames [format {%s[%d][%d]} $name $group $bit] \
+                      [format {%s[%d][%d]} $name [expr {$group * $factor + $bit / $width}] [expr {$bit % $width}]]
+    }
+    foreach {wire renamed} $renames {
+      yosys rename $wire $renamed.widened
+    }
+    foreach {wire renamed} $renames {
+      yosys rename $renamed.widened $renamed
+    }
+  }
+  yosys cd
+}
+
 yosys rename -wire -suffix _reg t:*DFF*
 
 # The arithmetic building blocks are dissolved into their parents, so that
