@@ -271,3 +271,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - top synthesis with memory registers named by word (:doc:`top_rtl_names`)
+     - 1f191b4, ``make synth-top NUM_CORES=2``; ``signoff run ... --only rtl -j 2``
+     - top
+     - synthesis; rtl on a database read from the netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24,519 cells, as at 4096584

@@ -86,10 +86,13 @@ Open items, each in `signoff/pending` or below:
 - Top gate-level runs: 0 of 24, from two random starts, on the register-file
   model's read-and-write check inside a lane (which runs as RTL at the top)
   before the lane's reset has acted. The lane's own gate-level runs pass.
-- Top `rtl`: the random-cycle comparison of the top's final netlist with the
-  RTL finds 65 of 101 outputs and 1,186 registers differing (the column
-  queues, the report path and the ingress), while the equivalence with the
-  synthesised netlist passes. The cause was not found.
+- Top `rtl`: the final layout still carries the names that synthesis gave
+  the registers of three widened memories (the merge's sums, the ingress
+  credits and holds). They found no partner in the RTL, and 65 of 101
+  outputs differed over random cycles. Synthesis now names them by the
+  RTL's word and bit, and the check passes on a database read from the new
+  netlist (run record "Register names of the top's memories"). The top
+  has to be laid out again.
 - The lane's 0.9 ps setup miss and its slew misses: two ECO forms were tried
   and dropped (`runs/lane_eco.rst`).
 - The lane's static drop is 1.22% against 1.0%, highest beside the weight
