@@ -70,7 +70,9 @@ build/%/synth/1_synth.v: build/%/synth/inputs.sha256
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  $(abspath $(@D))/orfs/1_2_yosys.v
 	cp $(@D)/orfs/reports/synth_cells.txt $(@D)/cells.txt
-	cp $(@D)/orfs/1_2_yosys.v $@
+	@# an unchanged netlist keeps its date, and its stamp takes that date,
+	@# so that the stages after synthesis stand
+	@if cmp -s $(@D)/orfs/1_2_yosys.v $@; then touch -r $@ $<; else cp $(@D)/orfs/1_2_yosys.v $@; fi
 	@cat $(@D)/cells.txt
 
 # The netlist does not depend on the constraints, which the flow reads as they

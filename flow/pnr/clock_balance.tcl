@@ -177,9 +177,13 @@ proc trim {net clock goal} {
     if {!$inserted} {
       break
     }
+    # the new buffers are legalised and routed before the next measure
+    global_route -start_incremental
     foreach point $points count $counts {
       insert_delay $point $count
     }
+    detailed_placement
+    global_route -end_incremental
     set before $means
     set means [group_means $points $clock]
     set added 0.0

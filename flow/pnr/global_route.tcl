@@ -13,28 +13,21 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
 
+# the top's clock tree has steps of its own before and after routing
+set top_tree [info exists ::env(LANE_LATENCY)]
+set tree_nets {}
+set other_clock_nets {}
+if {$top_tree} {
+  source [file dirname [info script]]/top_route_clock.tcl
+  route_tree_high
+}
+
 # routing
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT_DIR)/5_1_congestion.rpt -verbose
 
-# The top's tree was balanced on placement estimates short of the lanes'
-# register arrival. Its groups are now delayed to that arrival as global
-# routing gives it.
-if {[info exists ::env(LANE_LATENCY)]} {
-  source [file dirname [info script]]/clock_balance.tcl
-  set balance_parasitics -global_routing
-  set delay_prefix clock_trim
-  set block [ord::get_db_block]
-  estimate_parasitics -global_routing
-  worst_slack -max
-  set lanes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-  set lane_mean 0
-  foreach lane $lanes {
-    set lane_mean [expr {$lane_mean + [clock_arrival [get_pins [$lane getName]/clk] clk $corner] / [llength $lanes]}]
-  }
-  set goal [expr {$lane_mean + $::env(LANE_LATENCY)}]
-  utl::info FLW 51 [format "lane clock pins at %.1f ps at global route, the top's flops go to %.1f ps" $lane_mean $goal]
-  trim [$block findNet clk_regs_root] clk $goal
+if {$top_tree} {
+  trim_to_lanes
 }
 
 # electrical and timing repair on global-route parasitics
@@ -50,6 +43,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_timing.rpt
 
+foreach net $other_clock_nets {
+  $net setSigType CLOCK
+}
 write_db $::env(OUT_DB)
 
 # reports

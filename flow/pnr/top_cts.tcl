@@ -119,15 +119,42 @@ $pin_buffer setLocation [expr {[$row_box xMin] + round(double($pin_x - [$pin_cel
 $pin_buffer setPlacementStatus FIRM
 set trunk_net [connect_driver $pin_buffer $trunk]
 
+# a repeater halfway up the trunk, on the central channel's rows
+set trunk_y [expr {([$row_box yMin] + $spine_centre) / 2}]
+set trunk_row ""
+foreach row [$block getRows] {
+  if {[string match channel1_row_* [$row getName]] && ($trunk_row eq ""
+      || abs([[$row getBBox] yMin] - $trunk_y) < abs([[$trunk_row getBBox] yMin] - $trunk_y))} {
+    set trunk_row $row
+  }
+}
+if {$trunk_row eq ""} {
+  utl::error FLW 52 "no channel row for the trunk repeater"
+}
+set trunk_box [$trunk_row getBBox]
+set trunk_repeater [odb::dbInst_create $block $pin_cell clk_trunk]
+$trunk_repeater setOrient [$trunk_row getOrient]
+$trunk_repeater setLocation [expr {[$trunk_box xMin] + round(double($pin_x - [$pin_cell getWidth] / 2 - [$trunk_box xMin]) / $site) * $site}] [$trunk_box yMin]
+$trunk_repeater setPlacementStatus FIRM
+set trunk_upper [connect_driver $trunk_repeater $trunk_net]
+
 # H-tree: each buffer sits midway between the lane columns that it drives
 set column_master BUFx12f_ASAP7_75t_L
 set root [place_tree_buffer clk_root $tree_master [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]]
-set root_net [connect_driver $root $trunk_net]
-set tree_nets [list $trunk $trunk_net $root_net]
+set root_net [connect_driver $root $trunk_upper]
+set tree_nets [list $trunk $trunk_net $trunk_upper $root_net]
+# The 204 um from the root to each pair buffer is split by a repeater: at
+# global route the whole span took 150 ps against 95 ps estimated.
+set root_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
 foreach side {west east} first {0 2} {
   set pair_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+  # halfway lies an inner column's buffer, so the repeater stands 4 um towards the root
+  set repeater_x [expr {($root_x + $pair_x) / 2 + ($root_x > $pair_x ? 4 : -4) * $dbu}]
+  set repeater [place_tree_buffer clk_${side}_repeater $tree_master $repeater_x]
+  set repeater_net [connect_driver $repeater $root_net]
+  lappend tree_nets $repeater_net
   set pair [place_tree_buffer clk_$side $tree_master $pair_x]
-  set pair_net [connect_driver $pair $root_net]
+  set pair_net [connect_driver $pair $repeater_net]
   lappend tree_nets $pair_net
   foreach x [lrange $column_x $first [expr {$first + 1}]] {
     set column [place_tree_buffer clk_column[lsearch $column_x $x] $column_master $x]
