@@ -21,6 +21,13 @@ test-lane:
 cases:
 	python3 model/gen_cases.py
 
+# the model's tracking against the true subspace, in steady state and after
+# a subband has been quiet long enough for its P to saturate
+.PHONY: tracking
+tracking:
+	python3 model/tracking.py
+	python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB --quiet-after 400 --quiet 1000 --snapshots 1800
+
 # synthesis
 # Synthesis maps to LVT and RVT only. SLVT is left to timing repair after
 # placement, so that it goes only where slack needs it, under its 28% cap.

@@ -16,41 +16,82 @@ def subspace_error(weights, steering):
     return float(np.sqrt(max(0.0, 1.0 - cosines.min() ** 2))), float(np.sqrt(np.sum(1.0 - cosines ** 2)))
 
 
+class Reference:
+    # the same recursion in double precision, from the same initial state
+    def __init__(self, beta):
+        initial = arithmetic.Weights.initial()
+        self.beta = beta / 32768
+        self.weights = (initial.real + 1j * initial.imag) / 32768
+        self.matrix = np.eye(arithmetic.RANKS, dtype=complex)
+
+    def step(self, x_real, x_imag):
+        x = (x_real + 1j * x_imag) / 32768
+        y = self.weights.conj().T @ x
+        h = self.matrix @ y
+        d = self.beta + np.vdot(y, h).real
+        g = h / d
+        self.matrix = (self.matrix - np.outer(g, h.conj())) / self.beta
+        self.matrix = (self.matrix + self.matrix.conj().T) / 2
+        e = x - self.weights @ y
+        self.weights = self.weights + np.outer(e, g.conj())
+
+    def error(self, steering):
+        return subspace_error(self.weights, steering)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--snapshots", type=int, default=400)
-    parser.add_argument("--beta", type=int, default=0x7EB8)
-    parser.add_argument("--inv-beta", type=int, default=0x40A5)
+    parser.add_argument("--beta", type=lambda text: int(text, 0), default=0x7EB8)
+    parser.add_argument("--inv-beta", type=lambda text: int(text, 0), default=0x40A5)
     parser.add_argument("--adapt", type=int, default=1)
     parser.add_argument("--amplitude", type=float, default=0.1)
     parser.add_argument("--noise", type=float, default=0.01)
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--limit", type=float, default=0.2)
+    parser.add_argument("--quiet-after", type=int, default=0,
+                        help="snapshots of signal ahead of the quiet stretch")
+    parser.add_argument("--quiet", type=int, default=0, help="zero snapshots in the quiet stretch")
     args = parser.parse_args()
 
     scene = Scene(np.random.default_rng(args.seed), amplitude=args.amplitude, noise=args.noise)
     weights = arithmetic.Weights.initial()
     matrix = arithmetic.Matrix.initial()
+    reference = Reference(args.beta)
     start = subspace_error(weights, scene.steering)
+    zero = np.zeros(arithmetic.ELEMENTS, dtype=np.int64)
+
+    # the quiet stretch takes snapshots quiet_after + 1 to quiet_after + quiet
+    quiet_end = args.quiet_after + args.quiet
+    marks = {25, 50, 100, 200, args.snapshots}
+    if args.quiet:
+        marks |= {args.quiet_after, quiet_end}
+        marks |= {quiet_end + k for k in (1, 10, 50, 100, 200, 400, 1000)}
 
     checkpoints = {}
     exponents = []
     for n in range(1, args.snapshots + 1):
-        x_real, x_imag = scene.snapshot()
+        if args.quiet_after < n <= quiet_end:
+            x_real, x_imag = zero, zero
+        else:
+            x_real, x_imag = scene.snapshot()
         y = arithmetic.project(weights, x_real, x_imag)
         snapshot_gain = arithmetic.gain(matrix, y, args.beta, args.inv_beta, args.adapt, 0)
         exponents.append(snapshot_gain.exponent)
         weights, matrix, _, _ = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
-        if n in (25, 50, 100, 200) or n == args.snapshots:
-            checkpoints[n] = subspace_error(weights, scene.steering)
+        reference.step(x_real, x_imag)
+        if n in marks:
+            checkpoints[n] = subspace_error(weights, scene.steering) + reference.error(scene.steering)[:1]
 
     column_norms = np.sqrt(((weights.real ** 2 + weights.imag ** 2).sum(axis=0))) / 32768
     print(f"sources {np.degrees(scene.angles).round(1).tolist()} deg, amplitude {args.amplitude}, noise {args.noise}")
     print(f"beta 0x{args.beta:04X}, inv_beta 0x{args.inv_beta:04X}, adapt {args.adapt}")
-    print(f"{'snapshots':>10} {'largest sin':>12} {'projector':>10}")
-    print(f"{0:>10} {start[0]:>12.4f} {start[1]:>10.4f}")
-    for n, (largest, frobenius) in sorted(checkpoints.items()):
-        print(f"{n:>10} {largest:>12.4f} {frobenius:>10.4f}")
+    if args.quiet:
+        print(f"zero snapshots {args.quiet_after + 1} to {quiet_end}")
+    print(f"{'snapshots':>10} {'largest sin':>12} {'projector':>10} {'reference':>10}")
+    print(f"{0:>10} {start[0]:>12.4f} {start[1]:>10.4f} {start[0]:>10.4f}")
+    for n, (largest, frobenius, floating) in sorted(checkpoints.items()):
+        print(f"{n:>10} {largest:>12.4f} {frobenius:>10.4f} {floating:>10.4f}")
     print(f"column norms {column_norms.round(3).tolist()}, exponent range {min(exponents)} to {max(exponents)}")
 
     final = checkpoints[args.snapshots][0]
