@@ -8,7 +8,7 @@ reason for leaving the plan as it was. Runs named in the last column are those
 of the verification plan (:doc:`verification`, Runs). A stage or script that
 does not exist yet is marked as planned.
 
-R13 came from a second reading of the plan.
+R13 and R14 came from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,22 @@ R13 came from a second reading of the plan.
        ingress, :doc:`interface`, Snapshot ingress). The column arbiter
        grants a whole sweep at a time.
      - ``windows`` (overlapping windows on one column)
+   * - R14
+     - A subband gets only zero snapshots at ``beta`` = 0.97. Each pass
+       multiplies its P by ``inv_beta``, so its parts saturate one by one
+       (in five scenes, the first after 173 to 210 passes and the last
+       after 298 to 432), and P is left indefinite, with eigenvalues from -295 to 551 at the
+       2^-24 scale after 1,000 passes. When signal returns, the denominator
+       falls to 0 or below, so ``d`` = 1, ``E`` = 0 and every gain
+       saturates. The weights do not recover: the largest principal angle
+       sine is 0.028 before the quiet stretch and 0.996 after 400 snapshots
+       of signal again, against 0.2, while the double-precision recursion
+       returns to 0.031.
+     - serious
+     - Not fixed yet. P needs a bound in this specification, the model and
+       the RTL that keeps the turnaround at 21 edges. Until then the RTL
+       matches the model in this state, and an ``INIT`` of the subband
+       restores P and W to their initial values.
+     - ``make tracking`` (fails, listed as pending); the quiet stretch of
+       run ``adapt``, bit-exact against the model
+       (``signoff run signoff/ahm_top.toml --only design,bench``)

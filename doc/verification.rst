@@ -134,7 +134,12 @@ Runs
        ``m_axis_tready`` held low from the end of one window until the next
        is collected, so that its check starts with the fault queue full
    * - ``adapt``
-     - ``adapt`` = 0 on same-subband pairs
+     - ``adapt`` = 0 on same-subband pairs. Then subband 0 runs at
+       ``beta`` = 0.97 (``BETA`` = 0x41FB7C29) through 16 snapshots of signal,
+       1,000 zero snapshots, in which every part of its P saturates, and 16
+       of signal again, in which the denominator stays at 0 or below. A
+       snapshot of subband 8 after every 100 zero snapshots takes the
+       saturated P through ``u_pmat`` as well as the forward
    * - ``init``
      - initialisation of one subband against a snapshot of it in flight and
        queued, and of every subband
@@ -156,3 +161,16 @@ and each lane, the mean spacing of the lane's report edges inside the phase is
 taken; ``snapshot_cycles`` is the mean over the lanes of the worse phase, and
 ``msnapshots_per_s`` is ``8000 / (snapshot_cycles * period_ns)``.
 ``ranks_per_cycle`` is ``ahm_pkg::RANKS_PER_CYCLE``.
+
+Tracking
+--------
+
+``make tracking`` runs the model's tracking check (``model/tracking.py``). It
+feeds one subband with four plane waves on a half-wavelength array (amplitude
+0.1, noise 0.01, seed 11), runs the fixed-point recursion from the initial
+state, and measures the largest principal angle between the tracked weights
+and the true subspace, as a sine. The check fails above 0.2. The same
+snapshots also drive the recursion in double precision, whose figure is
+printed beside it as ``reference``. The first run uses the ``BETA`` reset
+values over 400 snapshots. The second uses ``beta`` = 0.97 over 1,800
+snapshots, of which 401 to 1,400 are zero.

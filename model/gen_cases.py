@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from stimulus import Scene, pack_beats
-from timing import CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
+from timing import CFG, CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
 from top import RESET_APB, RESET_MAIN, Model, Stimulus
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -14,6 +14,10 @@ CASES = os.path.join(HERE, "..", "tests", "cases")
 RELEASE = 300100
 FIRST_ACCESS = 34
 TAIL = 64
+
+QUIET_BETA = 0x41FB7C29
+QUIET_SIGNAL = 16
+QUIET_SNAPSHOTS = 1000
 
 ID = 0x000
 CTRL = 0x004
@@ -413,7 +417,42 @@ def adapt():
     edge = pclk_after(model.stimulus.last_edge)
     stimulus.add_access(edge, 0, LANE_CFG)
     stimulus.add_access(0, 0, LANE_CFG + 4)
+    quiet_subband(carrier, stimulus)
     return stimulus
+
+
+def quiet_subband(carrier, stimulus):
+    # Subband 0 gets zero snapshots at beta 0.97 until every part of its P has saturated
+    # (about 200 to 430 snapshots), then signal again. A snapshot of subband 8, on the same
+    # lane, every 100 zero snapshots sends the saturated P through u_pmat as well as the forward.
+    model = finish(stimulus)
+    start = model.stimulus.last_edge
+    stimulus.add_access(pclk_after(start), 1, BETA, QUIET_BETA)
+    stimulus.add_access(0, 1, LANE_CFG, 0x00000001)
+    zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
+    sequence = [(0, carrier.beats(0)) for _ in range(QUIET_SIGNAL)]
+    for k in range(QUIET_SNAPSHOTS):
+        sequence.append((0, zero))
+        if k % 100 == 99:
+            sequence.append((8, carrier.beats(8)))
+    for k in range(QUIET_SIGNAL):
+        sequence.append((0, carrier.beats(0)))
+        if k == QUIET_SIGNAL // 2:
+            sequence.append((8, carrier.beats(8)))
+    for k, (subband, beats) in enumerate(sequence):
+        carrier.send(stimulus, start + 200 if k == 0 else 0, subband, 1, beats)
+    model = finish(stimulus)
+
+    # every snapshot of the stretch takes beta 0.97, the quiet ones give d = beta 2^9, and the
+    # denominator reaches 0 or below once signal returns
+    first = min(lane_decisions(model, 0, start))
+    reports = [word for edge, word in model.m_axis if edge > start and word >> 62 == 1 and (word >> 56) & 0x3F == 0]
+    exponents = [(word >> 40) & 0x1F for word in reports]
+    quiet = exponents[QUIET_SIGNAL:QUIET_SIGNAL + QUIET_SNAPSHOTS]
+    returned = exponents[QUIET_SIGNAL + QUIET_SNAPSHOTS:]
+    if (model.access_log[-1]["clk_edge"] + CFG > first + SAMPLE or len(reports) != 2 * QUIET_SIGNAL + QUIET_SNAPSHOTS
+            or set(quiet) != {23} or returned.count(0) < 2):
+        raise RuntimeError("quiet subband missed its regime")
 
 
 def init():
@@ -708,6 +747,18 @@ def reset_apb():
     access(ready, 1, FAULT_LIMIT, 0x00000007)
     access(0, 0, FAULT_LIMIT)
     access(0, 0, SNAPSHOTS)
+    model = finish(stimulus)
+
+    # an access set up at the first pclk edge after the pin rises, while the synchroniser still holds
+    edge = model.access_log[-1]["complete"] + 15
+    fall = pclk_time(edge) + 2500
+    ready = pulse(fall)
+    first = pclk_after_time(fall + 50000)
+    access(first, 1, DEAD_THRESH, 0x44444444)
+    access(0, 0, DEAD_THRESH)
+    model = finish(stimulus)
+    if model.access_log[-2]["setup"] != ready or model.access_log[-2]["complete"] > ready + 8:
+        raise RuntimeError("access missed the synchroniser")
     return stimulus
 
 

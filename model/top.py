@@ -605,8 +605,6 @@ class Model:
             self.pslverr = 0
             self.prdata = 0
             self.ack_sync = [0] * BRIDGE_STAGES
-            if psel and not self.preset_pin.low_at(time):
-                raise RuntimeError(f"apb access {self.apb_index} set up while presetn is in force, pclk edge {m}")
         else:
             request = self.request
             pending = self.pending
@@ -614,7 +612,8 @@ class Model:
                 self.pready = 0
                 self.pslverr = 0
                 self.prdata = 0
-            elif psel and not penable:
+            # an access set up while the synchroniser still held presetn is taken up in its access phase
+            elif psel and not (request or pending or self.pready):
                 _, write, address, data = self.stimulus.accesses[self.apb_index]
                 self.hold = (write, address, data, self.apb_index)
                 self.access_log[self.apb_index]["setup"] = m

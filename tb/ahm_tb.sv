@@ -575,7 +575,7 @@ module ahm_tb;
         fail($sformatf("apb access phase without a setup phase at pclk edge %0d", pclk_edge));
       end
     end
-    apb_last_phase = apb_reset_in_cycle ? PHASE_IDLE : phase;
+    apb_last_phase = seen_presetn ? phase : PHASE_IDLE;
     apb_last_request = request;
 
     // no transfer while presetn holds
