@@ -536,7 +536,10 @@ keep no effect in the ``clk`` domain, and accesses during it fail with
 
 With ``presetn`` low, ``pready`` is low from the instant the pin falls. An
 access whose request had reached the ``clk`` side is completed there in full.
-One that had not is not performed. The ``clk`` domain runs on.
+One that had not is not performed. The ``clk`` domain runs on. An access set
+up after the pin rises but while the synchroniser still holds the ``pclk``
+side in reset waits in its access phase, and is taken up as a setup at the
+first edge after the release.
 
 Where requests meet
 -------------------

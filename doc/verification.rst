@@ -139,7 +139,11 @@ Runs
        1,000 zero snapshots, in which every part of its P saturates, and 16
        of signal again, in which the denominator stays at 0 or below. A
        snapshot of subband 8 after every 100 zero snapshots takes the
-       saturated P through ``u_pmat`` as well as the forward
+       saturated P through ``u_pmat`` as well as the forward. Meanwhile
+       subband 7 takes two weak snapshots and then, with ``adapt`` = 0,
+       16 sums of Walsh columns whose ``hQ_3`` lies less than 32 below a
+       rounding step before it is rounded, and whose ``d`` lies so close
+       below a power of two that one more step of ``hQ_3`` would raise ``E``
    * - ``init``
      - initialisation of one subband against a snapshot of it in flight and
        queued, and of every subband
@@ -148,7 +152,8 @@ Runs
        the first cycle after
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic and mid-access, with an access in the
-       first cycle after
+       first cycle after the synchroniser releases, and one set up at the
+       first ``pclk`` edge after the pin rises
    * - ``reset_both``
      - both resets at their minimum length, together, in each cycle of an APB
        transfer between the clocks

@@ -4,6 +4,7 @@ import sys
 
 import numpy as np
 
+import arithmetic
 from stimulus import Scene, pack_beats
 from timing import CFG, CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
 from top import RESET_APB, RESET_MAIN, Model, Stimulus
@@ -18,6 +19,7 @@ TAIL = 64
 QUIET_BETA = 0x41FB7C29
 QUIET_SIGNAL = 16
 QUIET_SNAPSHOTS = 1000
+PROBES = 16
 
 ID = 0x000
 CTRL = 0x004
@@ -421,6 +423,55 @@ def adapt():
     return stimulus
 
 
+WALSH = np.array([[-1 if bin(i & r).count("1") % 2 else 1 for r in range(4)] for i in range(64)], dtype=np.int64)
+
+
+def walsh_beats(y):
+    # against the initial weights a sum of Walsh columns projects to exactly y and leaves no residual,
+    # so the weights never move
+    return pack_beats(WALSH @ np.array(y[0], dtype=np.int64), WALSH @ np.array(y[1], dtype=np.int64))
+
+
+def h_sums(matrix, y):
+    # the sums of h = P y ahead of rounding, a row of y_I then y_Q for each candidate
+    sums = np.zeros_like(y)
+    for r in range(4):
+        for c in range(4):
+            real, imag = matrix.entry(r, c)
+            sums[:, r] += real * y[:, c] - imag * y[:, 4 + c]
+            sums[:, 4 + r] += real * y[:, 4 + c] + imag * y[:, c]
+    return sums
+
+
+def boundary_probes(matrix, beta, count, seed):
+    # Projections whose hQ_3 sum lies less than 32 below a rounding step, and whose denominator is so
+    # close below a power of two that one more step of hQ_3 raises E. Most of y is in yQ_3, the rest is
+    # spread so that the energy lands on the boundary.
+    rng = np.random.default_rng(seed)
+    scale = np.mean(matrix.diagonal) / 2 ** 24
+    probes = []
+
+    def exponents(y):
+        h = np.clip((h_sums(matrix, y) + 2048) >> 12, -2 ** 31, 2 ** 31 - 1)
+        energy = (y * h).sum(axis=1)
+        denominators = [np.clip(beta * 512 + ((energy + extra + 2048) >> 12), 1, 2 ** 32 - 1)
+                        for extra in (0, y[:, 7])]
+        return [np.floor(np.log2(d)).astype(int) for d in denominators]
+
+    while len(probes) < count:
+        y = np.zeros((200000, 8), dtype=np.int64)
+        y[:, 7] = rng.integers(2000, 30000, size=len(y))
+        gap = 2.0 ** (exponents(y)[0] + 1) - beta * 512 - (y[:, 7] ** 2) * scale
+        direction = rng.standard_normal((len(y), 7))
+        direction /= np.linalg.norm(direction, axis=1, keepdims=True)
+        y[:, :7] = np.rint(direction * np.sqrt(np.maximum(gap, 0) / scale)[:, None])
+        below, above = exponents(y)
+        low = (h_sums(matrix, y)[:, 7] + 2048) & 4095
+        fits = (below != above) & (low >= 4064) & (np.abs(y).sum(axis=1) <= 32767)
+        probes.extend((list(map(int, row[:4])), list(map(int, row[4:]))) for row in y[fits])
+    return probes[:count]
+
+
 def quiet_subband(carrier, stimulus):
     # Subband 0 gets zero snapshots at beta 0.97 until every part of its P has saturated
     # (about 200 to 430 snapshots), then signal again. A snapshot of subband 8, on the same
@@ -429,10 +480,26 @@ def quiet_subband(carrier, stimulus):
     start = model.stimulus.last_edge
     stimulus.add_access(pclk_after(start), 1, BETA, QUIET_BETA)
     stimulus.add_access(0, 1, LANE_CFG, 0x00000001)
+    beta, inv_beta = QUIET_BETA & 0xFFFF, QUIET_BETA >> 16
+
+    # Meanwhile subband 7 takes two weak snapshots, which leave P with small off-diagonal parts,
+    # then probes at a rounding step of hQ_3 and a power of two of d, with adapt = 0 so that P stays.
+    if model.lanes[7].events[1:]:
+        raise RuntimeError("lane 7 is not in its initial state")
+    weak = [([20, -35, 12, 30], [-25, 18, 40, -22]), ([-30, 14, 33, -18], [27, -40, 16, 35])]
+    matrix = arithmetic.Matrix.initial()
+    for y in weak:
+        matrix = arithmetic.update_matrix(matrix, arithmetic.gain(matrix, y, beta, inv_beta, 1, 0))
+    probes = boundary_probes(matrix, beta, PROBES, 1313)
+    inserts = {2: weak[0], 4: weak[1]}
+    inserts.update({20 + 5 * k: y for k, y in enumerate(probes)})
+
     zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
     sequence = [(0, carrier.beats(0)) for _ in range(QUIET_SIGNAL)]
     for k in range(QUIET_SNAPSHOTS):
         sequence.append((0, zero))
+        if k in inserts:
+            sequence.append((7, walsh_beats(inserts[k])))
         if k % 100 == 99:
             sequence.append((8, carrier.beats(8)))
     for k in range(QUIET_SIGNAL):
@@ -443,6 +510,11 @@ def quiet_subband(carrier, stimulus):
         carrier.send(stimulus, start + 200 if k == 0 else 0, subband, 1, beats)
     model = finish(stimulus)
 
+    # adapt of lane 7 falls between the samples of the second weak snapshot and the first probe
+    samples = [edge + SAMPLE for edge in lane_events(model, 7, "project")]
+    timed_access(stimulus, (samples[1] + samples[2]) // 2, 1, LANE_CFG + 28, 0x00000000)
+    model = finish(stimulus)
+
     # every snapshot of the stretch takes beta 0.97, the quiet ones give d = beta 2^9, and the
     # denominator reaches 0 or below once signal returns
     first = min(lane_decisions(model, 0, start))
@@ -450,9 +522,14 @@ def quiet_subband(carrier, stimulus):
     exponents = [(word >> 40) & 0x1F for word in reports]
     quiet = exponents[QUIET_SIGNAL:QUIET_SIGNAL + QUIET_SNAPSHOTS]
     returned = exponents[QUIET_SIGNAL + QUIET_SNAPSHOTS:]
-    if (model.access_log[-1]["clk_edge"] + CFG > first + SAMPLE or len(reports) != 2 * QUIET_SIGNAL + QUIET_SNAPSHOTS
+    if (model.access_log[-2]["clk_edge"] + CFG > first + SAMPLE or len(reports) != 2 * QUIET_SIGNAL + QUIET_SNAPSHOTS
             or set(quiet) != {23} or returned.count(0) < 2):
         raise RuntimeError("quiet subband missed its regime")
+    probed = [(word >> 40) & 0x3F for edge, word in model.m_axis if word >> 62 == 1 and (word >> 56) & 0x3F == 7]
+    # the weak snapshots update, the probes give the E of their design and update nothing
+    expected = [arithmetic.gain(matrix, y, beta, inv_beta, 0, 0).exponent for y in probes]
+    if len(probed) != 2 + PROBES or probed[2:] != expected or probed[0] < 32 or probed[1] < 32:
+        raise RuntimeError("probes of lane 7 missed their configuration")
 
 
 def init():
