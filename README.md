@@ -38,8 +38,8 @@ named otherwise.
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
 | testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `make test-top` at 6fe080c; lane sign-off run at 41c5a1b |
-| coverage | 90% of lines and branches | top 100% / 99.5%; lane 100% / 99.6% | `make test-top` at 6fe080c; lane sign-off run |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30 (pass); top 25 of 30, control 18 of 20 (open) | `make test-top` at 6fe080c; lane sign-off run |
+| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
 | flat timing | (own check) | SS func -106.6 ps (lane scan outputs to the top's ports), hold +1.6 ps at SS | `make flat-timing` at 41c5a1b |
 | lane size | 54,000 cells planned (bar 81,000 logic cells) | 82,883 cells, 77,215 logic cells | lane sign-off run |
@@ -94,9 +94,10 @@ Open items, each in `signoff/pending` or below:
   and dropped (`runs/lane_eco.rst`).
 - The lane's static drop is 1.22% against 1.0%, highest beside the weight
   macros' clock buffers; the M5 and M6 straps there need to be denser.
-- Top mutants: 25 of 30 (bar 26). The survivors and their reasons are in
-  `signoff/pending`; one (a short APB reset synchroniser) needs the model
-  to support an access while the synchroniser holds.
+- A subband that gets only zero snapshots for a few hundred of its
+  snapshots saturates its P, and the tracker does not recover when signal
+  returns (`make tracking` fails, design review R14). P needs a bound in the
+  specification, the model and the RTL.
 - The lane is 1.44 times its planned cell count and 2.9 times the first
   estimate, so the block holds about 690,000 cells rather than 232,000. The
   floorplan document records the corrected outline.
