@@ -216,14 +216,20 @@ runs/ahm_top_final.png: $(TOP)/final/ahm_top.def $(LANE_VIEWS)/ahm_lane.lef $(ca
 .PHONY: flat-timing
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
-flat_reports := $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),build/flat/$(c)_$(m).rpt))
+FLAT_TOP_FINAL ?= $(TOP)/final
+FLAT_LANE_FINAL ?= $(LANE)/final
+FLAT_SDC ?= $(TOP_SDC)
+FLAT_DIR ?= build/flat
+flat_reports := $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(FLAT_DIR)/$(c)_$(m).rpt))
+flat_inputs := $(FLAT_TOP_FINAL)/ahm_top.odb $(FLAT_TOP_FINAL)/ahm_top.spef \
+  $(FLAT_LANE_FINAL)/ahm_lane.odb $(FLAT_LANE_FINAL)/ahm_lane.spef $(FLAT_SDC) flow/flat/flat_timing.tcl
 
 flat-timing: $(flat_reports)
 
-build/flat/%.rpt: $(TOP)/final/ahm_top.odb $(LANE)/final/ahm_lane.odb $(TOP_SDC) flow/flat/flat_timing.tcl
+$(FLAT_DIR)/%.rpt: $(flat_inputs)
 	@mkdir -p $(@D)
-	CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) TOP_FINAL=$(TOP)/final \
-	  LANE_FINAL=$(LANE)/final SDC=$(TOP_SDC) REPORT=$@.new \
+	CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) TOP_FINAL=$(FLAT_TOP_FINAL) \
+	  LANE_FINAL=$(FLAT_LANE_FINAL) SDC=$(FLAT_SDC) REPORT=$@.new \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/flat/flat_timing.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -30 $(@D)/$*.log; exit 1; }
 	mv $@.new $@

@@ -36,6 +36,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# In shift, scan_en holds SE of every clock gate at 1. The gate's CLK to GCLK
+# arcs are a fall-only arc when "ENA + !ENA * SE", a fall-only arc when
+# "!ENA * !SE" and an unconditional arc with both edges. The timer drops the
+# unconditional arc once the constants make a conditional arc between the
+# same pins true, so with SE at 1 no rising edge passes an open gate. SE is
+# set to a don't-care at every gate, which keeps the unconditional arc, and
+# the arrivals behind the gates are compared with those of func mode below.
+suppress_msg 1521
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+set gate_scan_enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"]
+if {$mode eq "shift"} {
+  set_logic_dc $gate_scan_enables
+}
+
 set out [open $flat_report w]
 puts $out "corner $corner mode $mode"
 # the slack commands give seconds
@@ -46,7 +60,32 @@ puts $out "worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e1
 # clock arrival at each register and macro clock pin, late and early
 set sinks [concat [get_pins -quiet [all_registers -clock_pins]] \
   [get_pins -quiet -hierarchical {*/rclk */wclk}]]
+
+# Arrivals are kept by clock and pin name, so that a macro clock pin that is
+# also listed as a register clock pin counts once. A pin that no clock
+# reaches is kept under an empty clock name.
+proc clock_arrivals {sinks} {
+  set arrivals {}
+  foreach pin $sinks {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+      dict set arrivals {} [get_full_name $pin] {}
+    }
+    foreach clock $clocks {
+      dict set arrivals [get_name $clock] [get_full_name $pin] \
+        [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+  }
+  return $arrivals
+}
+set arrivals [clock_arrivals $sinks]
+
 set failed 0
+if {[dict exists $arrivals {}]} {
+  set unclocked [dict keys [dict get $arrivals {}]]
+  puts $out "[llength $unclocked] register or macro clock pins reached by no clock, such as [lrange $unclocked 0 4]"
+  set failed 1
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set latest -1e9
@@ -55,17 +94,13 @@ foreach clock [all_clocks] {
   set early_last -1e9
   set count 0
   set missing 0
-  foreach pin $sinks {
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [lmap c $clocks {get_name $c}] $name] < 0} {
-      continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
+  set pins [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : {}}]
+  dict for {pin times} $pins {
+    lassign $times late early
     if {![string is double -strict $late] || ![string is double -strict $early]
         || abs($late) == Inf || abs($early) == Inf} {
       if {[incr missing] <= 5} {
-        puts $out "clock $name: no arrival at [get_full_name $pin]"
+        puts $out "clock $name: no arrival at $pin"
       }
       set failed 1
       continue
@@ -73,12 +108,12 @@ foreach clock [all_clocks] {
     incr count
     if {$late > $latest} {
       set latest $late
-      set latest_pin [get_full_name $pin]
+      set latest_pin $pin
     }
     set late_first [expr {min($late_first, $late)}]
     if {$early < $earliest} {
       set earliest $early
-      set earliest_pin [get_full_name $pin]
+      set earliest_pin $pin
     }
     set early_last [expr {max($early_last, $early)}]
   }
@@ -106,10 +141,54 @@ foreach clock [all_clocks] {
     set failed 1
   }
 }
-close $out
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $flat_report.paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $flat_report.paths
+
+# Shift must see the tree of func mode at every clock pin. Both take the same
+# arcs through the gates, so a difference over the tolerance means that
+# scan_en reaches the tree elsewhere.
+if {$mode eq "shift"} {
+  set tolerance 0.5
+  set_case_analysis 0 [get_ports scan_en]
+  set func_arrivals [clock_arrivals $sinks]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set shift_pins [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : {}}]
+    set func_pins [expr {[dict exists $func_arrivals $name] ? [dict get $func_arrivals $name] : {}}]
+    set compared 0
+    set differing 0
+    set largest 0.0
+    foreach pin [lsort -unique [concat [dict keys $shift_pins] [dict keys $func_pins]]] {
+      incr compared
+      if {![dict exists $shift_pins $pin] || ![dict exists $func_pins $pin]} {
+        set pin_difference Inf
+      } else {
+        set pin_difference 0.0
+        foreach shift_time [dict get $shift_pins $pin] func_time [dict get $func_pins $pin] {
+          if {![string is double -strict $shift_time] || ![string is double -strict $func_time]
+              || abs($shift_time) == Inf || abs($func_time) == Inf} {
+            set pin_difference Inf
+          } else {
+            set pin_difference [expr {max($pin_difference, abs($shift_time - $func_time))}]
+          }
+        }
+      }
+      set largest [expr {max($largest, $pin_difference)}]
+      if {$pin_difference > $tolerance} {
+        incr differing
+      }
+    }
+    puts $out [format "clock %s: %d of %d clock pins within %.1f ps of func mode, largest difference %.1f ps" \
+      $name [expr {$compared - $differing}] $compared $tolerance $largest]
+    if {$differing != 0} {
+      puts $out "  FAIL $differing clock pins differ from func mode"
+      set failed 1
+    }
+  }
+  puts $out "clock gates with SE set to a don't-care: [llength $gate_scan_enables]"
+}
+close $out
 
 puts [exec cat $flat_report]
 if {$failed} {
