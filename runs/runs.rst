@@ -271,3 +271,23 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - flat timing with the gates passing the clock in shift (:doc:`own_checks_second`)
+     - 44aff3d, ``make flat-timing`` on the final databases of 41c5a1b
+     - both
+     - flat timing at SS and FF, func and shift
+     - -47.9 (SS func, ingress); +90.6 (SS shift)
+     - -0.77
+     - +1.6 (SS func), -16.3 (FF func), -16.3 (FF shift)
+     - 
+     - 
+     - insertion 610 to 750 ps, skew 140 ps at SS
+   * - idle power on the final databases (:doc:`own_checks_second`)
+     - bf935a5, ``make idle-power`` on the final databases of 41c5a1b
+     - both
+     - 2.90% of the workload's standard-cell power (6.118 against 210.635 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

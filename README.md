@@ -41,19 +41,19 @@ named otherwise.
 | coverage | 90% of lines and branches | top 100% / 99.5%; lane 100% / 99.6% | `make test-top` at 6fe080c; lane sign-off run |
 | mutants | 26 of 30, 14 of 20 in control | lane 29 of 30 (pass); top 25 of 30, control 18 of 20 (open) | `make test-top` at 6fe080c; lane sign-off run |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
-| flat timing | (own check) | SS func -106.6 ps (lane scan outputs to the top's ports), hold +1.6 ps at SS | `make flat-timing` at 41c5a1b |
+| flat timing | (own check) | func: setup -47.9 ps at SS (ingress), hold +1.6 ps at SS and -16.3 ps at FF; shift: setup +90.6 ps at SS, hold +10.1 ps at SS and -16.3 ps at FF | `make flat-timing` at 44aff3d on the final databases of 41c5a1b |
 | lane size | 54,000 cells planned (bar 81,000 logic cells) | 82,883 cells, 77,215 logic cells | lane sign-off run |
 | top size | 32,000 cells planned | 24,519 cells | `make synth-top` at 6fe080c |
 | lane outline | 53% starting utilisation | 193.1 x 146.1 um; 52.0% placed, 56.5% routed (own count) | `make util-lane` at 41c5a1b |
 | top channels | at most 12 um | 11.66 um, spine 30.24 um, die 816 x 331 um; 12.7% of the rows placed, 13.8% final | `make util-top` at 41c5a1b |
-| insertion delay | at most 595 ps | flat 610 to 750 ps at SS (latest a reset synchroniser of the top) | `make flat-timing` at 41c5a1b |
-| skew | at most 100 ps | flat 140 ps at SS, 139 ps at FF; lane alone 86 ps | `make flat-timing`; lane sign-off run |
+| insertion delay | at most 595 ps | flat 610 to 750 ps at SS in both modes (latest a reset synchroniser of the top) | `make flat-timing` at 44aff3d |
+| skew | at most 100 ps | flat 140 ps at SS, 139 ps at FF, in both modes; lane alone 86 ps | `make flat-timing` at 44aff3d; lane sign-off run |
 | lane routing | no overflow, no violation | 0 overflow at global route, 0 router markers | `make final-lane` at 28e29b7 |
 | top routing | no overflow | 0 overflow at global route (M2 18.5%, M4 17.7%); 2 router markers (M7 spacing between the `pclk` pin and its neighbours) | `make route-top` at cc9fcf9 |
 | SLVT share | at most 28% of cells | lane 3.48%, top 0.47% | `make slvt-lane slvt-top` at 41c5a1b |
 | scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean (chain 16: 7,447 flops); routed lane: 4,412 and 4,413 flops | `make scan-sim-top` at a6c10b4; `make scan-sim-lane` at 28e29b7 |
 | four-state reset | no control output unknown after reset | passes on both synthesised netlists | `make xprop` at a6c10b4 |
-| idle power | at most 15% of full load | not measured on the final databases: the script stops on 216 clock-buffer pins whose names it cannot match in the dump (1.33% earlier, on placed databases) | `make idle-power` at a6c10b4; b4f421b |
+| idle power | at most 15% of full load | 2.90% (6.118 mW idle against 210.635 mW, standard cells) | `make idle-power` at bf935a5 on the final databases of 41c5a1b |
 | static IR drop | 1.0% lane, 2.0% top | lane VSS 1.22%, VDD 1.01%; top VSS passes, VDD 16.8% | sign-off runs of both levels |
 | power | (reported) | lane 101.3 mW in the workload, 23.4 mW of it standard cells | lane sign-off run |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN; top: misses listed below (DRC on 558 of 2,788 windows and LVS pass) | `signoff run` on both levels |
@@ -79,10 +79,6 @@ Open items, each in `signoff/pending` or below:
   pin.
 - Top IR drop on VDD: 16.8% at a cell in the channel rows, added in this
   pass, whose grid has not been examined yet (VSS passes).
-- Idle power on the final databases: the script stops before its figure,
-  because 216 clock buffers of the top carry a bracketed index from a
-  hierarchical net in their names, and their pins get no activity from
-  the dump.
 - Top gate-level runs: 0 of 24, from two random starts, on the register-file
   model's read-and-write check inside a lane (which runs as RTL at the top)
   before the lane's reset has acted. The lane's own gate-level runs pass.
