@@ -23,6 +23,7 @@
     "top": "ahm_tb",
     "files": ["tb/ahm_tb.sv"],
     "inc": [],
+    "defines": {"REGFILE_CHECK_ARMED": "ahm_tb.regfile_check_armed"},
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

@@ -21,6 +21,7 @@
       "tb/ahm_tb.sv"
     ],
     "inc": [],
+    "defines": {"REGFILE_CHECK_ARMED": "ahm_tb.regfile_check_armed"},
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -1,4 +1,4 @@
-.PHONY: scan-sim-lane scan-sim-top xprop slvt-lane slvt-top util-lane util-top
+.PHONY: scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top
 
 CHECKS_DIR ?= build/checks
 CHECK_LANE_DB ?= build/ahm_lane/final/ahm_lane.odb
@@ -91,14 +91,46 @@ scan-sim-top: $(CELL_MODELS) $(GATE_MODELS)
 	  env IN_DB=$(CHECK_TOP_DB) OUT_NETLIST=$(CHECKS_DIR)/scan/top/ahm_top.v $(CHECK_OPENROAD) flow/checks/write_netlist.tcl)
 	$(call scan_shift,$(CHECKS_DIR)/scan/top,ahm_top,$(CHECKS_DIR)/scan/top/ahm_top.v $(CHECKS_DIR)/scan/top/ahm_lane.v,-DTOP_LEVEL)
 
-# four-state reset on the synthesised netlists
+# four-state reset on the synthesised netlists, with the macros' read and
+# write check armed once the first reset has ended
 xprop: $(CELL_MODELS) $(GATE_MODELS)
 	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
 	$(call check_step,icarus build,$(CHECKS_DIR)/xprop/build.log,$(XPROP_TIMEOUT),iverilog -g2012 -s reset_tb \
+	  -DREGFILE_CHECK_ARMED=reset_tb.clk_checked \
 	  -o $(CHECKS_DIR)/xprop/reset.vvp $(CELL_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) \
 	  $(MACRO_MODELS) tests/xprop/reset_tb.sv)
 	$(call check_step,reset simulation,$(CHECKS_DIR)/xprop/reset.log,$(XPROP_TIMEOUT),vvp -n $(CHECKS_DIR)/xprop/reset.vvp)
 	$(call show_result,$(CHECKS_DIR)/xprop/reset.log,^xprop,^xprop: PASS)
+
+# register-file models: collisions from a random start stay unreported until
+# the flag is raised, and one collision after it must stop the run with the
+# model's error
+SRAM_CHECK_DIR := $(CHECKS_DIR)/sram
+SRAM_CHECK_RUN := $(SRAM_CHECK_DIR)/obj/Vregfile_check_tb +verilator+rand+reset+2
+sram-check:
+	$(call check_step,verilator build,$(SRAM_CHECK_DIR)/build.log,600,verilator --binary --timing --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique -j $(NUM_CORES) --build-jobs $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	  -DREGFILE_CHECK_ARMED=regfile_check_tb.armed --top-module regfile_check_tb -Mdir $(SRAM_CHECK_DIR)/obj \
+	  tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv tests/sram/regfile_check_tb.sv)
+	@for seed in 1 2 3; do \
+	  log=$(SRAM_CHECK_DIR)/traffic_$$seed.log; \
+	  timeout 60 $(SRAM_CHECK_RUN) +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^regfile check: PASS' $$log; then \
+	    tail -5 $$log >&2; echo "$@: seed $$seed failed with status $$status, log $$log" >&2; exit 1; \
+	  fi; \
+	  echo "$@: seed $$seed, no report before the flag nor in legal traffic after it"; \
+	done
+	@for model in 64x64 128x64; do \
+	  log=$(SRAM_CHECK_DIR)/collide_$$model.log; \
+	  timeout 60 $(SRAM_CHECK_RUN) +verilator+seed+1 +collide=$$model > $$log 2>&1; status=$$?; \
+	  driven=$$(grep -n -m1 'collision driven' $$log | cut -d: -f1); \
+	  reported=$$(grep -n -m1 "fakeregfile_$$model: read and write of address" $$log | cut -d: -f1); \
+	  if [ $$status -eq 0 ] || [ -z "$$driven" ] || [ -z "$$reported" ] || [ $$reported -lt $$driven ]; then \
+	    tail -5 $$log >&2; echo "$@: the collision in fakeregfile_$$model was not reported, status $$status, log $$log" >&2; exit 1; \
+	  fi; \
+	  grep -m1 "fakeregfile_$$model: read and write of address" $$log; \
+	done
+	@echo "sram check: PASS"
 
 # SLVT share
 slvt-lane:

@@ -141,6 +141,11 @@ module ahm_tb;
   int main_reset_edges;
   int main_open_edge;
 
+  // read by the register-file models, whose read and write check starts at
+  // the first release of rst_n after the reset has acted and stays on through
+  // later resets
+  bit regfile_check_armed = 1'b0;
+
   // clk domain state
   int axis_index;
   int ready_run;
@@ -337,6 +342,9 @@ module ahm_tb;
           main_open_edge = NEVER;
         end else begin
           main_open_edge = clk_edge + 4;
+          if (main_reset_edges >= RESET_ACTED_EDGES) begin
+            regfile_check_armed = 1'b1;
+          end
         end
       end
       if (event_mask[event_next][1]) begin

@@ -25,15 +25,15 @@ module fakeregfile_64x64 (
   end
 
   // One address read and written at one edge is outside the design's rules.
-  // The check arms at the first edge with both ports idle, which the design
-  // reaches in reset, so that a random start before reset is not judged.
-  logic armed = 1'b0;
+  // A bench names its flag in REGFILE_CHECK_ARMED and raises it once the
+  // design's reset has acted, because a random start gives the ports any
+  // values before then. Without the define the check is always armed.
+`ifndef REGFILE_CHECK_ARMED
+`define REGFILE_CHECK_ARMED 1'b1
+`endif
 
   always_ff @(posedge rclk) begin
-    if (!ren_in && !wen_in) begin
-      armed <= 1'b1;
-    end
-    if (armed && ren_in && wen_in) begin
+    if (`REGFILE_CHECK_ARMED && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
     end
