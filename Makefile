@@ -109,7 +109,7 @@ early-top: $(TOP_EARLY_INPUT)
 # The bench builds spend most of their time in single-threaded elaboration,
 # so they run beside synthesis and placement rather than ahead of them.
 ci:
-	$(MAKE) -j4 test-top test-lane ci-layout
+	$(MAKE) -j4 test-top test-lane sram-check ci-layout
 
 # CI stops the layout at the placed and stitched lane, so the own checks
 # that need a layout read that database.
@@ -137,4 +137,4 @@ signoff:
 
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k scan-sim-lane scan-sim-top xprop slvt-lane slvt-top util-lane util-top flat-timing idle-power
+	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top flat-timing idle-power

@@ -156,3 +156,25 @@ and each lane, the mean spacing of the lane's report edges inside the phase is
 taken; ``snapshot_cycles`` is the mean over the lanes of the worse phase, and
 ``msnapshots_per_s`` is ``8000 / (snapshot_cycles * period_ns)``.
 ``ranks_per_cycle`` is ``ahm_pkg::RANKS_PER_CYCLE``.
+
+SRAM models
+-----------
+
+The register-file macros are simulated with the models in ``tb/sram/``, which
+assert that no address is read and written at one edge. A netlist run starts
+from random register values, so the macro pins can show a collision before
+the lane's reset has reached them. The testbench therefore arms the check.
+It sets ``regfile_check_armed`` when ``rst_n`` is released after at least
+three ``clk`` edges low, and the flag stays set through every later reset
+pulse, since the design enters those from a known state.
+
+The models read the flag under the name given by the define
+``REGFILE_CHECK_ARMED``, which both benches (``ahm_top`` and the lane in
+``dut.u_lane0``) set to ``ahm_tb.regfile_check_armed``. Without the define the
+check is always armed. The four-state reset check arms it with its own flag at
+the end of its first reset, and the scan shift is built without assertions.
+
+``make sram-check`` runs both models alone from a random start. A collision
+at each of 256 edges before the flag must go unreported, as must 256 edges
+of traffic to distinct addresses after it, and a single collision after the
+flag must stop the run with the model's error.

@@ -124,7 +124,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make views-lane` | the lane's LEF, Liberty (one session a corner) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
-| `make scan-sim-lane scan-sim-top xprop slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, SLVT share, utilisation |
+| `make scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation |
 | `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes |
 | `make check-floorplan` | holds the placed lane to the floorplan and scan targets |
 | `make early` | `signoff run --early` on each level |
