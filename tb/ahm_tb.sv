@@ -642,7 +642,9 @@ module ahm_tb;
   task automatic finish_run();
     real phase_mean [2];
     real snapshot_cycles;
-    if (report_index < report_count) begin
+    if (!regfile_check_armed) begin
+      fail("rst_n was never released after the reset had acted, so the register-file check never started");
+    end else if (report_index < report_count) begin
       fail($sformatf("m_axis beat %0d: expected %016h at edge %0d, none seen by the last edge %0d",
                      report_index, report_exp[report_index][63:0], report_exp[report_index][95:64], last_edge));
     end else if (irq_index < irq_count) begin
