@@ -21,9 +21,8 @@
   ],
   "bench": {
     "top": "ahm_tb",
-    "files": ["tb/ahm_tb.sv"],
+    "files": ["tb/sram/regfile_check_pkg.sv", "tb/ahm_tb.sv"],
     "inc": [],
-    "defines": {"REGFILE_CHECK_ARMED": "ahm_tb.regfile_check_armed"},
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

@@ -18,10 +18,10 @@
     "top": "ahm_tb",
     "files": [
       "rtl/top/*.sv",
+      "tb/sram/regfile_check_pkg.sv",
       "tb/ahm_tb.sv"
     ],
     "inc": [],
-    "defines": {"REGFILE_CHECK_ARMED": "ahm_tb.regfile_check_armed"},
     "data": ["tests/cases"],
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -163,16 +163,15 @@ SRAM models
 The register-file macros are simulated with the models in ``tb/sram/``, which
 assert that no address is read and written at one edge. A netlist run starts
 from random register values, so the macro pins can show a collision before
-the lane's reset has reached them. The testbench therefore arms the check.
-It sets ``regfile_check_armed`` when ``rst_n`` is released after at least
-three ``clk`` edges low, and the flag stays set through every later reset
-pulse, since the design enters those from a known state.
+the lane's reset has reached them. The testbench therefore arms the check
+through the variable ``armed`` of the package ``regfile_check_pkg``, which is
+listed among the bench's files at both levels. ``ahm_tb`` sets it when
+``rst_n`` is released after at least three ``clk`` edges low, and it stays set
+through every later reset pulse, since the design enters those from a known
+state. A run that ends with the check never armed fails.
 
-The models read the flag under the name given by the define
-``REGFILE_CHECK_ARMED``, which both benches (``ahm_top`` and the lane in
-``dut.u_lane0``) set to ``ahm_tb.regfile_check_armed``. Without the define the
-check is always armed. The four-state reset check arms it with its own flag at
-the end of its first reset, and the scan shift is built without assertions.
+The four-state reset check arms the models at the end of its first reset.
+The scan shift is built without assertions.
 
 ``make sram-check`` runs both models alone from a random start. A collision
 at each of 256 edges before the flag must go unreported, as must 256 edges

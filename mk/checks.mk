@@ -20,7 +20,7 @@ XPROP_TIMEOUT ?= 1800
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 GATE_MODELS := $(CHECKS_DIR)/models/clock_gates.sv
-MACRO_MODELS := tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv $(GATE_MODELS)
+MACRO_MODELS := tb/sram/regfile_check_pkg.sv tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv $(GATE_MODELS)
 
 # The clock tree stage sizes clock gates up, and every size behaves as the
 # mapped one, so their models are that model under each name.
@@ -91,12 +91,10 @@ scan-sim-top: $(CELL_MODELS) $(GATE_MODELS)
 	  env IN_DB=$(CHECK_TOP_DB) OUT_NETLIST=$(CHECKS_DIR)/scan/top/ahm_top.v $(CHECK_OPENROAD) flow/checks/write_netlist.tcl)
 	$(call scan_shift,$(CHECKS_DIR)/scan/top,ahm_top,$(CHECKS_DIR)/scan/top/ahm_top.v $(CHECKS_DIR)/scan/top/ahm_lane.v,-DTOP_LEVEL)
 
-# four-state reset on the synthesised netlists, with the macros' read and
-# write check armed once the first reset has ended
+# four-state reset on the synthesised netlists
 xprop: $(CELL_MODELS) $(GATE_MODELS)
 	$(call require,$(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST))
 	$(call check_step,icarus build,$(CHECKS_DIR)/xprop/build.log,$(XPROP_TIMEOUT),iverilog -g2012 -s reset_tb \
-	  -DREGFILE_CHECK_ARMED=reset_tb.clk_checked \
 	  -o $(CHECKS_DIR)/xprop/reset.vvp $(CELL_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) \
 	  $(MACRO_MODELS) tests/xprop/reset_tb.sv)
 	$(call check_step,reset simulation,$(CHECKS_DIR)/xprop/reset.log,$(XPROP_TIMEOUT),vvp -n $(CHECKS_DIR)/xprop/reset.vvp)
@@ -110,8 +108,8 @@ SRAM_CHECK_RUN := $(SRAM_CHECK_DIR)/obj/Vregfile_check_tb +verilator+rand+reset+
 sram-check:
 	$(call check_step,verilator build,$(SRAM_CHECK_DIR)/build.log,600,verilator --binary --timing --timescale 1ns/1ps \
 	  --x-assign unique --x-initial unique -j $(NUM_CORES) --build-jobs $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
-	  -DREGFILE_CHECK_ARMED=regfile_check_tb.armed --top-module regfile_check_tb -Mdir $(SRAM_CHECK_DIR)/obj \
-	  tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv tests/sram/regfile_check_tb.sv)
+	  --top-module regfile_check_tb -Mdir $(SRAM_CHECK_DIR)/obj \
+	  tb/sram/regfile_check_pkg.sv tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv tests/sram/regfile_check_tb.sv)
 	@for seed in 1 2 3; do \
 	  log=$(SRAM_CHECK_DIR)/traffic_$$seed.log; \
 	  timeout 60 $(SRAM_CHECK_RUN) +verilator+seed+$$seed > $$log 2>&1; status=$$?; \

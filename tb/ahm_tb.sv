@@ -141,11 +141,6 @@ module ahm_tb;
   int main_reset_edges;
   int main_open_edge;
 
-  // read by the register-file models, whose read and write check starts at
-  // the first release of rst_n after the reset has acted and stays on through
-  // later resets
-  bit regfile_check_armed = 1'b0;
-
   // clk domain state
   int axis_index;
   int ready_run;
@@ -342,8 +337,10 @@ module ahm_tb;
           main_open_edge = NEVER;
         end else begin
           main_open_edge = clk_edge + 4;
+          // the register-file models check reads and writes from the first
+          // release after the reset has acted, and on through later resets
           if (main_reset_edges >= RESET_ACTED_EDGES) begin
-            regfile_check_armed = 1'b1;
+            regfile_check_pkg::armed = 1'b1;
           end
         end
       end
@@ -642,7 +639,7 @@ module ahm_tb;
   task automatic finish_run();
     real phase_mean [2];
     real snapshot_cycles;
-    if (!regfile_check_armed) begin
+    if (!regfile_check_pkg::armed) begin
       fail("rst_n was never released after the reset had acted, so the register-file check never started");
     end else if (report_index < report_count) begin
       fail($sformatf("m_axis beat %0d: expected %016h at edge %0d, none seen by the last edge %0d",

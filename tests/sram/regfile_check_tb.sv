@@ -5,7 +5,6 @@ module regfile_check_tb;
   localparam int EDGES = 256;
 
   logic clk = 1'b0;
-  bit armed = 1'b0;
   string collide;
 
   // left without a start value, so that the first edges see random ports
@@ -75,7 +74,7 @@ module regfile_check_tb;
       read_enable = 1'b0;
       write_enable = 1'b0;
     end
-    armed = 1'b1;
+    regfile_check_pkg::armed = 1'b1;
     repeat (EDGES) begin
       @(negedge clk);
       read_enable = 1'($urandom);

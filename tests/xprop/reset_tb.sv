@@ -2,6 +2,9 @@
 
 module reset_tb;
 
+  // the macros' read and write check, armed after the first reset
+  import regfile_check_pkg::armed;
+
   localparam int CLK_HALF = 509;
   localparam int PCLK_HALF = 5000;
   localparam int RESET_LENGTH = 50000;
@@ -101,6 +104,7 @@ module reset_tb;
     #(RESET_LENGTH);
     clk_checked = 1'b1;
     pclk_checked = 1'b1;
+    armed = 1'b1;
     rst_n = 1'b1;
     presetn = 1'b1;
     #(SETTLE);

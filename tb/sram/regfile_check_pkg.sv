@@ -1,0 +1,6 @@
+package regfile_check_pkg;
+
+  // raised by the testbench once the design's reset has acted
+  bit armed = 1'b0;
+
+endpackage
