@@ -110,3 +110,33 @@ top the lanes run as RTL, and from a random start the model's check, which
 arms at its first idle edge, can arm before the lane's reset has acted. The
 lane's own gate-level runs pass from every start.
 
+
+Gate-level runs with the check armed by the testbench
+-----------------------------------------------------
+
+The register-file models now take their arming from the testbench, which
+sets ``regfile_check_pkg::armed`` when ``rst_n`` is released after the reset
+has acted (see the SRAM models section of the verification manual). Both
+runs below use a copy of ``signoff/ahm_top.toml`` whose ``files.synth``,
+``files.odb``, ``files.gds`` and lane views point at the synthesised netlist,
+final database and views of the last layout run, with
+``signoff run CONFIG --only gatesim -j 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and models
+     - top gate-level runs
+     - first failure
+   * - 4096584 (check armed at the model's first idle edge)
+     - 0 of 24, each failing from seed2 and seed3
+     - ``synth/test=workload`` from seed2, ``u_lane2.u_health``: read and
+       write of address 25 at one edge
+   * - d5ff479 (check armed by the testbench)
+     - 24 of 24, from seed1, seed2, seed3 and all ones
+     -
+
+The lane's own gate-level runs pass 24 of 24 at d5ff479 with the same kind
+of copy of ``signoff/ahm_lane.toml``. At d5ff479 the top's design, bench
+and coverage checks pass (100% of lines, 423 of 424 branches), as do the
+lane's design and bench checks. Mutants were not run again.

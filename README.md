@@ -23,9 +23,11 @@ through a whole sign-off run. The design is not signed off. The lane's run
 ends SIGNOFF OPEN: every check passes but slack (-0.9 ps on one endpoint),
 electrical (slew), IR drop and the record, all on the pending list. The
 top's run passes DRC, LVS, equivalence, grid, routing and power, and has
-misses in timing, slew, clock port skew, IR drop on VDD, its gate-level
-runs and the random-cycle comparison with the RTL; they are listed below
-and in `signoff/pending`. The RTL is frozen at 6fe080c (see below).
+misses in timing, slew, clock port skew, IR drop on VDD and the
+random-cycle comparison with the RTL; they are listed below and in
+`signoff/pending`. Its gate-level runs, which failed in that run, have
+passed since the testbench arms the SRAM models' read and write check.
+The RTL is frozen at 6fe080c (see below).
 
 Figures come from the runs named in the table. Layout figures are at SS
 (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; SRAM arcs are
@@ -38,6 +40,7 @@ named otherwise.
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
 | testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `make test-top` at 6fe080c; lane sign-off run at 41c5a1b |
+| gate-level runs | every run from three random starts and from all ones | top 24 of 24, lane 24 of 24, on the last routed netlists | `signoff run --only gatesim` at d5ff479 |
 | coverage | 90% of lines and branches | top 100% / 99.5%; lane 100% / 99.6% | `make test-top` at 6fe080c; lane sign-off run |
 | mutants | 26 of 30, 14 of 20 in control | lane 29 of 30 (pass); top 25 of 30, control 18 of 20 (open) | `make test-top` at 6fe080c; lane sign-off run |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
@@ -83,9 +86,6 @@ Open items, each in `signoff/pending` or below:
   because 216 clock buffers of the top carry a bracketed index from a
   hierarchical net in their names, and their pins get no activity from
   the dump.
-- Top gate-level runs: 0 of 24, from two random starts, on the register-file
-  model's read-and-write check inside a lane (which runs as RTL at the top)
-  before the lane's reset has acted. The lane's own gate-level runs pass.
 - Top `rtl`: the random-cycle comparison of the top's final netlist with the
   RTL finds 65 of 101 outputs and 1,186 registers differing (the column
   queues, the report path and the ingress), while the equivalence with the
