@@ -138,5 +138,6 @@ final database and views of the last layout run, with
 
 The lane's own gate-level runs pass 24 of 24 at d5ff479 with the same kind
 of copy of ``signoff/ahm_lane.toml``. At d5ff479 the top's design, bench
-and coverage checks pass (100% of lines, 423 of 424 branches), as do the
-lane's design and bench checks. Mutants were not run again.
+and coverage checks pass, as do the lane's design and bench checks.
+Coverage is the same as at 4096584: 993 of 993 lines and 423 of 424
+branches, with the same branch left (``ahm_weight_array.sv`` line 78).
