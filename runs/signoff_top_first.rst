@@ -141,3 +141,5 @@ of copy of ``signoff/ahm_lane.toml``. At d5ff479 the top's design, bench
 and coverage checks pass, as do the lane's design and bench checks.
 Coverage is the same as at 4096584: 993 of 993 lines and 423 of 424
 branches, with the same branch left (``ahm_weight_array.sv`` line 78).
+Mutants are also as before: 25 of 30 caught (survivors 3, 4, 10, 19 and
+29) and 18 of 20 in control logic.
