@@ -21,7 +21,7 @@
   ],
   "bench": {
     "top": "ahm_tb",
-    "files": ["tb/ahm_tb.sv"],
+    "files": ["tb/sram/regfile_check_pkg.sv", "tb/ahm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [

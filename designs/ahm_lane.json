@@ -18,6 +18,7 @@
     "top": "ahm_tb",
     "files": [
       "rtl/top/*.sv",
+      "tb/sram/regfile_check_pkg.sv",
       "tb/ahm_tb.sv"
     ],
     "inc": [],

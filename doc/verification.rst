@@ -179,3 +179,24 @@ snapshots also drive the recursion in double precision, whose figure is
 printed beside it as ``reference``. The first run uses the ``BETA`` reset
 values over 400 snapshots. The second uses ``beta`` = 0.97 over 1,800
 snapshots, of which 401 to 1,400 are zero.
+
+SRAM models
+-----------
+
+The register-file macros are simulated with the models in ``tb/sram/``, which
+assert that no address is read and written at one edge. A netlist run starts
+from random register values, so the macro pins can show a collision before
+the lane's reset has reached them. The testbench therefore arms the check
+through the variable ``armed`` of the package ``regfile_check_pkg``, which is
+listed among the bench's files at both levels. ``ahm_tb`` sets it when
+``rst_n`` is released after at least three ``clk`` edges low, and it stays set
+through every later reset pulse, since the design enters those from a known
+state. A run that ends with the check never armed fails.
+
+The four-state reset check arms the models at the end of its first reset.
+The scan shift is built without assertions.
+
+``make sram-check`` runs both models alone from a random start. A collision
+at each of 256 edges before the flag must go unreported, as must 256 edges
+of traffic to distinct addresses after it, and a single collision after the
+flag must stop the run with the model's error.

@@ -337,6 +337,11 @@ module ahm_tb;
           main_open_edge = NEVER;
         end else begin
           main_open_edge = clk_edge + 4;
+          // the register-file models check reads and writes from the first
+          // release after the reset has acted, and on through later resets
+          if (main_reset_edges >= RESET_ACTED_EDGES) begin
+            regfile_check_pkg::armed = 1'b1;
+          end
         end
       end
       if (event_mask[event_next][1]) begin
@@ -634,7 +639,9 @@ module ahm_tb;
   task automatic finish_run();
     real phase_mean [2];
     real snapshot_cycles;
-    if (report_index < report_count) begin
+    if (!regfile_check_pkg::armed) begin
+      fail("rst_n was never released after the reset had acted, so the register-file check never started");
+    end else if (report_index < report_count) begin
       fail($sformatf("m_axis beat %0d: expected %016h at edge %0d, none seen by the last edge %0d",
                      report_index, report_exp[report_index][63:0], report_exp[report_index][95:64], last_edge));
     end else if (irq_index < irq_count) begin

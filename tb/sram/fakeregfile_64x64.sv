@@ -25,15 +25,10 @@ module fakeregfile_64x64 (
   end
 
   // One address read and written at one edge is outside the design's rules.
-  // The check arms at the first edge with both ports idle, which the design
-  // reaches in reset, so that a random start before reset is not judged.
-  logic armed = 1'b0;
-
+  // The testbench arms the check once the design's reset has acted, because
+  // a random start gives the ports any values before then.
   always_ff @(posedge rclk) begin
-    if (!ren_in && !wen_in) begin
-      armed <= 1'b1;
-    end
-    if (armed && ren_in && wen_in) begin
+    if (regfile_check_pkg::armed && ren_in && wen_in) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
     end

@@ -23,9 +23,11 @@ through a whole sign-off run. The design is not signed off. The lane's run
 ends SIGNOFF OPEN: every check passes but slack (-0.9 ps on one endpoint),
 electrical (slew), IR drop and the record, all on the pending list. The
 top's run passes DRC, LVS, equivalence, grid, routing and power, and has
-misses in timing, slew, clock port skew, IR drop on VDD, its gate-level
-runs and the random-cycle comparison with the RTL; they are listed below
-and in `signoff/pending`. The RTL is frozen at 6fe080c (see below).
+misses in timing, slew, clock port skew, IR drop on VDD and the
+random-cycle comparison with the RTL; they are listed below and in
+`signoff/pending`. Its gate-level runs, which failed in that run, have
+passed since the testbench arms the SRAM models' read and write check.
+The RTL is frozen at 6fe080c (see below).
 
 Figures come from the runs named in the table. Layout figures are at SS
 (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; SRAM arcs are
@@ -38,6 +40,7 @@ named otherwise.
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
 | testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `make test-top` at 6fe080c; lane sign-off run at 41c5a1b |
+| gate-level runs | every run from three random starts and from all ones | top 24 of 24, lane 24 of 24, on the last routed netlists | `signoff run --only gatesim` at d5ff479 |
 | coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
 | mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
@@ -79,9 +82,6 @@ Open items, each in `signoff/pending` or below:
   pin.
 - Top IR drop on VDD: 16.8% at a cell in the channel rows, added in this
   pass, whose grid has not been examined yet (VSS passes).
-- Top gate-level runs: 0 of 24, from two random starts, on the register-file
-  model's read-and-write check inside a lane (which runs as RTL at the top)
-  before the lane's reset has acted. The lane's own gate-level runs pass.
 - Top `rtl`: the final layout still carries the names that synthesis gave
   the registers of three widened memories (the merge's sums, the ingress
   credits and holds). They found no partner in the RTL, and 65 of 101
@@ -124,7 +124,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make views-lane` | the lane's LEF, Liberty (one session a corner) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
-| `make scan-sim-lane scan-sim-top xprop slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, SLVT share, utilisation |
+| `make scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation |
 | `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes |
 | `make check-floorplan` | holds the placed lane to the floorplan and scan targets |
 | `make early` | `signoff run --early` on each level |
