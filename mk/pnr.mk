@@ -156,7 +156,7 @@ $(TOP)/cts/4_cts.odb: $(TOP)/place/3_scan.odb $(TOP_SDC) $(TOP_ALL_VIEWS) $(LANE
 
 route-top: $(TOP)/route/5_2_route.odb
 
-$(TOP)/route/5_1_grt.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(LANE_LATENCY_FILE) $(call stamp,$(PNR)/global_route.tcl $(PNR)/top_route_clock.tcl $(PNR)/clock_balance.tcl)
+$(TOP)/route/5_1_grt.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(LANE_LATENCY_FILE) $(call stamp,$(PNR)/global_route.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
 
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)

@@ -99,7 +99,7 @@ proc insert_delay {iterm count} {
   lassign [[$iterm getInst] getLocation] x y
   for {set k 0} {$k < $count} {incr k} {
     set net [$iterm getNet]
-    set name ${::delay_prefix}_[incr ::delay_count]
+    set name clock_delay_[incr ::delay_count]
     set buffer [odb::dbInst_create $block $delay_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -114,7 +114,7 @@ proc insert_delay {iterm count} {
 
 proc group_means {points clock} {
   global corner
-  estimate_parasitics $::balance_parasitics
+  estimate_parasitics -placement
   set arrivals [flop_arrivals $clock $corner]
   lmap point $points {
     set times [lmap flop [flops_below $point] {dict get $arrivals $flop}]
@@ -160,75 +160,3 @@ proc balance {net clock goal} {
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_count 0
 set delay_step 25.0
-set delay_prefix clock_delay
-set balance_parasitics -placement
-
-# Each leaf below a net that arrives early is delayed to the goal. Later
-# leaves are left as they are and reported.
-proc trim {net clock goal} {
-  global delay_step
-  set points [leaf_points $net]
-  set means [group_means $points $clock]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set counts [lmap mean $means {expr {max(0, int(($goal - $mean) / $delay_step + 0.5))}}]
-    set inserted [tcl::mathop::+ {*}$counts]
-    utl::info FLW 49 [format "%s: %d groups from %.1f to %.1f ps, goal %.1f ps, %d delay buffers of %.1f ps" \
-      [$net getName] [llength $points] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $goal $inserted $delay_step]
-    if {!$inserted} {
-      break
-    }
-    # the new buffers are legalised and routed before the next measure
-    global_route -start_incremental
-    foreach point $points count $counts {
-      insert_delay $point $count
-    }
-    detailed_placement
-    global_route -end_incremental
-    set before $means
-    set means [group_means $points $clock]
-    set added 0.0
-    foreach old $before new $means count $counts {
-      set added [expr {$added + ($count ? $new - $old : 0.0)}]
-    }
-    set delay_step [expr {max(5.0, $added / $inserted)}]
-  }
-  foreach point $points mean $means {
-    if {$mean > $goal + $delay_step / 2} {
-      utl::warn FLW 50 [format "%s at %.1f ps, %.1f ps after the goal" [[$point getInst] getName]/[[$point getMTerm] getName] $mean [expr {$mean - $goal}]]
-    }
-  }
-}
-
-# the input pins of the buffers and gates that drive flops, and flops on
-# nets above the leaves
-proc leaf_points {net} {
-  set points {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal] || [[$load getMTerm] getName] ni {A CLK}} {
-      continue
-    }
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF)} $master]} {
-      lappend points $load
-      continue
-    }
-    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set drives_flops 0
-    foreach sink [[$output getNet] getITerms] {
-      if {[$sink isInputSignal] && [regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
-        set drives_flops 1
-        break
-      }
-    }
-    if {$drives_flops} {
-      lappend points $load
-    } else {
-      lappend points {*}[leaf_points [$output getNet]]
-    }
-  }
-  return $points
-}

@@ -134,10 +134,27 @@ utl::info FLW 66 [format "ECO: %d cells new or changed, %d moved, %d removed, %d
   [llength $changed] $moved $removed [dict size $touched]]
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $out_dir/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+# The router can find a pin beside the changes without an access point
+# (DRT-1231); the nets of its cell lose their wires too and the router runs
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 67 "attempt $attempt: the nets of [$inst getName] routed again for the pin $pin_name"
+}
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -13,22 +13,18 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
 
-# the top's clock tree has steps of its own before and after routing
-set top_tree [info exists ::env(LANE_LATENCY)]
-set tree_nets {}
-set other_clock_nets {}
-if {$top_tree} {
-  source [file dirname [info script]]/top_route_clock.tcl
-  route_tree_high
+# The router took the top's trunk and H-tree to M4 and M5, where the lanes'
+# clock pins were reached 70 ps later than on M6 and M7. It counts every net
+# of the clock network as a clock net and did not converge with all of them
+# held to M6 and M7, so the top's clock nets keep to M5 and up, and their
+# horizontal spans take M6.
+if {[info exists ::env(LANE_LATENCY)]} {
+  set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 }
 
 # routing
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(OUT_DIR)/5_1_congestion.rpt -verbose
-
-if {$top_tree} {
-  trim_to_lanes
-}
 
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -43,9 +39,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_timing.rpt
 
-foreach net $other_clock_nets {
-  $net setSigType CLOCK
-}
 write_db $::env(OUT_DB)
 
 # reports
