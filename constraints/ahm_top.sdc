@@ -85,8 +85,9 @@ set_output_delay {*}$at_pclk -max $pclk_scan_budget [get_ports {scan_out[17]}]
 set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[17]}]
 
 if {$mode eq "func"} {
-  # In functional use the chains hold and scan_out carries no data, so the
-  # ports keep their hold checks and are timed for setup only in shift.
+  # In functional use the chains hold and carry no data: nothing is timed
+  # from the chain inputs, and the chain outputs keep only their hold checks.
+  set_false_path -from [concat $clk_scan_in [get_ports {scan_in[17]}]]
   set_false_path -setup -to $clk_scan_out
   set_false_path -setup -to [get_ports {scan_out[17]}]
 }

@@ -260,21 +260,37 @@ away. The top's register tree is built by the tree builder from taps of the
 H-tree and balanced to the lanes' internal latency, with few, coarse clock
 gates (merge and ingress).
 
-.. list-table:: Insertion delay at SS (planned)
+.. list-table:: Insertion delay at SS
    :header-rows: 1
 
    * - part
-     - ps
+     - planned, ps
+     - measured, ps
    * - ``clk`` pin to the lane clock pins (trunk and H-tree)
      - 320
-   * - lane clock pin to its flops and macros, root gate included
+     - 295 at global route
+   * - lane clock pin to its flops, root gate included (mean, span)
      - 240
+     - 257, 27
+   * - lane clock pin to its latest macro clock pin
+     - 
+     - 299
    * - margin
      - 35
+     - 1
    * - limit
      - 595
+     - 595
 
-The top's flops are therefore balanced to about 560 ps from the ``clk`` pin.
+The measured figures come from the third pass of the lane (extracted) and
+the top's global route of the same pass (run records "Third layout pass of
+the lane" and "Second layout pass of the top"). The trunk and H-tree take
+295 ps only because global routing holds the top's clock nets to M5 and
+above; on M4 and M5 the same tree took 346 ps. The lane's registers are
+reached 50 ps earlier than with its 67 local gates, which the tree builder
+balanced with chains of delay buffers, but the lane's latest macro leaves no
+margin at all, so the top's own registers must be balanced to the lanes'
+mean register arrival (about 552 ps) within the 100 ps skew limit.
 
 .. list-table:: Skew (planned)
    :header-rows: 1

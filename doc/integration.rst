@@ -141,9 +141,11 @@ with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 
 The front end is adjacent to the south edge and the control subsystem is across
 the die, which is why the report stream has the larger outside budget.
-In functional mode the chains hold and ``scan_out`` carries no data, so the
-scan ports are timed for setup only in ``shift``. Their hold checks stand in
-both modes.
+In functional mode the chains hold and ``scan_out`` carries no data. Paths
+from ``scan_in`` are then false, and ``scan_out`` keeps only its hold check.
+The comparison of the final netlist with the RTL, which reads no
+``scan_in``, proves every register and output equal with ``scan_en`` at 0,
+so ``scan_in`` reaches no register in that mode.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. The report stream has
 no ``tlast``, and each beat stands alone.
 

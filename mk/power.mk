@@ -52,7 +52,7 @@ $(POWER_DIR)/ahm_top_model.v: $(POWER_DIR)/ahm_top.v $(POWER_DIR)/ahm_lane.v $(p
 	  $(power_tool) yosys -q -l $(@:.v=.log) -c $(power_scripts)/flatten.tcl
 
 # the testbench on the two netlists
-power_sim_sources = rtl/common/ahm_pkg.sv tb/ahm_tb.sv $(POWER_DIR)/ahm_top_model.v $(POWER_DIR)/ahm_lane_model.v \
+power_sim_sources = rtl/common/ahm_pkg.sv tb/sram/regfile_check_pkg.sv tb/ahm_tb.sv $(POWER_DIR)/ahm_top_model.v $(POWER_DIR)/ahm_lane_model.v \
   tb/sram/fakeregfile_64x64.sv tb/sram/fakeregfile_128x64.sv $(power_scripts)/activity.cpp
 
 # The model is compiled once Verilator has exited, which returns its 10 GB
