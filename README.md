@@ -18,88 +18,81 @@ table of runs in `runs/runs.rst`.
 
 ## Status
 
-This is the first full pass, and it has taken both levels to GDS and
-through a whole sign-off run. The design is not signed off. The lane's run
-ends SIGNOFF OPEN: every check passes but slack (-0.9 ps on one endpoint),
-electrical (slew), IR drop and the record, all on the pending list. The
-top's run passes DRC, LVS, equivalence, grid, routing and power, and has
-misses in timing, slew, clock port skew, IR drop on VDD and the
-random-cycle comparison with the RTL; they are listed below and in
-`signoff/pending`. Its gate-level runs, which failed in that run, have
-passed since the testbench arms the SRAM models' read and write check.
-The RTL is frozen at 6fe080c (see below).
+The design is not signed off. This is the second layout pass of both
+levels, made for the closure of the first pass's misses. Its figures come
+from the whole sign-off run of each level at 066cfab (`signoff run
+signoff/ahm_lane.toml -j 4`, `signoff run signoff/ahm_top.toml -j 6`) on the
+databases that the stages as committed at 066cfab built, and from the own
+checks on those databases. Layout figures are at SS (0.63 V, 100 C) with 5%
+derates and 30 ps setup uncertainty; SRAM arcs are estimates from the kit's
+typical-only views, and the top is timed with the lane's Liberty views.
+Layout runs used 8 threads (`NUM_CORES=8`) unless named otherwise.
 
-Figures come from the runs named in the table. Layout figures are at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; SRAM arcs are
-estimates from the kit's typical-only views, and the top is timed with the
-lane's Liberty views. Layout runs used 8 threads (`NUM_CORES=8`) unless
-named otherwise.
+The lane's run is SIGNOFF FAIL on one real miss, `size` (85,760 cells
+against 81,000), which comes from building it without local clock gates,
+with setup 6.0 ps short. Its IR drop and slew now pass. The top's run
+passes equivalence, the comparison with the RTL, LVS, gate-level runs,
+bench, coverage, grid, routing and power, and meets setup; it misses hold by
+3.3 ps at FF, slew on 5 pins, port skew (the reset synchroniser) and IR drop
+(VSS 7.55%, VDD 5.58%). Its DRC had not finished when this was written.
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
-| testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `make test-top` at 6fe080c; lane sign-off run at 41c5a1b |
-| gate-level runs | every run from three random starts and from all ones | top 24 of 24, lane 24 of 24, on the last routed netlists | `signoff run --only gatesim` at d5ff479 |
-| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
-| flat timing | (own check) | func: setup -47.9 ps at SS (ingress), hold +1.6 ps at SS and -16.3 ps at FF; shift: setup +90.6 ps at SS, hold +10.1 ps at SS and -16.3 ps at FF | `make flat-timing` at 44aff3d on the final databases of 41c5a1b |
-| lane size | 54,000 cells planned (bar 81,000 logic cells) | 82,883 cells, 77,215 logic cells | lane sign-off run |
-| top size | 32,000 cells planned | 24,519 cells | `make synth-top` at 6fe080c |
-| lane outline | 53% starting utilisation | 193.1 x 146.1 um; 52.0% placed, 56.5% routed (own count) | `make util-lane` at 41c5a1b |
-| top channels | at most 12 um | 11.66 um, spine 30.24 um, die 816 x 331 um; 12.7% of the rows placed, 13.8% final | `make util-top` at 41c5a1b |
-| insertion delay | at most 595 ps | flat 610 to 750 ps at SS in both modes (latest a reset synchroniser of the top) | `make flat-timing` at 44aff3d |
-| skew | at most 100 ps | flat 140 ps at SS, 139 ps at FF, in both modes; lane alone 86 ps | `make flat-timing` at 44aff3d; lane sign-off run |
-| lane routing | no overflow, no violation | 0 overflow at global route, 0 router markers | `make final-lane` at 28e29b7 |
-| top routing | no overflow | 0 overflow at global route (M2 18.5%, M4 17.7%); 2 router markers (M7 spacing between the `pclk` pin and its neighbours) | `make route-top` at cc9fcf9 |
-| SLVT share | at most 28% of cells | lane 3.48%, top 0.47% | `make slvt-lane slvt-top` at 41c5a1b |
-| scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean (chain 16: 7,447 flops); routed lane: 4,412 and 4,413 flops | `make scan-sim-top` at a6c10b4; `make scan-sim-lane` at 28e29b7 |
-| four-state reset | no control output unknown after reset | passes on both synthesised netlists | `make xprop` at a6c10b4 |
-| idle power | at most 15% of full load | 2.90% (6.118 mW idle against 210.635 mW, standard cells) | `make idle-power` at bf935a5 on the final databases of 41c5a1b |
-| static IR drop | 1.0% lane, 2.0% top | lane VSS 1.22%, VDD 1.01%; top VSS passes, VDD 16.8% | sign-off runs of both levels |
-| power | (reported) | lane 101.3 mW in the workload, 23.4 mW of it standard cells | lane sign-off run |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN; top: misses listed below (DRC on 558 of 2,788 windows and LVS pass) | `signoff run` on both levels |
+| testbench | every run passes | 12 of 12 at each level | whole sign-off runs at 066cfab |
+| gate-level runs | every run from three random starts and from all ones | top 24 of 24, lane 24 of 24, on this pass's netlists | whole sign-off runs at 066cfab |
+| coverage | 90% of lines and branches | pass at both levels (top 100% / 99.8%, lane 100% / 99.6% at ef318b6) | whole sign-off runs at 066cfab |
+| mutants | 26 of 30, 14 of 20 in control | lane pass; top 27 of 30, control 18 of 20 | lane whole run at 066cfab; top at ef318b6 (`--only design,bench,coverage,mutants`) |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane setup -6.0 ps (6 endpoints), hold +3.3 ps at FF; top setup met, hold -3.3 ps at FF (21 endpoints) | whole sign-off runs at 066cfab |
+| flat timing | (own check) | setup -6.0 ps at SS (inside the lane), hold -27.9 ps at FF | `make flat-timing` on this pass's databases (`runs/top_second_pass.rst`) |
+| insertion delay | at most 595 ps | flat 537 to 679 ps at SS, 322 to 453 ps at FF; the latest the clk reset synchroniser | `make flat-timing`, this pass |
+| skew | at most 100 ps | flat 141.5 ps at SS, 130.8 ps at FF; lane flops alone 27 ps, with its macros 55 ps | `make flat-timing`; `runs/lane_third_pass.rst` |
+| lane size | bar 81,000 logic cells | 85,760 (fail); 103,708 cells in all | lane whole run at 066cfab |
+| top size | 32,000 cells planned | 27,768 cells | `make util-top`, this pass |
+| lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 55.2% placed, 57.8% final (own count) | `make util-lane`, this pass |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um, channels 11.66 um; 12.9% of the rows placed, 14.0% final | `make util-top`, this pass |
+| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels | `make route-lane route-top`, this pass |
+| SLVT share | at most 28% of cells | lane 0.83%, top 0.15% | `make slvt-lane slvt-top`, this pass |
+| scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean | `make scan-sim-top`, this pass |
+| idle power | at most 15% of full load | 2.90% on the first pass's databases; this pass's run is listed below | `make idle-power` at bf935a5 on the databases of 41c5a1b |
+| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 7.55%, VDD 5.58% | whole sign-off runs at 066cfab |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (size); top: misses listed below | whole sign-off runs at 066cfab |
 
-RTL freeze: the RTL is frozen as it stands at 6fe080c. The only later change
-is to a simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
-assertion is armed at the first reset), which synthesis does not read. Any
-further change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at 6fe080c. The only later changes are a
+simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue assertion
+is armed at the first reset), which synthesis does not read, and any change
+that the list below names with its reason.
 
 Open items, each in `signoff/pending` or below:
 
-- Insertion delay and skew miss their limits (flat 750 ps and 140 ps at
-  SS). The lane's tree balances its 67 gated branches with chains of delay
-  buffers and reaches its registers 307 ps (mean) behind its pin, against
-  240 ps planned; the top's groups are balanced to the lanes at about
-  600 ps, and the top's reset synchroniser sits 100 ps after their mean.
-- Top timing at sign-off: setup -31.4 ps on 21 ingress endpoints and
-  -43.6 ps on four output ports, hold -15.0 ps at SS on `s_axis_tuser`
-  inputs. Its clock was balanced on placement estimates, and the routed
-  tree moved up to 100 ps from them.
-- Top slew: 94 pins over 320 ps, the worst on the lanes' scan inputs and on
-  `scan_out[16]`, whose chain the ordering by clock net ends 400 um from its
-  pin.
-- Top IR drop on VDD: 16.8% at a cell in the channel rows, added in this
-  pass, whose grid has not been examined yet (VSS passes).
-- Top `rtl`: the final layout still carries the names that synthesis gave
-  the registers of three widened memories (the merge's sums, the ingress
-  credits and holds). They found no partner in the RTL, and 65 of 101
-  outputs differed over random cycles. Synthesis now names them by the
-  RTL's word and bit, and the check passes on a database read from the new
-  netlist (run record "Register names of the top's memories"). The top
-  has to be laid out again.
-- The lane's 0.9 ps setup miss and its slew misses: two ECO forms were tried
-  and dropped (`runs/lane_eco.rst`).
-- The lane's static drop is 1.22% against 1.0%, highest beside the weight
-  macros' clock buffers; the M5 and M6 straps there need to be denser.
+- Lane size: 85,760 cells against 81,000. The lane's 67 local clock gates
+  were dropped so that its tree needs no delay chains, and their enables
+  became multiplexers. Groups of 64 flops and more keep the lane at 80,323
+  logic cells in synthesis, with 24 local gates that the next tree must
+  place at one depth (`runs/lane_third_pass.rst`).
+- Insertion delay and skew: flat 537 to 679 ps and 141.5 ps at SS. The
+  lanes are reached at 295 ps and their registers 257 ps later (span 27 ps,
+  macros up to 42 ps later still), which leaves no margin under 595 ps. The
+  top's registers spread by 100 ps once routed, and its reset synchroniser,
+  placed at the south edge, is the latest pin.
+- Lane setup -6.0 ps at SS. The wiring-safe ECO stage (`make eco-lane`)
+  stopped once on DRT-1231 beside its changes and once for memory beside the
+  top's routing; it has not yet completed on this pass.
+- Top hold -3.3 ps at FF (column queue gate enables), 5 slew pins (worst
+  344 ps), port skew 103.8 ps (the reset synchroniser).
+- Top IR drop: VSS 7.55% and VDD 5.58%, highest at the lanes' own supply
+  nodes; the cause is not found yet (`runs/top_second_pass.rst`).
+- Top `sdc` failed in the whole run on the scan inputs' functional delays;
+  the constraints fixed at cf080df pass `sdc`, `constrained` and
+  `exceptions` (`signoff run ... --only sdc,constrained,exceptions`).
+- Flat hold at FF: -27.9 ps, which the top's run with the lane's views does
+  not see.
 - A subband that gets only zero snapshots for a few hundred of its
   snapshots saturates its P, and the tracker does not recover when signal
-  returns (`make tracking` fails, design review R14). P needs a bound in the
-  specification, the model and the RTL.
-- The lane is 1.44 times its planned cell count and 2.9 times the first
-  estimate, so the block holds about 690,000 cells rather than 232,000. The
-  floorplan document records the corrected outline.
+  returns (`make tracking` fails, design review R14).
+- The block holds about 830,000 cells (eight lanes of 103,708 and the top),
+  against the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
   edge, and 1 already gives the count nearest the 27,000 estimate.
 - The merge writes its per-chain fault fields at constant indexes, because
@@ -116,11 +109,12 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 |---|---|
 | `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels (the lane is tested where it stands, in every lane) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
 | `make stitch-lane stitch-top` | scan chains stitched by location |
 | `make cts-lane route-lane final-lane` | clock tree, global and detailed routing, final database, GDS |
-| `make eco-lane eco-top` | the ECO stage (threshold swaps on the routed database); no later stage takes its database |
+| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets; no later stage takes its database yet |
 | `make views-lane` | the lane's LEF, Liberty (one session a corner) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
