@@ -95,10 +95,11 @@ R13 and R14 came from a second reading of the plan.
      - The test enable of each clock gate is ``scan_en``. The flow's constraints
        leave ``scan_en`` free, and the sign-off modes hold it by case
        analysis.
-     - scan shift simulation through both lane chains and all 18 top chains
-       (``make scan-sim-lane``, ``make scan-sim-top``), shift-mode hold at
-       FF in the sign-off runs of both levels (lane +5.0 ps; top -6.6 ps,
-       open)
+     - scan shift simulation through all 18 top chains with the lane's
+       netlist (``make scan-sim-top`` on the databases of the top's second
+       pass), shift-mode hold at FF in the whole sign-off runs at 066cfab
+       (lane passes; top -3.3 ps, open), and flat shift timing through the
+       gates (``make flat-timing``)
    * - R8
      - With all lane ports registered, the flops that carry ``scan_en`` are
        on chains themselves and shift data, so the lane's gates and muxes
@@ -106,8 +107,8 @@ R13 and R14 came from a second reading of the plan.
      - moderate
      - ``scan_en`` and the chain ports are buffered at the lane boundary,
        never registered.
-     - scan shift simulation (``make scan-sim-top``, run on the placed and
-       stitched top with the lane's netlist)
+     - scan shift simulation (``make scan-sim-top``, run on the final
+       databases of the top's second pass with the lane's netlist)
    * - R9
      - ``rst_n`` falls in the middle of a snapshot. With synchronous resets
        and credits at their reset value, ``s_axis_tready`` stays high and
@@ -128,9 +129,10 @@ R13 and R14 came from a second reading of the plan.
        register tree is built by the tree builder from H-tree taps, with few,
        coarse gates.
      - flat skew and insertion script (``make flat-timing``), run on the
-       final databases: 140 ps of skew and up to 750 ps of insertion at SS,
-       both open; the trees are in the run records "First clock tree of the
-       top" and "Second clock tree and global route of the top"
+       final databases of the second pass: 141.5 ps of skew and up to
+       679 ps of insertion at SS, both open; the trees are in the run
+       records "Third layout pass of the lane" and "Second layout pass of
+       the top"
    * - R11
      - Ascending subbands do not repeat a subband in a lane, so the W' and P'
        forwards do not run in the throughput run. At 277 cycles the block

@@ -301,3 +301,53 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - lane without local clock gates, third pass (:doc:`lane_third_pass`)
+     - 4096584, ``make synth-lane`` to ``make views-lane``
+     - lane
+     - final and views
+     - -6.0
+     - -0.015
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 103,708 cells, 57.8% final
+   * - whole sign-off run of the lane (:doc:`lane_third_pass`)
+     - 066cfab, ``signoff run signoff/ahm_lane.toml -j 4`` (39 min)
+     - lane
+     - SIGNOFF FAIL on size (85,760 cells); ir and electrical pass
+     - -6.0
+     - -0.015
+     - +3.3 (FF)
+     - 
+     - sign-off DRC pass
+     - 
+   * - top on the third lane, second pass (:doc:`top_second_pass`)
+     - 066cfab, ``make place-top`` to ``make final-top``
+     - top
+     - final
+     - +0.5 (global route)
+     - 0.0
+     - +11.8 (global route)
+     - 0
+     - 0
+     - 27,768 cells
+   * - whole sign-off run of the top (:doc:`top_second_pass`)
+     - 066cfab, ``signoff run signoff/ahm_top.toml -j 6``
+     - top
+     - misses: hold, slew (5 pins), port skew, IR drop, sdc
+     - met
+     - 
+     - -3.3 (FF)
+     - 
+     - 
+     - 
+   * - flat timing of the second pass (:doc:`top_second_pass`)
+     - 066cfab, ``make flat-timing`` (FF with ``FLAT_SDC=constraints/ahm_top.sdc`` of cf080df)
+     - both
+     - flat timing at SS and FF
+     - -6.0 (SS func, inside the lane)
+     - -0.118
+     - -27.9 (FF func)
+     - 
+     - 
+     - insertion 537 to 679 ps, skew 141.5 ps at SS
