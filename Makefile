@@ -24,9 +24,14 @@ cases:
 # the model's tracking against the true subspace, in steady state and after
 # a subband has been quiet long enough for its P to saturate
 .PHONY: tracking
+QUIET_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800
 tracking:
 	python3 model/tracking.py
-	python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB --quiet-after 400 --quiet 1000 --snapshots 1800
+	for seed in 11 12 13 14 15; do \
+	  python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB $(QUIET_SCENE) --seed $$seed || exit 1; \
+	  python3 model/tracking.py $(QUIET_SCENE) --seed $$seed || exit 1; \
+	done
+	python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB $(QUIET_SCENE) --quiet-noise 0.01
 
 # synthesis
 # Synthesis maps to LVT and RVT only. SLVT is left to timing repair after

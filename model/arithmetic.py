@@ -8,6 +8,10 @@ OFF_DIAGONAL = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 SEED = [((1 << 23) // (129 + 2 * k) + 1) // 2 for k in range(64)]
 
+# P is scaled by inv_beta only while every diagonal part lies in [0, 2^27)
+P_CEILING = 1 << 27
+UNIT_INV_BETA = 1 << 14
+
 
 def rnd(value, shift):
     if shift == 0:
@@ -178,6 +182,8 @@ def update_matrix(matrix, snapshot_gain):
     h_real, h_imag = snapshot_gain.h
     g_real, g_imag = snapshot_gain.g
     inv_beta = snapshot_gain.inv_beta
+    if not all(0 <= p < P_CEILING for p in matrix.diagonal):
+        inv_beta = UNIT_INV_BETA
     diagonal = []
     for r in range(RANKS):
         product = g_real[r] * h_real[r] + g_imag[r] * h_imag[r]

@@ -6,6 +6,7 @@ import numpy as np
 
 import arithmetic
 from stimulus import Scene, pack_beats
+from tracking import subspace_error
 from timing import CFG, CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
 from top import RESET_APB, RESET_MAIN, Model, Stimulus
 
@@ -17,7 +18,7 @@ FIRST_ACCESS = 34
 TAIL = 64
 
 QUIET_BETA = 0x41FB7C29
-QUIET_SIGNAL = 16
+QUIET_SIGNAL = 64
 QUIET_SNAPSHOTS = 1000
 PROBES = 16
 
@@ -222,9 +223,10 @@ def closing_window(carrier, stimulus):
     model = finish(stimulus)
     start = model.stimulus.last_edge
     zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
-    # with beta 0 a zero snapshot gives a denominator of 0 and multiplies P by inv_beta, so P saturates
-    # and the loud snapshots that follow take the denominator past 2^32 and then below 0
-    loud = Scene(np.random.default_rng([102, 1]), amplitude=0.5)
+    # with beta 0 a zero snapshot gives a denominator of 0 and multiplies P by inv_beta until P reaches
+    # its ceiling; the loud snapshots that follow take the denominator past 2^32, which leaves P
+    # indefinite, and then below 0
+    loud = Scene(np.random.default_rng([102, 2]), amplitude=0.5)
     series = [zero] * 4 + [pack_beats(*loud.snapshot()) for _ in range(3)]
     closing = carrier.beats(8)
     ahead = carrier.beats(1)
@@ -473,9 +475,10 @@ def boundary_probes(matrix, beta, count, seed):
 
 
 def quiet_subband(carrier, stimulus):
-    # Subband 0 gets zero snapshots at beta 0.97 until every part of its P has saturated
-    # (about 200 to 430 snapshots), then signal again. A snapshot of subband 8, on the same
-    # lane, every 100 zero snapshots sends the saturated P through u_pmat as well as the forward.
+    # Subband 0 gets zero snapshots at beta 0.97, which raise its P by inv_beta a pass until a
+    # diagonal part reaches the ceiling and hold it there, then signal again. A snapshot of
+    # subband 8, on the same lane, every 100 zero snapshots sends P through u_pmat as well as
+    # the forward.
     model = finish(stimulus)
     start = model.stimulus.last_edge
     stimulus.add_access(pclk_after(start), 1, BETA, QUIET_BETA)
@@ -502,10 +505,12 @@ def quiet_subband(carrier, stimulus):
             sequence.append((7, walsh_beats(inserts[k])))
         if k % 100 == 99:
             sequence.append((8, carrier.beats(8)))
+    returning = len(sequence)
     for k in range(QUIET_SIGNAL):
         sequence.append((0, carrier.beats(0)))
         if k == QUIET_SIGNAL // 2:
             sequence.append((8, carrier.beats(8)))
+    first_beat = len(stimulus.beats)
     for k, (subband, beats) in enumerate(sequence):
         carrier.send(stimulus, start + 200 if k == 0 else 0, subband, 1, beats)
     model = finish(stimulus)
@@ -515,16 +520,39 @@ def quiet_subband(carrier, stimulus):
     timed_access(stimulus, (samples[1] + samples[2]) // 2, 1, LANE_CFG + 28, 0x00000000)
     model = finish(stimulus)
 
-    # every snapshot of the stretch takes beta 0.97, the quiet ones give d = beta 2^9, and the
-    # denominator reaches 0 or below once signal returns
+    # every snapshot of the stretch takes beta 0.97, and the quiet ones give d = beta 2^9
     first = min(lane_decisions(model, 0, start))
     reports = [word for edge, word in model.m_axis if edge > start and word >> 62 == 1 and (word >> 56) & 0x3F == 0]
     exponents = [(word >> 40) & 0x1F for word in reports]
+    energies = [word & 0xFFFFFFFFFF for word in reports]
+    signal = exponents[:QUIET_SIGNAL]
     quiet = exponents[QUIET_SIGNAL:QUIET_SIGNAL + QUIET_SNAPSHOTS]
     returned = exponents[QUIET_SIGNAL + QUIET_SNAPSHOTS:]
     if (model.access_log[-2]["clk_edge"] + CFG > first + SAMPLE or len(reports) != 2 * QUIET_SIGNAL + QUIET_SNAPSHOTS
-            or set(quiet) != {23} or returned.count(0) < 2):
+            or set(quiet) != {23}):
         raise RuntimeError("quiet subband missed its regime")
+
+    # at the end of the stretch P has been held at its ceiling, and the weights are those of the
+    # last signal snapshot
+    held = copy.deepcopy(stimulus)
+    held.beats = held.beats[:first_beat + 16 * returning]
+    held_model = finish(held)
+    diagonal = max(held_model.lanes[0].matrices[0].diagonal)
+    if not arithmetic.P_CEILING <= diagonal < arithmetic.P_CEILING * inv_beta >> 14:
+        raise RuntimeError("P of the quiet subband is not at its ceiling")
+
+    # once signal returns E keeps the range it had before the stretch, the residual energy falls
+    # back to its level before the stretch and the weights track the scene again
+    steering = carrier.scenes[0].steering
+    before = subspace_error(held_model.lanes[0].weights[0], steering)[0]
+    after = subspace_error(model.lanes[0].weights[0], steering)[0]
+    tail = slice(-16, None)
+    if (min(returned) < min(signal) or max(returned) > max(signal) + 1
+            or any(energies[QUIET_SIGNAL:QUIET_SIGNAL + QUIET_SNAPSHOTS])
+            or np.mean(energies[tail]) > np.mean(energies[:QUIET_SIGNAL][tail])
+            or after > min(before, 0.2)):
+        raise RuntimeError(f"quiet subband does not recover: E {sorted(set(signal))} then {sorted(set(returned))}, "
+                           f"sine {before:.4f} then {after:.4f}")
     probed = [(word >> 40) & 0x3F for edge, word in model.m_axis if word >> 62 == 1 and (word >> 56) & 0x3F == 7]
     # the weak snapshots update, the probes give the E of their design and update nothing
     expected = [arithmetic.gain(matrix, y, beta, inv_beta, 0, 0).exponent for y in probes]

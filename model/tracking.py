@@ -4,7 +4,16 @@ import sys
 import numpy as np
 
 import arithmetic
-from stimulus import Scene
+from stimulus import Scene, quantise
+
+
+def eigenvalues(matrix):
+    full = np.zeros((arithmetic.RANKS, arithmetic.RANKS), dtype=complex)
+    for r in range(arithmetic.RANKS):
+        for c in range(arithmetic.RANKS):
+            real, imag = matrix.entry(r, c)
+            full[r, c] = real + 1j * imag
+    return np.linalg.eigvalsh(full) / 2 ** 24
 
 
 def subspace_error(weights, steering):
@@ -52,6 +61,8 @@ def main():
     parser.add_argument("--quiet-after", type=int, default=0,
                         help="snapshots of signal ahead of the quiet stretch")
     parser.add_argument("--quiet", type=int, default=0, help="zero snapshots in the quiet stretch")
+    parser.add_argument("--quiet-noise", type=float, default=0.0,
+                        help="noise alone in the quiet stretch instead of zero snapshots")
     args = parser.parse_args()
 
     scene = Scene(np.random.default_rng(args.seed), amplitude=args.amplitude, noise=args.noise)
@@ -60,6 +71,7 @@ def main():
     reference = Reference(args.beta)
     start = subspace_error(weights, scene.steering)
     zero = np.zeros(arithmetic.ELEMENTS, dtype=np.int64)
+    noise = np.random.default_rng([args.seed, 1])
 
     # the quiet stretch takes snapshots quiet_after + 1 to quiet_after + quiet
     quiet_end = args.quiet_after + args.quiet
@@ -70,8 +82,14 @@ def main():
 
     checkpoints = {}
     exponents = []
+    lowest = np.inf
+    highest = -np.inf
+    largest_diagonal = 0
     for n in range(1, args.snapshots + 1):
-        if args.quiet_after < n <= quiet_end:
+        if args.quiet_after < n <= quiet_end and args.quiet_noise:
+            parts = noise.standard_normal((2, arithmetic.ELEMENTS))
+            x_real, x_imag = quantise(args.quiet_noise * (parts[0] + 1j * parts[1]) / np.sqrt(2))
+        elif args.quiet_after < n <= quiet_end:
             x_real, x_imag = zero, zero
         else:
             x_real, x_imag = scene.snapshot()
@@ -80,6 +98,10 @@ def main():
         exponents.append(snapshot_gain.exponent)
         weights, matrix, _, _ = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
         reference.step(x_real, x_imag)
+        spectrum = eigenvalues(matrix)
+        lowest = min(lowest, spectrum[0])
+        highest = max(highest, spectrum[-1])
+        largest_diagonal = max(largest_diagonal, max(matrix.diagonal) / 2 ** 24)
         if n in marks:
             checkpoints[n] = subspace_error(weights, scene.steering) + reference.error(scene.steering)[:1]
 
@@ -87,14 +109,19 @@ def main():
     print(f"sources {np.degrees(scene.angles).round(1).tolist()} deg, amplitude {args.amplitude}, noise {args.noise}")
     print(f"beta 0x{args.beta:04X}, inv_beta 0x{args.inv_beta:04X}, adapt {args.adapt}")
     if args.quiet:
-        print(f"zero snapshots {args.quiet_after + 1} to {quiet_end}")
+        kind = f"noise {args.quiet_noise} alone" if args.quiet_noise else "zero snapshots"
+        print(f"{kind} {args.quiet_after + 1} to {quiet_end}")
     print(f"{'snapshots':>10} {'largest sin':>12} {'projector':>10} {'reference':>10}")
     print(f"{0:>10} {start[0]:>12.4f} {start[1]:>10.4f} {start[0]:>10.4f}")
     for n, (largest, frobenius, floating) in sorted(checkpoints.items()):
         print(f"{n:>10} {largest:>12.4f} {frobenius:>10.4f} {floating:>10.4f}")
     print(f"column norms {column_norms.round(3).tolist()}, exponent range {min(exponents)} to {max(exponents)}")
+    print(f"P over the run: largest diagonal part {largest_diagonal:.3f}, eigenvalues {lowest:.4g} to {highest:.4g}")
 
     final = checkpoints[args.snapshots][0]
+    if lowest <= 0:
+        print(f"FAIL: P is not positive definite (smallest eigenvalue {lowest:.4g})")
+        return 1
     if final > args.limit:
         print(f"FAIL: largest principal angle sine {final:.4f} above {args.limit}")
         return 1

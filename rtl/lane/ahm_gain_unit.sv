@@ -395,6 +395,8 @@ module ahm_gain_unit (
   logic [8:0]  ib_one;
   logic [8:0]  ib_two;
   logic [8:0]  ib_negative;
+  logic        matrix_hold;
+  logic [15:0] matrix_scale;
   logic [33:0] rounded_product;
   logic [33:0] difference;
   logic [37:0] scaled_product;
@@ -433,8 +435,12 @@ module ahm_gain_unit (
     .value({{2{gain_real[15]}}, gain_real}), .one(gi_one), .two(gi_two), .negative(gi_negative));
   ahm_booth_encode #(.WIDTH(18)) u_gq_encode (
     .value({{2{gain_imag[15]}}, gain_imag}), .one(gq_one), .two(gq_two), .negative(gq_negative));
+  // a pass that starts with a diagonal part of P outside [0, 2^27) scales by 1.0, not inv_beta,
+  // so that a subband without signal keeps its P instead of inflating it
+  assign matrix_scale = matrix_hold ? 16'h4000 : inv_beta_sampled;
+
   ahm_booth_encode #(.WIDTH(18)) u_ib_encode (
-    .value({2'b00, inv_beta_sampled}), .one(ib_one), .two(ib_two), .negative(ib_negative));
+    .value({2'b00, matrix_scale}), .one(ib_one), .two(ib_two), .negative(ib_negative));
 
   logic [51:0] product_pair [2];
 
@@ -468,6 +474,13 @@ module ahm_gain_unit (
       end else begin
         matrix_step <= matrix_step + 3'd1;
       end
+    end
+  end
+
+  // ceiling test on P before the update
+  always_ff @(posedge clk) begin
+    if (pass_count == 9'(PU_START)) begin
+      matrix_hold <= |{diagonal[0][31:27], diagonal[1][31:27], diagonal[2][31:27], diagonal[3][31:27]};
     end
   end
 
