@@ -477,9 +477,9 @@ module ahm_gain_unit (
     end
   end
 
-  // ceiling test on P before the update
+  // ceiling test on P before the update, frozen while the update runs
   always_ff @(posedge clk) begin
-    if (pass_count == 9'(PU_START)) begin
+    if (!matrix_update) begin
       matrix_hold <= |{diagonal[0][31:27], diagonal[1][31:27], diagonal[2][31:27], diagonal[3][31:27]};
     end
   end

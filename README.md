@@ -58,10 +58,14 @@ named otherwise.
 | power | (reported) | lane 101.3 mW in the workload, 23.4 mW of it standard cells | lane sign-off run |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN; top: misses listed below (DRC on 558 of 2,788 windows and LVS pass) | `signoff run` on both levels |
 
-RTL freeze: the RTL is frozen as it stands at 6fe080c. The only later change
-is to a simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
-assertion is armed at the first reset), which synthesis does not read. Any
-further change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
+changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
+assertion is armed at the first reset) is not read by synthesis. The gain
+unit holds P at a diagonal ceiling of 2^27 (design review R14): one flop and
+a 16-bit select on the scale of the matrix update, off the turnaround loop.
+The routed lane and the top's lane views predate that change, so the lane
+has to be synthesised and laid out again. Any further change needs a reason
+from a report, a review or a failing test.
 
 Open items, each in `signoff/pending` or below:
 
@@ -97,10 +101,8 @@ Open items, each in `signoff/pending` or below:
   and dropped (`runs/lane_eco.rst`).
 - The lane's static drop is 1.22% against 1.0%, highest beside the weight
   macros' clock buffers; the M5 and M6 straps there need to be denser.
-- A subband that gets only zero snapshots for a few hundred of its
-  snapshots saturates its P, and the tracker does not recover when signal
-  returns (`make tracking` fails, design review R14). P needs a bound in the
-  specification, the model and the RTL.
+- The lane's layout predates the ceiling on P (design review R14), which
+  adds one flop and about 40 gates to the gain unit.
 - The lane is 1.44 times its planned cell count and 2.9 times the first
   estimate, so the block holds about 690,000 cells rather than 232,000. The
   floorplan document records the corrected outline.
