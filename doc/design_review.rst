@@ -181,10 +181,21 @@ R13 and R14 came from a second reading of the plan.
        of signal again, against 0.2, while the double-precision recursion
        returns to 0.031.
      - serious
-     - Not fixed yet. P needs a bound in this specification, the model and
-       the RTL that keeps the turnaround at 21 edges. Until then the RTL
-       matches the model in this state, and an ``INIT`` of the subband
-       restores P and W to their initial values.
-     - ``make tracking`` (fails, listed as pending); the quiet stretch of
-       run ``adapt``, bit-exact against the model
-       (``signoff run signoff/ahm_top.toml --only design,bench``)
+     - A pass that starts with a diagonal part of P outside [0, 2^27)
+       scales P by 1.0 instead of ``inv_beta`` (:doc:`specification`, Bound
+       on P), so a quiet subband's P is held at about 8.0 and stays positive
+       definite. The gain unit tests the four diagonal parts when the matrix
+       update starts and selects the scale ahead of its Booth encoder, off
+       the turnaround loop. In the model the five scenes recover to within
+       0.0001 of the double-precision recursion at both ``beta`` = 0.97 and
+       0.99, and so do the five scenes at 0.97 with noise alone (0.01) in
+       the quiet stretch. Without a quiet stretch P stays below the ceiling and the
+       figures do not change. A scene louder than amplitude 0.5 that returns
+       after the stretch can still take ``d`` past its range.
+     - ``make tracking`` (five scenes at both ``beta`` values, and one with
+       noise alone); run ``adapt``, whose quiet stretch checks that P is
+       held at the ceiling and that E, the residual energy and the weights
+       return to their levels before the stretch, bit-exact against the
+       model (``signoff run`` of both levels with ``--only
+       design,bench,coverage,mutants``); run record "Quiet subband and the
+       bound on P"

@@ -159,9 +159,11 @@ Weight update.
 Matrix update.
    When ``update`` is 1, for ``r <= c``:
    ``v = P_rc - rnd(g_r conj(h_c), 15)`` and
-   ``P'_rc = sat(rnd(v inv_beta, 14), 32)`` in each part. On the diagonal only
-   the real part is computed and the imaginary part stays 0. When ``update``
-   is 0, ``P' = P``.
+   ``P'_rc = sat(rnd(v s, 14), 32)`` in each part. The scale ``s`` is
+   ``inv_beta`` when every diagonal part ``P_rr`` before the update lies in
+   [0, 2^27), and 2^14 (1.0) otherwise, which gives ``P' = v``. On the
+   diagonal only the real part is computed and the imaginary part stays 0.
+   When ``update`` is 0, ``P' = P``.
 
 Next projection.
    The projection of the next snapshot uses ``W'``.
@@ -178,6 +180,47 @@ Initial state.
 
 ``beta``, ``inv_beta``, ``adapt`` and ``floor`` are sampled once for each
 snapshot and kept with its gain (see Lane schedule).
+
+Bound on P
+----------
+
+A snapshot without signal gives ``y`` = 0, so ``h`` = 0, ``g`` = 0 and
+``v = P``, and scaling by ``inv_beta`` would raise P by ``1 / beta`` a pass.
+A subband that receives only noise does much the same, because its P tends
+to ``(1 - beta) / sigma^2``, which lies beyond the range of P for any usual
+noise level. Unbounded, P saturates part by part and becomes indefinite,
+the denominator then stays at or below 0, every gain saturates and the
+weights do not recover when signal returns. The ceiling of 2^27 (8.0) on the
+diagonal stops this. Once a diagonal part reaches it, the pass scales by 1.0
+and forgetting pauses, so P is held rather than inflated. The test is made on
+P before the update, so every part of P takes the same scale in one pass.
+
+For ``beta`` > 0, P stays Hermitian and positive definite under this rule.
+With ``h = P y``,
+``d = beta + y^H P y`` and ``g = h / d`` in exact arithmetic,
+``v = P - P y y^H P / d = beta (beta P^-1 + y y^H)^-1``, which is Hermitian
+positive definite when P is, and so is ``v`` times either positive scale. The
+lane stores the upper triangle and a real diagonal, so P is Hermitian
+exactly. No diagonal part of ``v`` exceeds that of P, because
+``g_r conj(h_r) = |h_r|^2 q 2^-E`` is not negative after rounding. A
+diagonal part therefore stays below 2^27 times ``inv_beta`` (as a real
+value, below 4), so below 2^29, and every off-diagonal part obeys
+``|P_rc| <= sqrt(P_rr P_cc)``, so no part of P reaches the 32-bit limit and
+the saturation of the matrix update is not taken. Rounding moves each part
+by about one LSB a pass, far below the smallest eigenvalue of P in the
+tracking runs (0.0012 or more, about 20,000 LSB, up to amplitude 0.5).
+
+The exact form also needs ``h``, ``d`` and ``g`` inside their ranges. ``d``
+saturates once ``y^H P y`` reaches 256 (2^32 at 2^-24), and a gain part once
+it reaches 1.0, and either can leave P indefinite. The ceiling therefore
+sets how loud a scene can be when it returns after a quiet stretch. In the
+tracking runs (four plane waves, RMS amplitude at each element given as a
+fraction of full scale) scenes of amplitude 0.03 to 0.5 recover at both
+``beta`` = 0.97 and 0.99. A lower ceiling of 2^26 holds P below what the
+scene of amplitude 0.03 needs, and a higher one of 2^28 lets scenes of
+amplitude 0.3 carry ``d`` or a gain past its range. A scene that returns above
+amplitude 0.5 can still leave P indefinite, and an ``INIT`` of the subband
+then restores the initial P.
 
 Lane memories
 -------------

@@ -106,9 +106,10 @@ Runs
        subband, no window close inside either; prints ``FIGURE
        msnapshots_per_s``, ``FIGURE snapshot_cycles`` and ``FIGURE
        ranks_per_cycle``, and gives the activity for power. After phase 2,
-       lane 0 runs with ``beta`` = 0, where zero snapshots saturate P and loud
-       ones take the denominator to 0, past 2^32 and below 0, while another of
-       its subbands is initialised. The window then closes during its last
+       lane 0 runs with ``beta`` = 0, where zero snapshots take the
+       denominator to 0 and P to its ceiling, and loud ones take the
+       denominator past 2^32, which leaves P indefinite, and then below 0,
+       while another of its subbands is initialised. The window then closes during its last
        pass, with the closing snapshot queued behind the close token, and is
        checked with ``NOISY_THRESH`` = 0, so that every chain is reported,
        and ``DEAD_THRESH`` one above the lower of the two closest leverage
@@ -135,11 +136,15 @@ Runs
        is collected, so that its check starts with the fault queue full
    * - ``adapt``
      - ``adapt`` = 0 on same-subband pairs. Then subband 0 runs at
-       ``beta`` = 0.97 (``BETA`` = 0x41FB7C29) through 16 snapshots of signal,
-       1,000 zero snapshots, in which every part of its P saturates, and 16
-       of signal again, in which the denominator stays at 0 or below. A
-       snapshot of subband 8 after every 100 zero snapshots takes the
-       saturated P through ``u_pmat`` as well as the forward. Meanwhile
+       ``beta`` = 0.97 (``BETA`` = 0x41FB7C29) through 64 snapshots of signal,
+       1,000 zero snapshots and 64 of signal again. In the quiet stretch P
+       rises to its ceiling and is held there, and every report has E = 23
+       and no residual. Once signal returns, E stays within the range it had
+       before the stretch and the residual energy of the last 16 reports
+       falls to no more than that of the last 16 before it (in the model the
+       largest principal angle sine goes from 0.076 before the stretch to
+       0.036 at the end). A snapshot of subband 8 after every 100 zero
+       snapshots takes P through ``u_pmat`` as well as the forward. Meanwhile
        subband 7 takes two weak snapshots and then, with ``adapt`` = 0,
        16 sums of Walsh columns whose ``hQ_3`` lies less than 32 below a
        rounding step before it is rounded, and whose ``d`` lies so close
@@ -176,6 +181,9 @@ feeds one subband with four plane waves on a half-wavelength array (amplitude
 state, and measures the largest principal angle between the tracked weights
 and the true subspace, as a sine. The check fails above 0.2. The same
 snapshots also drive the recursion in double precision, whose figure is
-printed beside it as ``reference``. The first run uses the ``BETA`` reset
-values over 400 snapshots. The second uses ``beta`` = 0.97 over 1,800
-snapshots, of which 401 to 1,400 are zero.
+printed beside it as ``reference``. It also fails when P, rebuilt as a full
+Hermitian matrix, has an eigenvalue at or below 0 at any snapshot. The first
+run uses the ``BETA`` reset values over 400 snapshots. The quiet scene runs
+over 1,800 snapshots, of which 401 to 1,400 are zero, for seeds 11 to 15,
+each at ``beta`` = 0.97 and at the reset value (0.99). A last run at 0.97
+feeds noise alone (0.01) in the quiet stretch instead of zeros.

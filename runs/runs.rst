@@ -281,3 +281,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 24,519 cells, as at 4096584
+   * - P held at a diagonal ceiling (:doc:`tracking_quiet`)
+     - a7f4972, ``make tracking``; ``signoff run ... --only design,bench,coverage,mutants -j 2`` on both levels
+     - both
+     - RTL only: model tracking, bench, coverage and mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not synthesised or laid out

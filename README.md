@@ -35,11 +35,11 @@ named otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
-| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
-| testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `make test-top` at 6fe080c; lane sign-off run at 41c5a1b |
-| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at ef318b6 |
+| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
+| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above at a7f4972 |
+| testbench | every run passes | 12 of 12 at the top, 12 of 12 through each lane | `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
+| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane -0.9 ps (one endpoint), hold +5.0 ps at FF; top -31.4 ps (21 endpoints), hold -15.0 ps at SS and -6.6 ps at FF | sign-off runs of both levels (`runs/signoff_lane_second.rst`, `runs/signoff_top_first.rst`) |
 | flat timing | (own check) | SS func -106.6 ps (lane scan outputs to the top's ports), hold +1.6 ps at SS | `make flat-timing` at 41c5a1b |
 | lane size | 54,000 cells planned (bar 81,000 logic cells) | 82,883 cells, 77,215 logic cells | lane sign-off run |
@@ -102,7 +102,7 @@ Open items, each in `signoff/pending` or below:
 - The lane's static drop is 1.22% against 1.0%, highest beside the weight
   macros' clock buffers; the M5 and M6 straps there need to be denser.
 - The lane's layout predates the ceiling on P (design review R14), which
-  adds one flop and about 40 gates to the gain unit.
+  adds one flop and about 30 gates to the gain unit.
 - The lane is 1.44 times its planned cell count and 2.9 times the first
   estimate, so the block holds about 690,000 cells rather than 232,000. The
   floorplan document records the corrected outline.
