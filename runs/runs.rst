@@ -351,3 +351,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - insertion 537 to 679 ps, skew 141.5 ps at SS
+   * - P held at a diagonal ceiling (:doc:`tracking_quiet`)
+     - a7f4972, ``make tracking``; ``signoff run ... --only design,bench,coverage,mutants -j 2`` on both levels
+     - both
+     - RTL only: model tracking, bench, coverage and mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not synthesised or laid out

@@ -38,12 +38,12 @@ bench, coverage, grid, routing and power, and meets setup; it misses hold by
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `make test` at 6fe080c |
-| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, `make test` at 6fe080c |
-| testbench | every run passes | 12 of 12 at each level | whole sign-off runs at 066cfab |
+| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
+| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above at a7f4972 |
+| testbench | every run passes | 12 of 12 at each level | whole sign-off runs at 066cfab; on the RTL with the P ceiling at a7f4972 |
 | gate-level runs | every run from three random starts and from all ones | top 24 of 24, lane 24 of 24, on this pass's netlists | whole sign-off runs at 066cfab |
-| coverage | 90% of lines and branches | pass at both levels (top 100% / 99.8%, lane 100% / 99.6% at ef318b6) | whole sign-off runs at 066cfab |
-| mutants | 26 of 30, 14 of 20 in control | lane pass; top 27 of 30, control 18 of 20 | lane whole run at 066cfab; top at ef318b6 (`--only design,bench,coverage,mutants`) |
+| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | `signoff run` of each level with `--only design,bench,coverage,mutants` at a7f4972 |
 | clock | 983.04 MHz (1017.25 ps) at SS | lane setup -6.0 ps (6 endpoints), hold +3.3 ps at FF; top setup met, hold -3.3 ps at FF (21 endpoints) | whole sign-off runs at 066cfab |
 | flat timing | (own check) | setup -6.0 ps at SS (inside the lane), hold -27.9 ps at FF | `make flat-timing` on this pass's databases (`runs/top_second_pass.rst`) |
 | insertion delay | at most 595 ps | flat 537 to 679 ps at SS, 322 to 453 ps at FF; the latest the clk reset synchroniser | `make flat-timing`, this pass |
@@ -59,10 +59,14 @@ bench, coverage, grid, routing and power, and meets setup; it misses hold by
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 7.55%, VDD 5.58% | whole sign-off runs at 066cfab |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (size); top: misses listed below | whole sign-off runs at 066cfab |
 
-RTL freeze: the RTL was frozen at 6fe080c. The only later changes are a
-simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue assertion
-is armed at the first reset), which synthesis does not read, and any change
-that the list below names with its reason.
+RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
+changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
+assertion is armed at the first reset) is not read by synthesis. The gain
+unit holds P at a diagonal ceiling of 2^27 (design review R14): one flop and
+a 16-bit select on the scale of the matrix update, off the turnaround loop.
+The layouts of this pass predate that change, so the lane has to be
+synthesised and laid out again. Any further change needs a reason from a
+report, a review or a failing test.
 
 Open items, each in `signoff/pending` or below:
 
@@ -88,9 +92,10 @@ Open items, each in `signoff/pending` or below:
   `exceptions` (`signoff run ... --only sdc,constrained,exceptions`).
 - Flat hold at FF: -27.9 ps, which the top's run with the lane's views does
   not see.
-- A subband that gets only zero snapshots for a few hundred of its
-  snapshots saturates its P, and the tracker does not recover when signal
-  returns (`make tracking` fails, design review R14).
+- The lane's layout predates the ceiling on P (design review R14), which
+  adds one flop and about 30 gates to the gain unit, so the lane's `rtl`
+  check will fail until it is laid out again. The ceiling itself is checked
+  by `make tracking` and the bench's `adapt` run (`runs/tracking_quiet.rst`).
 - The block holds about 830,000 cells (eight lanes of 103,708 and the top),
   against the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
