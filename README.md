@@ -55,7 +55,7 @@ bench, coverage, grid, routing and power, and meets setup; it misses hold by
 | routing | no overflow, no violation | 0 overflow and 0 router markers at both levels | `make route-lane route-top`, this pass |
 | SLVT share | at most 28% of cells | lane 0.83%, top 0.15% | `make slvt-lane slvt-top`, this pass |
 | scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean | `make scan-sim-top`, this pass |
-| idle power | at most 15% of full load | 2.90% on the first pass's databases; this pass's run is listed below | `make idle-power` at bf935a5 on the databases of 41c5a1b |
+| idle power | at most 15% of full load | 2.90% on the first pass's databases; not measured on this pass's (see below) | `make idle-power` at bf935a5 on the databases of 41c5a1b |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 7.55%, VDD 5.58% | whole sign-off runs at 066cfab |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (size); top: misses listed below | whole sign-off runs at 066cfab |
 
@@ -92,6 +92,13 @@ Open items, each in `signoff/pending` or below:
   `exceptions` (`signoff run ... --only sdc,constrained,exceptions`).
 - Flat hold at FF: -27.9 ps, which the top's run with the lane's views does
   not see.
+- Idle power was not measured on this pass's databases. The first run
+  stopped because its power session did not list the testbench's new
+  package, and the second because the top's constraints changed while it
+  ran (its input check stops it then); the third was stopped when the bench
+  cases changed with the ceiling on P.
+- The top's sign-off DRC had not finished when this list was written; the
+  router left no marker.
 - The lane's layout predates the ceiling on P (design review R14), which
   adds one flop and about 30 gates to the gain unit, so the lane's `rtl`
   check will fail until it is laid out again. The ceiling itself is checked
