@@ -91,6 +91,11 @@ lanes, three channels of 11.66 um and two margins of 4.32 um, or 816.0 um, by
 2 x 146.1 um of lanes, a spine of 30.24 um and two margins, or 331.0 um. The planned figures in the rest of this document stand
 as the derivation, and these replace them as the outline.
 
+Since the RTL freeze the outlines are fixed: 193.104 x 146.070 um for the
+lane and 816.048 x 331.020 um for the top. A netlist change then moves the
+lane's utilisation, which the floorplan check holds between 45% and 65%,
+and not the die. Without local clock gates the lane starts at 55.7%.
+
 Lane arrangement
 ----------------
 

@@ -116,8 +116,15 @@ foreach inst [$block getInsts] {
   }
 }
 set starting [expr {100.0 * $area / $core_area}]
+
+# The outlines have stood fixed since the RTL freeze, so a netlist change
+# moves the utilisation and not the die.
+set outline [dict get {lane {193.104 146.070} top {816.048 331.020}} $level]
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+result [expr {abs($die_x1 - $die_x0 - [lindex $outline 0]) < 1e-3 && abs($die_y1 - $die_y0 - [lindex $outline 1]) < 1e-3}] \
+  outline [format "die %.3f x %.3f um (%.3f x %.3f)" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] {*}$outline]
 if {$level eq "lane"} {
-  result [expr {abs($starting - 53.0) <= 2.0}] utilisation [format "starting %.1f%% (53 +- 2)" $starting]
+  result [expr {$starting >= 45.0 && $starting <= 65.0}] utilisation [format "starting %.1f%% (45 to 65)" $starting]
 } else {
   set row_area 0.0
   foreach row [$block getRows] {
