@@ -334,12 +334,12 @@ router's marker count; no sign-off DRC has been run yet.
    * - whole sign-off run of the top (:doc:`top_second_pass`)
      - 066cfab, ``signoff run signoff/ahm_top.toml -j 6``
      - top
-     - misses: hold, slew (5 pins), port skew, IR drop, sdc
+     - misses: hold, slew (5 pins), port skew, IR drop, sdc; mutants stopped for memory (88 min)
      - met
      - 
      - -3.3 (FF)
      - 
-     - 
+     - sign-off DRC pass (558 of 2,788 windows)
      - 
    * - flat timing of the second pass (:doc:`top_second_pass`)
      - 066cfab, ``make flat-timing`` (FF with ``FLAT_SDC=constraints/ahm_top.sdc`` of cf080df)
