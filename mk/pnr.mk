@@ -57,8 +57,11 @@ $(LANE)/cts/4_cts.odb: $(LANE)/place/3_scan.odb $(LANE_SDC) $(call stamp,$(PNR)/
 
 route-lane: $(LANE)/route/5_2_route.odb
 
+# The lane's select net of 105 loads came out of extraction at 336 ps, 24%
+# over its global-route estimate and past the 320 ps limit, so the lane
+# repairs slew with the top's margin of 30% (runs/lane_fifth_pass.rst).
 $(LANE)/route/5_1_grt.odb: $(LANE)/cts/4_cts.odb $(LANE_SDC) $(call stamp,$(PNR)/global_route.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/global_route.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 SLEW_MARGIN=30 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/global_route.tcl)
 
 $(LANE)/route/5_2_route.odb: $(LANE)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)
@@ -120,8 +123,11 @@ view_inputs := $(view_db) $(LANE_SDC) $(call stamp,$(PNR)/views.tcl $(PNR)/platf
 $(LANE_VIEWS)/ahm_lane_SS.lib $(LANE_VIEWS)/ahm_lane.lef $(LANE_VIEWS)/ahm_lane_latency_ps.txt &: $(view_inputs)
 	$(call pnr_stage,CORNER=SS $(view_env) SDC=$(LANE_SDC) VIEWS_DIR=$(@D) LATENCY_FILE=$(@D)/ahm_lane_latency_ps.txt,$(PNR)/views.tcl)
 
-$(LANE_VIEWS)/ahm_lane_%.lib: $(view_inputs)
-	$(call pnr_stage,CORNER=$* $(view_env) SDC=$(LANE_SDC) VIEWS_DIR=$(@D),$(PNR)/views.tcl)
+$(LANE_VIEWS)/ahm_lane_FF.lib $(LANE_VIEWS)/ahm_lane_latency_FF_ps.txt &: $(view_inputs)
+	$(call pnr_stage,CORNER=FF $(view_env) SDC=$(LANE_SDC) VIEWS_DIR=$(@D) LATENCY_FILE=$(@D)/ahm_lane_latency_FF_ps.txt,$(PNR)/views.tcl)
+
+$(LANE_VIEWS)/ahm_lane_TT.lib: $(view_inputs)
+	$(call pnr_stage,CORNER=TT $(view_env) SDC=$(LANE_SDC) VIEWS_DIR=$(@D),$(PNR)/views.tcl)
 
 $(LANE_VIEWS)/ahm_lane.gds: $(LANE)/final/ahm_lane.gds
 	@mkdir -p $(@D)
@@ -152,6 +158,7 @@ $(TOP)/place/3_scan.odb: $(TOP)/place/3_place.odb $(call stamp,$(PNR)/scan_stitc
 TOP_SDC := $(TOP)/synth/1_synth.sdc
 TOP_ALL_VIEWS := $(LANE_VIEWS)/ahm_lane.lef $(LANE_VIEWS)/ahm_lane_SS.lib $(LANE_VIEWS)/ahm_lane_FF.lib
 LANE_LATENCY_FILE := $(LANE_VIEWS)/ahm_lane_latency_ps.txt
+LANE_LATENCY_FF_FILE := $(LANE_VIEWS)/ahm_lane_latency_FF_ps.txt
 
 cts-top: $(TOP)/cts/4_cts.odb
 
@@ -160,8 +167,15 @@ $(TOP)/cts/4_cts.odb: $(TOP)/place/3_scan.odb $(TOP_SDC) $(call stamp,$(TOP_ALL_
 
 route-top: $(TOP)/route/5_2_route.odb
 
-$(TOP)/route/5_1_grt.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(call stamp,$(LANE_LATENCY_FILE)) $(call stamp,$(PNR)/global_route.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) TOP_LAYER=M7 SLEW_MARGIN=30 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
+# the top's register leaves to the lanes' register arrival at SS and FF
+$(TOP)/route/5_0_leaves.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(call stamp,$(LANE_LATENCY_FILE) $(LANE_LATENCY_FF_FILE)) \
+  $(call stamp,$(PNR)/clock_leaves.tcl $(PNR)/clock_balance.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) \
+	  LANE_LATENCY_FF=$$(cat $(LANE_LATENCY_FF_FILE)) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/clock_leaves.tcl)
+
+$(TOP)/route/5_1_grt.odb: $(TOP)/route/5_0_leaves.odb $(TOP_SDC) $(call stamp,$(LANE_LATENCY_FILE)) $(call stamp,$(PNR)/global_route.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) \
+	  TOP_LAYER=M7 SLEW_MARGIN=30 HOLD_MARGIN=20 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
 
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)

@@ -96,8 +96,10 @@ foreach iterm [$trunk getITerms] {
 }
 
 # pin buffer on the rows under the central channel, so that the port's
-# weak driver sees only a short wire and the trunk a strong one
-set tree_master BUFx16f_ASAP7_75t_L
+# weak driver sees only a short wire and the trunk a strong one.
+# Trunk and H-tree are SLVT: with LVT the lanes' macros were clocked
+# 607 ps after the port at SS, past the 595 ps insertion limit.
+set tree_master BUFx16f_ASAP7_75t_SL
 set pin_row ""
 foreach row [$block getRows] {
   if {[string match clk_pin_row* [$row getName]] &&
@@ -139,7 +141,7 @@ $trunk_repeater setPlacementStatus FIRM
 set trunk_upper [connect_driver $trunk_repeater $trunk_net]
 
 # H-tree: each buffer sits midway between the lane columns that it drives
-set column_master BUFx12f_ASAP7_75t_L
+set column_master BUFx12f_ASAP7_75t_SL
 set root [place_tree_buffer clk_root $tree_master [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]]
 set root_net [connect_driver $root $trunk_upper]
 set tree_nets [list $trunk $trunk_net $trunk_upper $root_net]
@@ -267,8 +269,9 @@ clock_tree_synthesis \
 # A gate on a root-level tap is that tap's only sink, which the tree builder
 # skips; the wire from the tap beside the root to a column gate 300 um away
 # then had a 759 ps slew at global route. Such wires get a repeater every
-# 80 um on the straight line from the tap to the gate.
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# 80 um on the straight line from the tap to the gate. They are SLVT,
+# since the farthest gated group sets the arrival of every other group.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set repeater_count 0
 foreach net $tap_nets {
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

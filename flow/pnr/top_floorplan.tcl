@@ -50,25 +50,52 @@ for {set k 0} {$k < 8} {incr k} {
 set halo 0.54
 cut_rows -halo_width_x $halo -halo_width_y [expr {$halo + 0.27}]
 set channel_rows {}
+set margin_rows {}
+set margin_top [expr {round(($margin - $halo - 0.27) * $dbu)}]
+set margin_bottom [expr {round(($die_height - $margin + $halo + 0.27) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $spine_y0 * $dbu && [$box yMax] <= $spine_y1 * $dbu} {
     continue
   }
-  lappend channel_rows [list [$row getSite] [$box yMin] [$row getOrient]]
+  set entry [list [$row getSite] [$box yMin] [$row getOrient]]
+  if {[$box yMax] <= $margin_top || [$box yMin] >= $margin_bottom} {
+    lappend margin_rows $entry
+  } else {
+    lappend channel_rows $entry
+  }
   odb::dbRow_destroy $row
+}
+proc create_row {name site x0 x1 y orient} {
+  global block
+  set site_width [$site getWidth]
+  set first [expr {int(ceil(double($x0) / $site_width)) * $site_width}]
+  set sites [expr {int(floor(double($x1 - $first) / $site_width))}]
+  odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $site_width
 }
 for {set k 0} {$k < 3} {incr k} {
   set x0 [expr {($margin + ($k + 1) * $lane_width + $k * $channel + $halo) * $dbu}]
   set x1 [expr {($margin + ($k + 1) * ($lane_width + $channel) - $halo) * $dbu}]
   foreach entry [lsort -unique $channel_rows] {
     lassign $entry site y orient
-    set site_width [$site getWidth]
-    set first [expr {int(ceil(double($x0) / $site_width)) * $site_width}]
-    set sites [expr {int(floor(double($x1 - $first) / $site_width))}]
-    set name [expr {$k == 1 && $y < $margin * $dbu ? "clk_pin_row_$y" : "channel${k}_row_$y"}]
-    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $site_width
+    create_row channel${k}_row_$y $site $x0 $x1 $y $orient
   }
+}
+
+# Rows along the south and north margins, so that repair can buffer the
+# nets that run between channels there. Without them a scan net of an
+# eastern lane ran 195 um along the south margin unbuffered (565 ps slew).
+# Each margin row is split at the central channel, whose south part holds
+# the clk pin's buffer.
+set core [$block getCoreArea]
+set centre_x0 [expr {($margin + 2 * $lane_width + $channel) * $dbu}]
+set centre_x1 [expr {$centre_x0 + $channel * $dbu}]
+foreach entry [lsort -unique $margin_rows] {
+  lassign $entry site y orient
+  set centre_name [expr {$y < $margin * $dbu ? "clk_pin_row_$y" : "margin_centre_row_$y"}]
+  create_row margin_west_row_$y $site [$core xMin] $centre_x0 $y $orient
+  create_row $centre_name $site $centre_x0 $centre_x1 $y $orient
+  create_row margin_east_row_$y $site $centre_x1 [$core xMax] $y $orient
 }
 
 # pins: ingress, clock, reset and scan under the central south channel,

@@ -88,8 +88,8 @@ if {$corner eq "SS"} {
 }
 
 # the mean register clock arrival behind the clock pin, to which the top
-# balances its own registers
-if {$corner eq "SS" && [info exists ::env(LATENCY_FILE)]} {
+# balances its own registers at each corner
+if {[info exists ::env(LATENCY_FILE)]} {
   set total 0.0
   set count 0
   foreach pin [get_pins [all_registers -clock_pins]] {
