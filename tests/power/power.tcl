@@ -143,6 +143,7 @@ foreach run {idle workload} {
     if {[llength $missing] > 0} {
       fail "$run: [llength $missing] of [llength $driver_pins] driving pins of $instance have no activity in $vcd, such as [lrange $missing 0 4]"
     }
+    puts "$run: all [llength $driver_pins] driving pins of $instance have activity in $vcd"
 
     # standard cells are every group but the macros
     set groups {}
