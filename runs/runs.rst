@@ -431,3 +431,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - idle power on the lane's fourth and the top's third pass (:doc:`idle_power`)
+     - 090ae61 and f8b2843, ``make idle-power`` on that pass's final databases
+     - both
+     - 1.91% of the workload's standard-cell power (4.294 against 224.974 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

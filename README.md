@@ -65,7 +65,7 @@ along the die's south margin.
 | routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; lane sign-off DRC passes | `runs/lane_fourth_pass.rst`, `runs/top_third_pass.rst` |
 | SLVT share | at most 28% of cells | lane 0.75%, top 0.22% | `make slvt-lane slvt-top`, this pass |
 | scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top`, this pass at f60e98c |
-| idle power | at most 15% of full load | 2.90% on the first pass's databases; not measured since | `make idle-power` at bf935a5 on the databases of 41c5a1b |
+| idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass | `make idle-power` at f8b2843 on that pass's databases; `runs/idle_power.rst` |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 0.57%, VDD 0.62% on the third pass (7.55% / 5.58% on the second) | lane whole run at 498f01a; `signoff run signoff/ahm_top.toml -j 4 --only lock,ir,clocks` on the third pass at e3ba83f |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (slew); top: no whole run on this pass | lane whole run at 498f01a |
@@ -99,7 +99,6 @@ Open items, each in `signoff/pending` or below:
 - The lane's clock tree hangs its 24 local gates at the depth that matches
   their own branch (`flow/pnr/lane_cts.tcl`); registers sit 227 ps behind
   the pin on average (257 ps without local gates).
-- Idle power was not measured on this pass's final databases.
 - The block holds about 830,000 cells (eight lanes and the top), against
   the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
