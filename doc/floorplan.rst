@@ -205,6 +205,12 @@ of its edge (x = 265 um), so its buses reach the spine through that one
 channel. The 10 um margin at the die edge carries the nets that sit outside the
 channel's width.
 
+In the layout the margins are 4.32 um, and rows run along both of them over
+the whole die width, so that repair can buffer the nets that pass from one
+channel to the next there. Without them the scan net of an eastern lane ran
+195 um along the south margin with no row to take a buffer, and its slew
+reached 565 ps (run record "Fourth layout pass of the top").
+
 .. list-table::
    :header-rows: 1
 

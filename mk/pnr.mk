@@ -57,9 +57,9 @@ $(LANE)/cts/4_cts.odb: $(LANE)/place/3_scan.odb $(LANE_SDC) $(call stamp,$(PNR)/
 
 route-lane: $(LANE)/route/5_2_route.odb
 
-# The lane's select net of 105 loads came out of extraction at 336 ps, 24%
-# over its global-route estimate and past the 320 ps limit, so the lane
-# repairs slew with the top's margin of 30% (runs/lane_fifth_pass.rst).
+# A select net of the lane with 105 loads came out of extraction at 336 ps,
+# past the 320 ps limit, where global routing had estimated no pin above
+# 266 ps. The lane repairs slew with the top's margin of 30%.
 $(LANE)/route/5_1_grt.odb: $(LANE)/cts/4_cts.odb $(LANE_SDC) $(call stamp,$(PNR)/global_route.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 SLEW_MARGIN=30 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/global_route.tcl)
 
@@ -175,7 +175,7 @@ $(TOP)/route/5_0_leaves.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(call stamp,$(LANE
 
 $(TOP)/route/5_1_grt.odb: $(TOP)/route/5_0_leaves.odb $(TOP_SDC) $(call stamp,$(LANE_LATENCY_FILE)) $(call stamp,$(PNR)/global_route.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) \
-	  TOP_LAYER=M7 SLEW_MARGIN=30 HOLD_MARGIN=20 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
+	  TOP_LAYER=M7 SLEW_MARGIN=30 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
 
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)

@@ -441,3 +441,33 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - lane, fifth layout pass (:doc:`lane_fifth_pass`)
+     - 92db9bf, ``make NUM_CORES=10 final-lane views-lane`` from the fourth pass's tree
+     - lane
+     - final, views
+     - +12.0 (sign-off)
+     - 0.0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0
+     - 98,526 cells, 60.0% of the core
+   * - sign-off of the lane's fifth pass (:doc:`lane_fifth_pass`)
+     - 92db9bf, ``signoff run signoff/ahm_lane.toml -j 4`` (37 min)
+     - lane
+     - every check passes; FAIL only on the stale pending row of the slew miss
+     - +12.0
+     - 0.0
+     - +1.6 (FF)
+     - 
+     - 0 (sign-off)
+     - 
+   * - sign-off of the lane's fifth pass with ``--record`` (:doc:`lane_fifth_pass`)
+     - 92db9bf with the lane's pending rows removed, ``signoff run signoff/ahm_lane.toml -j 4 --record`` (40 min)
+     - lane
+     - SIGNOFF PASS
+     - +12.0
+     - 0.0
+     - +1.6 (FF)
+     - 
+     - 0 (sign-off)
+     - 98,526 cells

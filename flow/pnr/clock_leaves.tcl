@@ -244,4 +244,55 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# A gate whose enable is short of 40 ps of setup slack takes delay buffers
+# from behind it to ahead of it. Its flops keep their arrival and the gate
+# closes later. The ingress gate, whose enable comes from the stream ports,
+# missed by 37 ps with all its delay behind it. The margin covers the port
+# budgets' reference, which moves with the leaves' delay once the
+# constraints are read again.
+proc gate_delay_ahead {gate} {
+  global block leaf_master
+  set behind [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$behind getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match clock_delay_* [[[lindex $loads 0] getInst] getName]]} {
+    return 0
+  }
+  remove_delay [[lindex $loads 0] getInst]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$gate getLocation] x y
+  set buffer [odb::dbInst_create $block $leaf_master clock_gate_delay_[incr ::gate_delay_count]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block [$buffer getName]]
+  $delayed setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $clock_pin connect $delayed
+  return 1
+}
+
+set gate_delay_count 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  estimate_parasitics -global_routing
+  set moved 0
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set paths [find_timing_paths -to [get_pins [$inst getName]/ENA] -path_delay max]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 40.0 && [gate_delay_ahead $inst]} {
+      utl::info FLW 63 [format "%s: enable slack %.1f ps, one delay buffer moved ahead of the gate" [$inst getName] [get_property [lindex $paths 0] slack]]
+      incr moved
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_leaves.rpt
+  if {!$moved} {
+    break
+  }
+}
+
 write_db $::env(OUT_DB)

@@ -38,11 +38,8 @@ global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_conges
 
 # Extracted setup came out 6 ps under the global-route estimate on the lane,
 # so setup is repaired to a margin.
-# The top's input ports missed hold by 8 ps once extracted, so the top
-# repairs hold to a larger margin.
 estimate_parasitics -global_routing
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 12}]
-repair_timing -setup -hold -setup_margin 8 -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin 8 -hold_margin 12 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_timing.rpt
