@@ -271,6 +271,18 @@ away. The top's register tree is built by the tree builder from taps of the
 H-tree and balanced to the lanes' internal latency, with few, coarse clock
 gates (merge and ingress).
 
+The trunk, H-tree and the repeaters towards distant clock gates are SLVT
+buffers. With LVT buffers the lane clock pins were reached at 280 ps once
+extracted, and a lane's latest macro at 607 ps, past the limit. The tree
+stage balances the top's register groups on placement estimates at SS, which
+came out 30 to 100 ps faster than global routing. A stage after global
+routing therefore balances the top's register leaves again, at SS and FF,
+to the lanes' mean register arrival (the lane pin's arrival plus the
+latency that the lane's views give at that corner). It removes delay
+buffers above late groups, adds delay buffers behind early leaves, and
+moves delay from behind a clock gate to ahead of it where the gate's enable
+lacks setup slack (run record "Fourth layout pass of the top").
+
 .. list-table:: Insertion delay at SS
    :header-rows: 1
 

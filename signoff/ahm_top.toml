@@ -50,6 +50,13 @@ scheme = "qualified"
 from = ["u_registers.read_data*", "u_registers.read_error*"]
 reason = "read data and error, loaded with the acknowledge and taken on pclk only once it has passed its synchroniser"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "a chain that starts in a lane takes the scan input on the lane's scan flops only with scan_en high, and func holds scan_en low; the lane's timing view keeps the scan input's setup arc but not that mux"
+
 [[allow]]
 what = "unread_input"
 names = ["penable"]

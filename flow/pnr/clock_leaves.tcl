@@ -14,6 +14,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
+# the margin rows open for repair
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # routed as the global-route stage routes, which then starts afresh, since
 # repair after these edits in one session stopped with EST-0104
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -67,10 +72,16 @@ proc leaf_means {} {
 proc delay_leaf {name count} {
   global block leaf_master leaf_count
   set net [$block findNet $name]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  # The buffer that takes over the flops is as strong as their old driver:
+  # a BUFx4 in its place broke the 60 ps clock slew limit at TT.
+  set strong [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster] \
+    : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]}]
   set leaf ""
   for {set k 0} {$k < $count} {incr k} {
-    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_delay_[incr leaf_count]]
+    set master [expr {$k == 0 ? $strong : $leaf_master}]
+    set buffer [odb::dbInst_create $block $master clock_leaf_delay_[incr leaf_count]]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set delayed [odb::dbNet_create $block [$buffer getName]]
