@@ -39,3 +39,13 @@ test-revb-top: revb-rtl
 
 test-revb-lane: revb-rtl
 	$(SIGNOFF) signoff/ahm_lane_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane-revb-bench
+
+# revision B's lane synthesis, with revision A's script, settings and cells
+.PHONY: synth-revb-lane
+REVB_LANE := $(REVB_DIR)/ahm_lane
+revb_lane_rtl = $(wildcard $(REVB_DIR)/rtl/common/*.sv $(REVB_DIR)/rtl/lane/*.sv)
+
+synth-revb-lane: $(REVB_LANE)/synth/1_synth.v
+
+$(REVB_LANE)/synth/inputs.sha256: $(REVB_DIR)/rtl.stamp FORCE
+	$(call content_stamp,$(revb_lane_rtl) flow/synth/revb/ahm_lane.mk flow/synth/ahm_lane.mk $(synth_flow))
