@@ -49,3 +49,85 @@ synth-revb-lane: $(REVB_LANE)/synth/1_synth.v
 
 $(REVB_LANE)/synth/inputs.sha256: $(REVB_DIR)/rtl.stamp FORCE
 	$(call content_stamp,$(revb_lane_rtl) flow/synth/revb/ahm_lane.mk flow/synth/ahm_lane.mk $(synth_flow))
+
+# ECO of revision A's routed lane. Revision A's database is copied first,
+# and everything the ECO writes lies under build/revb/ahm_lane.
+.PHONY: eco-revb eco-revb-cells
+REVA_LANE_DB ?= build/ahm_lane/final/ahm_lane.odb
+REVB_REGISTERS := u_gain.update_reg floor_sampled*_reg
+REVB_ECO := $(REVB_LANE)/eco
+REVB_FINAL := $(REVB_LANE)/final
+ECO_CELL_LIMIT := 150
+
+eco-revb: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.gds $(REVB_FINAL)/eco_cells.rpt
+
+$(REVB_ECO)/start.odb: $(REVA_LANE_DB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the fan-in cone of the changed registers, from revision B's netlist
+$(REVB_ECO)/cone.v: $(REVB_LANE)/synth/1_synth.v flow/eco/revision_b_cone.tcl
+	@mkdir -p $(@D)
+	NETLIST=$< REGISTERS='$(REVB_REGISTERS)' REPORT=$(@D)/cone.rpt CONE=$@ \
+	  yosys -q -l $(@D)/cone.log -c flow/eco/revision_b_cone.tcl
+
+# edits, placement of the new cells and global routing of the changed nets
+$(REVB_ECO)/edited.odb: $(REVB_ECO)/start.odb $(REVB_ECO)/cone.v $(call stamp,$(PNR)/eco_revision_b.tcl)
+	$(call pnr_stage,TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ CONE=$(REVB_ECO)/cone.v REGISTERS='$(REVB_REGISTERS)',$(PNR)/eco_revision_b.tcl)
+
+# Detailed routing, fillers and the outputs. A run that stops at a pin
+# without access has taken the wires off that cell's nets in its input and
+# exits with status 3, and runs again.
+REVB_REPORT_PINS := u_gain/update_reg/D floor_sampled*/D
+
+$(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.def $(REVB_FINAL)/ahm_lane.v $(REVB_FINAL)/ahm_lane.spef &: \
+  $(REVB_ECO)/edited.odb constraints/ahm_lane.sdc $(call stamp,$(PNR)/eco_route.tcl $(PNR)/extract.tcl)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
+	@mkdir -p $(@D)/logs
+	cp $< $(REVB_ECO)/route.odb
+	@for attempt in 1 2 3 4; do \
+	  echo "$(PNR)/eco_route.tcl, attempt $$attempt -> $@"; \
+	  CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 IN_DB=$(REVB_ECO)/route.odb OUT_DIR=$(@D) SDC=constraints/ahm_lane.sdc \
+	    REPORT_PINS='$(REVB_REPORT_PINS)' $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -40 $(@D)/logs/route_$$attempt.log; exit 1; fi; \
+	done; \
+	echo "eco-revb: pins without access after 4 attempts" >&2; exit 1
+
+# cells added, removed and moved against revision A's database
+eco-revb-cells: $(REVB_FINAL)/eco_cells.rpt
+
+$(REVB_FINAL)/eco_cells.rpt: $(REVB_ECO)/start.odb $(REVB_FINAL)/ahm_lane.odb flow/eco/count_cells.tcl
+	START_DB=$< ECO_DB=$(REVB_FINAL)/ahm_lane.odb CELL_LIMIT=$(ECO_CELL_LIMIT) REPORT=$@.new \
+	  openroad -no_init -exit flow/eco/count_cells.tcl
+	mv $@.new $@
+
+# Equivalence of the ECO'd lane netlist with revision B's RTL. Both sides are
+# read in functional mode with their clock gates as enables; the proof runs
+# in EQUIV_DIR and passes only when EQY proves every partition.
+.PHONY: equiv-revb
+EQUIV_NETLIST ?= $(REVB_FINAL)/ahm_lane.v
+EQUIV_DIR ?= $(REVB_DIR)/equiv
+EQUIV_TIMEOUT ?= 21600
+
+equiv-revb: $(EQUIV_DIR)/gold.il $(EQUIV_DIR)/gate.il flow/equiv/revision_b.eqy
+	rm -rf $(EQUIV_DIR)/proof
+	cd $(EQUIV_DIR) && timeout $(EQUIV_TIMEOUT) eqy -j $(NUM_CORES) -d proof $(CURDIR)/flow/equiv/revision_b.eqy \
+	  > equiv.log 2>&1; status=$$?; tail -3 equiv.log; \
+	  if [ $$status -eq 124 ]; then echo "equiv-revb: EQY stopped after $(EQUIV_TIMEOUT) s" >&2; fi; \
+	  test -f proof/PASS || { echo "equiv-revb: not proved, log $(EQUIV_DIR)/equiv.log" >&2; exit 1; }
+	@echo "equiv-revb: PASS, $$(grep -c 'Proved equivalence' $(EQUIV_DIR)/equiv.log) partitions proved"
+
+$(EQUIV_DIR)/gold.il: $(REVB_DIR)/rtl.stamp flow/equiv/prepare.py
+	@mkdir -p $(@D)
+	SIDE=gold RTL=$(REVB_DIR)/rtl OUT=$@ yosys -q -l $(@D)/gold.log -y flow/equiv/prepare.py
+
+$(EQUIV_DIR)/gate.il: $(EQUIV_NETLIST) flow/equiv/prepare.py
+	@mkdir -p $(@D)
+	SIDE=gate NETLIST=$< OUT=$@ yosys -q -l $(@D)/gate.log -y flow/equiv/prepare.py
+
+# scan shift through every chain of the ECO'd lane
+.PHONY: scan-sim-revb
+scan-sim-revb:
+	$(MAKE) scan-sim-lane CHECK_LANE_DB=$(REVB_FINAL)/ahm_lane.odb CHECKS_DIR=$(REVB_DIR)/checks
