@@ -46,7 +46,7 @@
     {"name": "fakeregfile_128x64", "model": "tb/sram/fakeregfile_128x64.sv"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/ahm_lane.mk", "sdc": ["constraints/ahm_lane.sdc"]},
+  "flow": {"config": "flow/synth/revb/ahm_lane.mk", "sdc": ["constraints/ahm_lane.sdc"]},
   "goal": {"figure": "bench_msnapshots_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

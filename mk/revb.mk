@@ -59,7 +59,8 @@ REVB_ECO := $(REVB_LANE)/eco
 REVB_FINAL := $(REVB_LANE)/final
 ECO_CELL_LIMIT := 150
 
-eco-revb: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.gds $(REVB_FINAL)/eco_cells.rpt
+eco-revb: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.gds $(REVB_FINAL)/ahm_lane.spef $(REVB_FINAL)/eco.rpt \
+  $(REVB_FINAL)/eco_cells.rpt
 
 $(REVB_ECO)/start.odb: $(REVA_LANE_DB)
 	@mkdir -p $(@D)
@@ -76,24 +77,35 @@ $(REVB_ECO)/edited.odb: $(REVB_ECO)/start.odb $(REVB_ECO)/cone.v $(call stamp,$(
 	$(call pnr_stage,TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ CONE=$(REVB_ECO)/cone.v REGISTERS='$(REVB_REGISTERS)',$(PNR)/eco_revision_b.tcl)
 
 # Detailed routing, fillers and the outputs. A run that stops at a pin
-# without access has taken the wires off that cell's nets in its input and
-# exits with status 3, and runs again.
-REVB_REPORT_PINS := u_gain/update_reg/D floor_sampled*/D
+# without access has taken the wires off that cell's nets in route.odb and
+# exits with status 3, and runs again; route.odb keeps that for a later run.
+$(REVB_ECO)/route.odb: $(REVB_ECO)/edited.odb
+	cp $< $@
 
-$(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.def $(REVB_FINAL)/ahm_lane.v $(REVB_FINAL)/ahm_lane.spef &: \
-  $(REVB_ECO)/edited.odb constraints/ahm_lane.sdc $(call stamp,$(PNR)/eco_route.tcl $(PNR)/extract.tcl)
+$(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.def $(REVB_FINAL)/ahm_lane.v &: \
+  $(REVB_ECO)/route.odb $(call stamp,$(PNR)/eco_route.tcl)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
 	@mkdir -p $(@D)/logs
-	cp $< $(REVB_ECO)/route.odb
 	@for attempt in 1 2 3 4; do \
 	  echo "$(PNR)/eco_route.tcl, attempt $$attempt -> $@"; \
-	  CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 IN_DB=$(REVB_ECO)/route.odb OUT_DIR=$(@D) SDC=constraints/ahm_lane.sdc \
-	    REPORT_PINS='$(REVB_REPORT_PINS)' $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
+	  TOP_LAYER=M6 IN_DB=$< OUT_DIR=$(@D) $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ]; then tail -40 $(@D)/logs/route_$$attempt.log; exit 1; fi; \
 	done; \
 	echo "eco-revb: pins without access after 4 attempts" >&2; exit 1
+
+# extraction and the timing of the changed registers, each in a session of
+# its own after routing
+REVB_REPORT_PINS := u_gain/update_reg/D floor_sampled*/D
+
+$(REVB_FINAL)/ahm_lane.spef: $(REVB_FINAL)/ahm_lane.odb $(call stamp,$(PNR)/extract.tcl)
+	$(call pnr_stage,IN_DB=$< OUT_SPEF=$@,$(PNR)/extract.tcl)
+
+$(REVB_FINAL)/eco.rpt: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.spef constraints/ahm_lane.sdc \
+  $(call stamp,$(PNR)/eco_report.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" IN_DB=$< SPEF=$(REVB_FINAL)/ahm_lane.spef SDC=constraints/ahm_lane.sdc \
+	  REPORT=$@ REPORT_PINS='$(REVB_REPORT_PINS)',$(PNR)/eco_report.tcl)
 
 # cells added, removed and moved against revision A's database
 eco-revb-cells: $(REVB_FINAL)/eco_cells.rpt
@@ -111,12 +123,21 @@ EQUIV_NETLIST ?= $(REVB_FINAL)/ahm_lane.v
 EQUIV_DIR ?= $(REVB_DIR)/equiv
 EQUIV_TIMEOUT ?= 21600
 
+# The logs and traces of a proved partition are removed as the proof runs,
+# because those of the whole lane fill tens of GB.
 equiv-revb: $(EQUIV_DIR)/gold.il $(EQUIV_DIR)/gate.il flow/equiv/revision_b.eqy
 	rm -rf $(EQUIV_DIR)/proof
-	cd $(EQUIV_DIR) && timeout $(EQUIV_TIMEOUT) eqy -j $(NUM_CORES) -d proof $(CURDIR)/flow/equiv/revision_b.eqy \
-	  > equiv.log 2>&1; status=$$?; tail -3 equiv.log; \
+	cd $(EQUIV_DIR) && { timeout $(EQUIV_TIMEOUT) eqy -j $(NUM_CORES) -d proof $(CURDIR)/flow/equiv/revision_b.eqy \
+	  > equiv.log 2>&1 & proof=$$!; \
+	  while kill -0 $$proof 2>/dev/null; do \
+	    sleep 60; \
+	    for status in proof/strategies/*/*/status; do \
+	      if [ -f $$status ] && grep -q PASS $$status; then rm -rf $${status%status}run.log $${status%status}trace.vcd $${status%status}*/; fi; \
+	    done; \
+	  done; \
+	  wait $$proof; status=$$?; tail -3 equiv.log; \
 	  if [ $$status -eq 124 ]; then echo "equiv-revb: EQY stopped after $(EQUIV_TIMEOUT) s" >&2; fi; \
-	  test -f proof/PASS || { echo "equiv-revb: not proved, log $(EQUIV_DIR)/equiv.log" >&2; exit 1; }
+	  test -f proof/PASS || { echo "equiv-revb: not proved, log $(EQUIV_DIR)/equiv.log" >&2; exit 1; }; }
 	@echo "equiv-revb: PASS, $$(grep -c 'Proved equivalence' $(EQUIV_DIR)/equiv.log) partitions proved"
 
 $(EQUIV_DIR)/gold.il: $(REVB_DIR)/rtl.stamp flow/equiv/prepare.py
@@ -131,3 +152,12 @@ $(EQUIV_DIR)/gate.il: $(EQUIV_NETLIST) flow/equiv/prepare.py
 .PHONY: scan-sim-revb
 scan-sim-revb:
 	$(MAKE) scan-sim-lane CHECK_LANE_DB=$(REVB_FINAL)/ahm_lane.odb CHECKS_DIR=$(REVB_DIR)/checks
+
+# revision B's lane from revision A's routed lane: the ECO, its proof, the
+# sign-off command and the scan shift
+.PHONY: signoff-revb
+signoff-revb:
+	$(MAKE) eco-revb
+	$(MAKE) equiv-revb
+	$(SIGNOFF) signoff/ahm_lane_revb.toml --out build/signoff/lane-revb
+	$(MAKE) scan-sim-revb

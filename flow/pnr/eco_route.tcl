@@ -35,7 +35,7 @@ if {[info exists ::env(ROUTE_MEMORY_GB)]} {
 # router's output; the nets of its cell lose their wires in the input
 # database, and the stage exits with status 3 for make to run it again.
 set route_log $out_dir/eco_route.log
-if {[catch {tee -file $route_log {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+if {[catch {tee -file $route_log "detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
   set file [open $route_log]
   set text [read $file]
   close $file
@@ -72,29 +72,3 @@ foreach net [$block getNets] {
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$design.v
-
-# the result, extracted in a session of its own
-exec env IN_DB=$out_dir/$design.odb OUT_SPEF=$out_dir/$design.spef \
-  openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-foreach lib_corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $out_dir/$design.spef
-}
-
-# the changed registers' inputs, and the worst paths of the block
-set report $out_dir/eco.rpt
-file delete $report
-set endpoints [get_pins $::env(REPORT_PINS)]
-foreach lib_corner $corners {
-  tee -file $report -append "puts {corner $lib_corner}"
-  foreach which {max min} {
-    tee -file $report -append "report_checks -path_delay $which -scenes $lib_corner -to {$endpoints} -group_path_count 10 -format end -digits 1"
-    tee -file $report -append "report_checks -path_delay $which -scenes $lib_corner -format end -digits 1"
-  }
-}
-tee -file $report -append "report_checks -path_delay max -to {$endpoints} -fields {slew capacitance fanout} -digits 1"
-tee -file $report -append "report_checks -path_delay min -to {$endpoints} -digits 1"
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout}
