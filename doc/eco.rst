@@ -130,10 +130,11 @@ Sign-off configurations
 ``signoff/ahm_lane_revb.toml`` and ``signoff/ahm_top_revb.toml`` include the
 same locked limits as revision A. Their designs, ``designs/ahm_lane_revb.json``
 and ``designs/ahm_top_revb.json``, name the patched copy and the runs above.
-They name revision A's constraints, which revision B keeps, and revision A's
-synthesis settings, since revision B has none of its own until the ECO is
-written. Their layout files are the paths under ``build/revb/`` that the ECO
-will write, and their [frozen] tables compare its result with revision A's
+They name revision A's constraints, which revision B keeps. The lane's
+names ``flow/synth/revb/ahm_lane.mk``, which is revision A's synthesis
+configuration with the patched copy as its sources, and the top's names
+revision A's. Their layout files are the paths under ``build/revb/`` that the
+ECO writes, and their [frozen] tables compare its result with revision A's
 routed databases.
 
 .. list-table::
@@ -156,6 +157,122 @@ the gates that it replaces in the input of ``update``. The goal bounds what it
 adds and moves instead. ``make test-revb-lane`` and ``make test-revb-top``
 run ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on revision
 B.
+
+The ECO
+-------
+
+``make eco-revb`` applies revision B to revision A's routed lane. Revision
+A's database is read from ``REVA_LANE_DB`` (by default
+``build/ahm_lane/final/ahm_lane.odb``) and copied to
+``build/revb/ahm_lane/eco/start.odb`` first. Every file that the ECO writes
+lies under ``build/revb/ahm_lane/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target and script
+     - writes
+   * - synthesis
+     - ``make synth-revb-lane``: revision A's ``flow/synth/synth.tcl`` and
+       settings, with ``flow/synth/revb/ahm_lane.mk`` naming the patched copy
+     - ``synth/1_synth.v``, which is ``files.synth`` of the sign-off
+       configuration
+   * - cone
+     - ``flow/eco/revision_b_cone.tcl`` (Yosys)
+     - ``eco/cone.v``: the fan-in cone of the D pins of ``u_gain.update_reg``
+       and ``floor_sampled[4:0]``, up to registers, clock gates, macros and
+       ports
+   * - edits
+     - ``flow/pnr/eco_revision_b.tcl`` (OpenROAD)
+     - ``eco/edited.odb``: the cone built into the database, placed and
+       routed globally
+   * - routing
+     - ``flow/pnr/eco_route.tcl`` (OpenROAD)
+     - ``final/ahm_lane.odb``, ``.def``, ``.v`` and ``.spef``, and
+       ``final/eco.rpt`` with the timing of the changed registers
+   * - layout
+     - the GDS rule of ``mk/pnr.mk``
+     - ``final/ahm_lane.gds``
+   * - count
+     - ``make eco-revb-cells``: ``flow/eco/count_cells.tcl``
+     - ``final/eco_cells.rpt``: cells added, removed, moved and resized
+       against revision A's database, failing above 150 added and moved
+
+Revision B's netlist and revision A's database share their register and
+port names, but not their gate and net names. The edit step therefore finds
+each input of the cone by the register or port that drives it, creates the
+cone's gates under new names (``revision_b_gate_N`` on nets
+``revision_b_net_N``), and connects the D pin of ``u_gain/update_reg`` to
+the copy. The gates of revision A's input to ``update`` that then drive
+nothing are removed, back to the registers. Buffers of the cone are left
+out, and each net is traced through its inverters to a register output of
+the same polarity, so that an inverted register output reuses an inverter
+that revision A already has. The five new registers are the kit's scan
+flops (``SDFHx1``), as the rest of the lane's registers are.
+
+The new registers take the ungated clock, beside the capture registers of
+the other ``cfg_`` ports. They join the leaf of the port registers' tree
+whose registers lie nearest the ``cfg_floor`` pins, because those registers
+are delayed to the gated tree's mean arrival, to which the lane's input
+budgets are referred. They enter the scan chain of the nearest scan
+register on that leaf, ahead of it, so that the shift path into them leaves
+the same register as before and the path out of them ends on their own
+leaf. The chain is otherwise in its old order.
+
+The new cells are placed at the mean of the cells and pins that they
+connect to and legalised with every other cell locked, so that no cell of
+revision A moves. The stage fails if one does. Routing follows
+``flow/pnr/eco.tcl``: fillers are removed, global routing is incremental,
+and only the nets whose pins changed lose their wires. Detailed routing
+runs in a session of its own. When the router stops at a pin without an
+access point (DRT-1231), the nets of that cell lose their wires as well and
+the routing session starts again from the edited database, up to four
+times. Fillers go back after routing, and extraction runs in a session of
+its own, as in the final stage.
+
+With ``ROUTE_MEMORY_GB`` set, the routing session waits up to
+``ROUTE_MEMORY_WAIT`` minutes for that much free memory before detailed
+routing, which can take 31 GB on the lane, and stops if it does not come.
+
+Equivalence
+-----------
+
+``make equiv-revb`` proves the ECO's netlist (``EQUIV_NETLIST``, by default
+``build/revb/ahm_lane/final/ahm_lane.v``) equal to revision B's RTL with
+EQY, in ``build/revb/equiv``. ``flow/equiv/prepare.py`` reads both sides
+with Yosys:
+
+- The RTL is read with the options of synthesis and taken through the
+  coarse steps of synthesis module by module, so that memories are widened
+  and registers merged and named as synthesis names them. Its registers are
+  then split into bits, and bits of the same input and enable merged, as
+  synthesis does once it has split them.
+- The netlist's scan flops are modelled from their function, each holding
+  the value of the register that its name gives (``u_gain/x[3]_reg`` holds
+  ``u_gain.x[3]``), and its other nets lose their names.
+- On both sides ``scan_en`` is held low, as in the sign-off configuration,
+  and ``scan_out``, which the RTL ties low and the chains drive, is not
+  compared.
+- Registers of the same input and clock are merged, since synthesis keeps a
+  memory's read address beside the pointer that it copies.
+- Each register behind a clock gate takes the ungated clock and holds its
+  value unless the gate's enable, and those of the gates ahead of it, are
+  high. A gate's latch samples the enable while the clock is low, so at a
+  rising edge this is the register enable that the gate stands for.
+- Each macro is cut out. Its inputs become outputs of the design and its
+  outputs inputs, named after the pins, so that what enters a macro is
+  compared and what leaves it is the same on both sides.
+- Every register starts at zero on both sides. Yosys's SAT solver, as EQY
+  runs it, finds no model at all for a partition in which a register has no
+  initial value, so such a partition would pass without being checked.
+
+EQY matches the registers by name and proves each partition between them
+with Yosys's SAT solver to a depth of 5. A partition that it cannot settle
+goes to ``abc pdr``, which also serves the wide sums of the gain and matrix
+trees. The target passes only when EQY proves every partition; an unproved
+or unfinished partition fails it, as does a stop after ``EQUIV_TIMEOUT``
+seconds.
 
 Results
 -------
@@ -188,6 +305,37 @@ the lanes' arithmetic and control and in the ingress's ``lane_wake``, none in
 the floor logic. Run on revision A's RTL, ``floor`` fails at its first
 report, whose ``update`` bit revision A sets.
 
-The ECO on the routed lane database, its equivalence proof and revision B's
-layout sign-off are not written yet, so the checks of either configuration
-that need a netlist or a layout (from ``gatesim`` on) have not run.
+The ECO on revision A's final lane (``make eco-revb`` at 58c8ef0 and
+18bcc83, :doc:`../runs/revision_b_eco`) and the sign-off run of its result
+(``signoff run signoff/ahm_lane_revb.toml --only
+logic,timing,layout,decks,project``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - cells added, removed, moved (``make eco-revb-cells``)
+     - 33, 2, 0 (goal: at most 150 added and moved)
+   * - new registers
+     - five ``SDFHx1`` on ``clknet_2_3__leaf_clk_port_registers``, ahead of
+       ``inv_beta_captured[4]_reg`` in its chain
+   * - detailed routing of the changed nets
+     - 0 violations, 42 minutes at 4 threads, 27.9 GB
+   * - setup at SS, extracted
+     - -12.0 ps (24 endpoints), against +6.8 ps in revision A
+   * - hold on the ``cfg_floor`` captures
+     - -33.8 ps at SS, -17.4 ps at FF
+   * - ``frozen``, ``lvs``, ``equiv``, ``structure``, ``crossings``
+     - pass
+   * - ``slack``, ``electrical``
+     - fail: the hold misses above, the ``cfg_floor`` ports without a
+       buffer, and 32 pins over the slew limit (34 in revision A)
+   * - ``make equiv-revb``
+     - fails: not proved (see the run record)
+
+The hold misses and the missing port buffers need a buffer at each
+``cfg_floor`` port, and the setup loss comes from the decode's load on
+revision A's inverters of ``pass_count``. Both are changes of the edit step
+that have not run yet, so revision B's lane is not signed off, and the
+``gatesim`` check of its netlist and the top of revision B have not run.

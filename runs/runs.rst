@@ -371,3 +371,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - not synthesised or laid out
+   * - revision B ECO on the routed lane (:doc:`revision_b_eco`)
+     - 58c8ef0 and 18bcc83, ``make eco-revb NUM_CORES=4``; ``signoff run signoff/ahm_lane_revb.toml --only logic,timing,layout,decks,project -j 4``
+     - lane
+     - ECO routed and signed off in part; hold misses on the new captures, proof not complete
+     - -12.0 (extracted, SS)
+     - -0.147
+     - -33.8 (SS, ``cfg_floor`` captures)
+     - 
+     - 0
+     - 33 cells added, 2 removed, 0 moved

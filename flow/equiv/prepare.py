@@ -226,6 +226,11 @@ def macros_to_ports(module, new_name):
             continue
         instance = text(cell.name).replace("/", ".")
         for port, signal in list(cell.connections_.items()):
+            # The clock pins carry the enable of the gate ahead of the macro.
+            # That enable is compared through the registers that it holds, so
+            # a pin of its own would give it a second name on one side only.
+            if text(port) in ("rclk", "wclk"):
+                continue
             wire = module.addWire(name(f"{instance}.{text(port)}"), signal.size())
             if cell.input(port):
                 wire.port_output = True
@@ -248,19 +253,21 @@ else:
 module = design.top_module()
 functional_mode(module)
 
-# Registers of the same input and clock are one register, as synthesis
-# leaves some of them (a memory's read address and the pointer it copies).
-# Their scan inputs differ, so the scan multiplexers are folded first.
-run(design, "opt_expr")
-run(design, "opt_merge")
-run(design, "opt_clean")
-clock_gates_to_enables(module, new_name)
-macros_to_ports(module, new_name)
-
 # Every register starts at zero on both sides. Yosys's SAT solver, as EQY
 # runs it, finds no model at all once a register without an initial value
 # becomes an arbitrary one, so that each proof would pass without checking.
 run(design, "zinit -all")
+
+# Registers that hold the same value from that start are one register, as
+# synthesis leaves some of them apart on one side only (a memory's read
+# address beside the pointer that it copies). The scan multiplexers are
+# folded first.
+run(design, "opt_expr")
+run(design, "opt_merge")
+run(design, "opt_dff -nodffe -nosdff -sat")
+run(design, "opt_clean")
+clock_gates_to_enables(module, new_name)
+macros_to_ports(module, new_name)
 run(design, "opt_clean")
 run(design, "check")
 run(design, f"write_rtlil {os.environ['OUT']}")

@@ -1,0 +1,288 @@
+Revision B ECO on the routed lane
+=================================
+
+Revision B (:doc:`../doc/eco`) was applied to revision A's routed lane with
+``make eco-revb NUM_CORES=4 REVA_LANE_DB=<revision A's final lane>`` and
+``ROUTE_MEMORY_GB=36 ROUTE_MEMORY_WAIT=40``. Revision A's database was the
+final lane of the pass with 24 local clock gates (SHA-256 ``4cf52b0f``),
+copied to ``build/revb/ahm_lane/eco/start.odb`` before the ECO read it. The
+edit step ran as committed at 58c8ef0 (with one unused variable, since
+removed). The routing step ran with a ``flow/pnr/eco_route.tcl`` that still
+started the extraction from within its own session; 18bcc83 moved the
+extraction and the timing report into sessions of their own after routing,
+and the timing report, GDS and count were written as committed there.
+
+The ECO changes 33 cells of the lane and moves none, and the layout passes
+LVS, routing and the frozen items. It misses hold on the new capture path
+and setup elsewhere, the new ports have no buffer, and the EQY proof is not
+complete, so revision B's lane is not signed off.
+
+Synthesis
+---------
+
+``make synth-revb-lane`` ran revision A's script and settings on the patched
+copy in 4 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A (``make synth-lane``)
+     - revision B (``make synth-revb-lane``)
+   * - cells
+     - 86,068
+     - 86,628
+   * - logic cells
+     - 80,017
+     - 80,477
+   * - flops
+     - 8,826
+     - 8,831
+   * - clock gates
+     - 25
+     - 25
+
+ABC maps each changed module again as a whole, so revision B's netlist
+differs from revision A's by 460 logic cells although the change is about
+30 gates. The ECO therefore copies only the cone of the changed registers.
+
+Edits
+-----
+
+``flow/eco/revision_b_cone.tcl`` wrote a cone of 111 cells: the six changed
+registers (``u_gain.update_reg`` and ``floor_sampled[4:0]_reg``), the 21
+registers that feed them, 29 buffers, 32 inverters and 23 other gates. The
+edit step (4 minutes) left the buffers out and traced the inverters to their
+registers:
+
+::
+
+   [INFO FLW-0074] removed u_gain/_93322_ OA211x2_ASAP7_75t_R
+   [INFO FLW-0074] removed u_gain/_93321_ NAND2x1_ASAP7_75t_R
+   [INFO FLW-0075] 33 cells added, 2 removed, 5 of them registers added
+   [INFO FLW-0077] new registers on clock leaf clknet_2_3__leaf_clk_port_registers (9 registers, driven by clkbuf_2_3__f_clk_port_registers), 3.7 um from their ports
+   [INFO FLW-0079] 5 new registers ahead of inv_beta_captured\[4\]_reg in its scan chain: floor_sampled\[3\]_reg, floor_sampled\[2\]_reg, floor_sampled\[1\]_reg, floor_sampled\[4\]_reg, floor_sampled\[0\]_reg
+   [INFO FLW-0081] 66 nets to route: ...
+
+The 33 cells are the five flops, 23 gates (the decode of pass edge 258, the
+five load multiplexers, the comparison and the new input of ``update``) and
+five inverters that give the floor's value from the new flops' QN. The two
+cells removed were revision A's input of ``update``. ``make eco-revb-cells``
+(``flow/eco/count_cells.tcl``) against revision A's database:
+
+::
+
+   eco cells: 33 added, 2 removed, 0 moved, 0 resized
+   eco cells: PASS, 33 added and moved of at most 150
+
+Sign-off's ``frozen`` check counts the same (``cells_added`` 33,
+``cells_removed`` 2, ``cells_moved`` 0), and its goal ``eco_cells`` is 33
+of at most 150. Fillers are counted apart: 235 were taken out and 80 placed
+anew around the new cells.
+
+Routing
+-------
+
+Detailed routing of the changed nets ran seven times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what stopped it
+   * - 1, in the edit session
+     - DRT-1231 on ``u_array/accumulator_q[2][55]_reg/SE``; the retry read
+       the pin from the error, which carries only its number, and stopped
+   * - 2, in the edit session, pin read from the router's output
+     - DRT-1231 on the same pin; the retry in the same session was killed
+       by the kernel at 29 GB, with other jobs holding the rest of the
+       machine
+   * - 3, session of its own (7 threads)
+     - DRT-1231 on the same pin
+   * - 4, from the database that run 3 left
+     - killed by the kernel at 24 GB
+   * - 5 (4 threads)
+     - DRT-1231 on ``u_wgt2/read_data[28]_reg/D`` in the second
+       optimisation pass
+   * - 6
+     - routed clean, then stopped on the name of its DRC report, which the
+       script did not substitute
+   * - 7
+     - none
+
+The pins were on nets that the ECO did not change. From run 3 on, each
+stop at such a pin took the wires off that cell's nets in the database and
+routed again in a new session, so that a retry never started on top of the
+memory of the failed attempt. Run 7 (4 threads) went from 812 violations
+after the first pass to 0 in five passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 812.
+   [INFO DRT-0199]   Number of violations = 237.
+   [INFO DRT-0199]   Number of violations = 225.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 527147 um.
+   [INFO DRT-0267] cpu time = 02:39:14, elapsed time = 00:41:59, memory = 26647.61 (MB), peak = 27889.14 (MB)
+
+Timing
+------
+
+``final/eco.rpt`` times the changed registers on the extracted layout with
+the flow's constraints. The comparison reaches ``update`` with 322 ps to
+spare at SS. The new capture registers miss hold:
+
+::
+
+   Startpoint: cfg_floor[4] (input port clocked by clk)
+   Endpoint: floor_sampled[4]_reg (rising edge-triggered flip-flop clocked by clk)
+    249.8  249.8   clock network delay (propagated)
+     12.8  262.6 v cfg_floor[4] (in)
+     30.9  293.5 v revision_b_gate_14/Y (OA21x2_ASAP7_75t_L)
+    315.9  315.9   clock network delay (propagated)
+      4.1  328.0   library hold time
+           -33.8   slack (VIOLATED)
+
+The port registers' leaf is delayed to the gated tree's mean arrival
+(316 ps), while the input budget is referred to the mean arrival of the
+whole tree (250 ps). Revision A's other ``cfg_`` captures meet hold through
+a ``BUFx2`` that hold repair put at each port (``hold28585`` on
+``cfg_beta[0]``); the ECO copies no such buffer, so the five new paths miss
+hold by up to 33.8 ps at SS and 17.4 ps at FF, and sign-off also finds the
+five ``cfg_floor`` ports with no buffer. The fix is a buffer at each
+``cfg_floor`` port, sized for hold, added by the edit step.
+
+Setup at SS fell from +6.8 ps in revision A's sign-off run of the same
+database to -12.0 ps (24 endpoints, -0.147 ns in all). The worst path starts
+at ``u_control/pass_count[0]_reg/QN``. The edit step reused revision A's
+inverters on ``pass_count`` for the new decode, which loaded and rerouted
+those nets; the fix is an inverter of its own for the decode's inputs.
+
+Equivalence
+-----------
+
+``make equiv-revb`` did not prove the ECO's netlist equal to revision B's
+RTL. The target fails.
+
+A first run of the prepared designs with EQY's SAT strategy proved every
+partition it reached, and so did a run on a wrong netlist: the ECO's netlist
+with its ``AND2x2`` at the first stage of the comparison turned into an
+``OR2x2``, which makes it ``E > floor``. Its partition for ``u_gain.update``
+was reported proved. EQY runs Yosys's ``sat`` with ``-set-init-undef`` and
+``-set-def-formal``, and after ``formalff -ff2anyinit`` a register of the
+netlist becomes an ``$anyinit`` cell, whose initial value the first option
+makes undefined and the second defined. The solver then finds no model at
+all (``SAT solving finished - no model found`` with no property asked), and
+every partition with such a register passes unchecked.
+
+With every register starting at zero on both sides (``zinit -all``), the
+same partition of the wrong netlist fails in its first base case, and a
+direct run of the solver on it shows ``update`` at 1 in the RTL and 0 in the
+netlist when E and the floor are both 5. But the correct netlist's partition
+of ``update`` failed too, and so did most other partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, netlist
+     - partitions reached (of about 10,640)
+     - proved
+     - not equivalent
+   * - zero start, edited netlist before routing
+     - 1,443
+     - 114
+     - 1,329
+   * - final netlist, ``make equiv-revb`` as committed with this record
+     - 445
+     - 113
+     - 332
+
+In the counterexamples of ``current_beat`` in the first of these runs, the
+RTL's register followed the enable that reaches the clock pin of
+``u_wgt5``'s macro and the netlist's the one that reaches ``u_health``'s,
+which the partition took as two free inputs; the committed version no
+longer cuts the macros' clock pins. In that of ``out_data``, the RTL's
+memory read address and the netlist's copy of the read pointer started from
+states that the other side cannot reach; the committed version merges
+registers that hold the same value. In the second run the partition of
+``u_array.accumulator_i[0][0]`` still fails: its RTL register loads in the
+second cycle where the netlist's holds. The cause was not found, and the
+runs were stopped. Sign-off's own ``equiv`` (the final netlist against
+revision B's synthesised netlist) and ``rtl`` (against revision B's RTL)
+pass, but they are sign-off's checks and no replacement for the project's
+proof.
+
+Sign-off
+--------
+
+``signoff run signoff/ahm_lane_revb.toml -j 4 --only
+logic,timing,layout,decks,project --out build/signoff/lane-revb-eco`` at
+18bcc83 took 25 minutes. The verdict is SIGNOFF FAIL: 22 checks pass, and
+``slack``, ``electrical`` and ``record`` fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``lock``, ``size``, ``structure``, ``crossings``, ``placement``,
+       ``grid``, ``macros``, ``parasitics``, ``corners``, ``clocks``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - ``frozen``
+     - pass: ports, pins, pin order, outline and clock tree unchanged; the
+       five new sinks are the listed exception. ``cells_added`` 33,
+       ``cells_removed`` 2, ``cells_moved`` 0, ``nets_rerouted`` 211
+   * - ``goals``
+     - pass: ``eco_cells`` 33 (at most 150)
+   * - ``equiv``, ``rtl``
+     - pass (``scan_en`` held low, ``scan_out`` not compared)
+   * - ``routing``, ``drc``, ``lvs``
+     - pass: 0 of 99,180 signal nets open, 0 shorts, 0 deck violations
+       (60 of 300 windows)
+   * - ``power``, ``ir``
+     - pass: 103.2 mW; drop 0.54% on VSS and 0.55% on VDD
+   * - ``slack``
+     - fail: hold -33.8 ps (SS), -23.7 ps (TT), -17.4 ps (FF) on the five
+       ``floor_sampled`` inputs in both modes; setup -12.0 ps at SS (24
+       endpoints)
+   * - ``electrical``
+     - fail: 32 pins over the 320 ps slew limit at SS (34 in revision A's
+       run of the same database), and the five ``cfg_floor`` ports without
+       a buffer
+   * - ``record``
+     - fail: ``runs/signoff.csv`` has no row for ``ahm_lane_revb``
+
+Own checks
+----------
+
+``make scan-sim-revb`` traced and shifted both chains of the final lane:
+
+::
+
+   chain  0:  4418 flops, non-inverting, on clk
+   chain  1:  4413 flops, inverting, on clk
+   scan shift: PASS, 2 chains, 9124 shifts each
+
+The same check on revision A's database gives 4,413 flops in each chain, so
+the five new flops joined chain 0, whose shifted data no longer inverts.
+
+The count script fails as it should on a database far from the start:
+against the same lane before its global-route repair
+(``START_DB=build/revb/ahm_lane/eco/start.odb ECO_DB=<revision A's
+4_cts.odb>``) it reports ``eco cells: FAIL, 1681 added and moved of at most
+150`` and exits with status 1.
+
+Not run
+-------
+
+- The function group on the ECO's netlist (``gatesim``), for time; bench,
+  coverage and mutants ran on revision B's RTL at 1d2dc7c.
+- The whole sign-off run of revision B's lane, for time; the partial run
+  above covers every group but the function group.
+- A second ECO round with the port buffers and the decode's own inverters,
+  and so the hold and setup fixes.
+- Revision B's top, which needs the lane's views of revision B and an ECO
+  of its own.

@@ -60,6 +60,7 @@ beside the lane's ECO; the same check passes in CI (27 of 30).
 | scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean | `make scan-sim-top`, this pass |
 | idle power | at most 15% of full load | 2.90% on the first pass's databases; not measured on this pass's (see below) | `make idle-power` at bf935a5 on the databases of 41c5a1b |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 7.55%, VDD 5.58% | whole sign-off runs at 066cfab |
+| revision B ECO | at most 150 lane cells added or moved | 33 added, 0 moved; hold -33.8 ps at SS on the new captures, setup -12.0 ps; proof not complete | `make eco-revb` at 58c8ef0 and 18bcc83, `signoff run` of `signoff/ahm_lane_revb.toml` in part (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (size); top: misses listed below | whole sign-off runs at 066cfab |
 
@@ -115,10 +116,12 @@ Open items, each in `signoff/pending` or below:
 - The merge writes its per-chain fault fields at constant indexes, because
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
-- Revision B (`doc/eco.rst`) stands as a patch of the lane RTL with its
-  own cases and sign-off configurations, and is tested on RTL only. The ECO
-  on the routed lane, its equivalence proof and revision B's layout
-  sign-off are not written yet.
+- Revision B (`doc/eco.rst`) is applied to revision A's routed lane by
+  `make eco-revb`: 33 cells added, 2 removed, none moved, routed clean and
+  passing LVS and the frozen items. The new `cfg_floor` captures miss hold
+  by 33.8 ps at SS and their ports have no buffer, setup at SS fell to
+  -12.0 ps, and the EQY proof (`make equiv-revb`) is not complete
+  (`runs/revision_b_eco.rst`). The top of revision B is not built.
 
 ## Building and testing
 
@@ -132,6 +135,11 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make cases` | regenerates `tests/cases/` from the reference model, revision B's `floor` run included |
 | `make revb-rtl` | revision B's RTL: `eco/revision_b.patch` applied to a copy of `rtl/` in `build/revb/rtl` (`doc/eco.rst`) |
 | `make test-revb` | `make test` on revision B (`test-revb-lane`, `test-revb-top`) |
+| `make synth-revb-lane` | revision B's lane synthesis, with revision A's script and settings |
+| `make eco-revb` | the revision B ECO on revision A's routed lane (`REVA_LANE_DB`): cone, edits, routing of the changed nets, GDS and the count of cells added and moved |
+| `make equiv-revb` | EQY proof of the ECO's netlist against revision B's RTL |
+| `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
+| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift |
 | `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
