@@ -189,8 +189,12 @@ lies under ``build/revb/ahm_lane/``.
        routed globally
    * - routing
      - ``flow/pnr/eco_route.tcl`` (OpenROAD)
-     - ``final/ahm_lane.odb``, ``.def``, ``.v`` and ``.spef``, and
-       ``final/eco.rpt`` with the timing of the changed registers
+     - ``final/ahm_lane.odb``, ``.def`` and ``.v``
+   * - extraction and timing
+     - ``flow/pnr/extract.tcl`` and ``flow/pnr/eco_report.tcl``, each in a
+       session of its own
+     - ``final/ahm_lane.spef``, and ``final/eco.rpt`` with the timing of the
+       changed registers
    * - layout
      - the GDS rule of ``mk/pnr.mk``
      - ``final/ahm_lane.gds``
@@ -227,9 +231,8 @@ revision A moves. The stage fails if one does. Routing follows
 and only the nets whose pins changed lose their wires. Detailed routing
 runs in a session of its own. When the router stops at a pin without an
 access point (DRT-1231), the nets of that cell lose their wires as well and
-the routing session starts again from the edited database, up to four
-times. Fillers go back after routing, and extraction runs in a session of
-its own, as in the final stage.
+a new routing session starts from the edited database less those wires, up
+to four times. Fillers go back after routing.
 
 With ``ROUTE_MEMORY_GB`` set, the routing session waits up to
 ``ROUTE_MEMORY_WAIT`` minutes for that much free memory before detailed
@@ -254,25 +257,30 @@ with Yosys:
 - On both sides ``scan_en`` is held low, as in the sign-off configuration,
   and ``scan_out``, which the RTL ties low and the chains drive, is not
   compared.
-- Registers of the same input and clock are merged, since synthesis keeps a
-  memory's read address beside the pointer that it copies.
 - Each register behind a clock gate takes the ungated clock and holds its
   value unless the gate's enable, and those of the gates ahead of it, are
   high. A gate's latch samples the enable while the clock is low, so at a
   rising edge this is the register enable that the gate stands for.
 - Each macro is cut out. Its inputs become outputs of the design and its
   outputs inputs, named after the pins, so that what enters a macro is
-  compared and what leaves it is the same on both sides.
+  compared and what leaves it is the same on both sides. The clock pins are
+  left out, since the enable that they carry is compared through the
+  registers that it holds.
 - Every register starts at zero on both sides. Yosys's SAT solver, as EQY
   runs it, finds no model at all for a partition in which a register has no
   initial value, so such a partition would pass without being checked.
+- Registers that hold the same value from that start are merged, since
+  synthesis keeps a memory's read address beside the pointer that it
+  copies.
 
 EQY matches the registers by name and proves each partition between them
 with Yosys's SAT solver to a depth of 5. A partition that it cannot settle
 goes to ``abc pdr``, which also serves the wide sums of the gain and matrix
 trees. The target passes only when EQY proves every partition; an unproved
 or unfinished partition fails it, as does a stop after ``EQUIV_TIMEOUT``
-seconds.
+seconds. The logs of proved partitions are removed as the proof runs,
+because those of the whole lane fill tens of GB. The proof does not pass
+yet (see Results).
 
 Results
 -------
