@@ -217,9 +217,9 @@ flops (``SDFHx1``), as the rest of the lane's registers are.
 
 The new registers take the ungated clock, beside the capture registers of
 the other ``cfg_`` ports. They join the leaf of the port registers' tree
-whose registers lie nearest the ``cfg_floor`` pins, because those registers
-are delayed to the gated tree's mean arrival, to which the lane's input
-budgets are referred. They enter the scan chain of the nearest scan
+whose registers lie nearest the ``cfg_floor`` pins, so that the floor is
+captured on the same branch of the clock, with the same insertion delay, as
+the other configuration inputs. They enter the scan chain of the nearest scan
 register on that leaf, ahead of it, so that the shift path into them leaves
 the same register as before and the path out of them ends on their own
 leaf. The chain is otherwise in its old order.

@@ -20,8 +20,9 @@ complete, so revision B's lane is not signed off.
 Synthesis
 ---------
 
-``make synth-revb-lane`` ran revision A's script and settings on the patched
-copy in 4 minutes:
+``make synth-revb-lane`` at f97ef02 ran revision A's script and settings on
+the patched copy in 4 minutes, and revision A's figures are those of its
+``make synth-lane`` for the same pass:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +259,8 @@ logic,timing,layout,decks,project --out build/signoff/lane-revb-eco`` at
 Own checks
 ----------
 
-``make scan-sim-revb`` traced and shifted both chains of the final lane:
+``make scan-sim-revb`` at 18bcc83 traced and shifted both chains of the
+final lane:
 
 ::
 
@@ -266,10 +268,13 @@ Own checks
    chain  1:  4413 flops, inverting, on clk
    scan shift: PASS, 2 chains, 9124 shifts each
 
-The same check on revision A's database gives 4,413 flops in each chain, so
-the five new flops joined chain 0, whose shifted data no longer inverts.
+The same check on revision A's database (``make scan-sim-lane
+CHECK_LANE_DB=build/ahm_lane/final/ahm_lane.odb``) gives 4,413 flops in each
+chain, both inverting, so the five new flops joined chain 0, whose shifted
+data no longer inverts.
 
-The count script fails as it should on a database far from the start:
+The count script (``flow/eco/count_cells.tcl`` of 58c8ef0) fails as it
+should on a database far from the start:
 against the same lane before its global-route repair
 (``START_DB=build/revb/ahm_lane/eco/start.odb ECO_DB=<revision A's
 4_cts.odb>``) it reports ``eco cells: FAIL, 1681 added and moved of at most
