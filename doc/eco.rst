@@ -334,8 +334,11 @@ logic,timing,layout,decks,project``):
      - -12.0 ps (24 endpoints), against +6.8 ps in revision A
    * - hold on the ``cfg_floor`` captures
      - -33.8 ps at SS, -17.4 ps at FF
-   * - ``frozen``, ``lvs``, ``equiv``, ``structure``, ``crossings``
+   * - ``frozen``, ``lvs``, ``drc``, ``routing``, ``equiv``, ``rtl``,
+       ``structure``, ``crossings``
      - pass
+   * - ``gatesim`` (``--only gatesim``)
+     - 24 of 24 runs on the synthesised and the final netlist
    * - ``slack``, ``electrical``
      - fail: the hold misses above, the ``cfg_floor`` ports without a
        buffer, and 32 pins over the slew limit (34 in revision A)
@@ -345,5 +348,5 @@ logic,timing,layout,decks,project``):
 The hold misses and the missing port buffers need a buffer at each
 ``cfg_floor`` port, and the setup loss comes from the decode's load on
 revision A's inverters of ``pass_count``. Both are changes of the edit step
-that have not run yet, so revision B's lane is not signed off, and the
-``gatesim`` check of its netlist and the top of revision B have not run.
+that have not run yet, so revision B's lane is not signed off. The top of
+revision B has not been built.

@@ -256,6 +256,12 @@ logic,timing,layout,decks,project --out build/signoff/lane-revb-eco`` at
    * - ``record``
      - fail: ``runs/signoff.csv`` has no row for ``ahm_lane_revb``
 
+``signoff run signoff/ahm_lane_revb.toml -j 4 --only gatesim --out
+build/signoff/lane-revb-gatesim`` at 0ebe2a1 passes: 24 of 24 gate-level
+runs of the bench, revision B's ``floor`` run among them, on the synthesised
+and the final netlist, from three random starts and from all ones (8
+minutes).
+
 Own checks
 ----------
 
@@ -283,10 +289,10 @@ against the same lane before its global-route repair
 Not run
 -------
 
-- The function group on the ECO's netlist (``gatesim``), for time; bench,
-  coverage and mutants ran on revision B's RTL at 1d2dc7c.
-- The whole sign-off run of revision B's lane, for time; the partial run
-  above covers every group but the function group.
+- The whole sign-off run of revision B's lane, for time. The two partial
+  runs above cover every check but ``design``, ``bench``, ``coverage`` and
+  ``mutants``, which ran on revision B's RTL at 1d2dc7c (``design`` again at
+  0ebe2a1).
 - A second ECO round with the port buffers and the decode's own inverters,
   and so the hold and setup fixes.
 - Revision B's top, which needs the lane's views of revision B and an ECO

@@ -60,7 +60,7 @@ beside the lane's ECO; the same check passes in CI (27 of 30).
 | scan chains | two a lane, 18 at the top | all 18 chains of the final top with the final lane's netlist shift clean | `make scan-sim-top`, this pass |
 | idle power | at most 15% of full load | 2.90% on the first pass's databases; not measured on this pass's (see below) | `make idle-power` at bf935a5 on the databases of 41c5a1b |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 7.55%, VDD 5.58% | whole sign-off runs at 066cfab |
-| revision B ECO | at most 150 lane cells added or moved | 33 added, 0 moved; hold -33.8 ps at SS on the new captures, setup -12.0 ps; proof not complete | `make eco-revb` at 58c8ef0 and 18bcc83, `signoff run` of `signoff/ahm_lane_revb.toml` in part (`runs/revision_b_eco.rst`) |
+| revision B ECO | at most 150 lane cells added or moved | 33 added, 0 moved; gate-level runs 24 of 24; hold -33.8 ps at SS on the new captures, setup -12.0 ps; EQY proof not complete | `make eco-revb` at 58c8ef0 and 18bcc83, `signoff run` of `signoff/ahm_lane_revb.toml` in part (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (size); top: misses listed below | whole sign-off runs at 066cfab |
 
