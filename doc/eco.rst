@@ -331,7 +331,8 @@ logic,timing,layout,decks,project``):
    * - detailed routing of the changed nets
      - 0 violations, 42 minutes at 4 threads, 27.9 GB
    * - setup at SS, extracted
-     - -12.0 ps (24 endpoints), against +6.8 ps in revision A
+     - -12.0 ps (24 endpoints), against +6.8 ps in revision A's sign-off
+       run of the same start database
    * - hold on the ``cfg_floor`` captures
      - -33.8 ps at SS, -17.4 ps at FF
    * - ``frozen``, ``lvs``, ``drc``, ``routing``, ``equiv``, ``rtl``,
@@ -346,7 +347,8 @@ logic,timing,layout,decks,project``):
      - fails: not proved (see the run record)
 
 The hold misses and the missing port buffers need a buffer at each
-``cfg_floor`` port, and the setup loss comes from the decode's load on
-revision A's inverters of ``pass_count``. Both are changes of the edit step
-that have not run yet, so revision B's lane is not signed off. The top of
+``cfg_floor`` port. The worst setup path starts at ``pass_count[0]``, whose
+inverter in revision A the new decode reuses and loads, so the decode
+probably needs inverters of its own. Neither change of the edit step has
+been made or run, so revision B's lane is not signed off. The top of
 revision B has not been built.

@@ -159,7 +159,8 @@ Setup at SS fell from +6.8 ps in revision A's sign-off run of the same
 database to -12.0 ps (24 endpoints, -0.147 ns in all). The worst path starts
 at ``u_control/pass_count[0]_reg/QN``. The edit step reused revision A's
 inverters on ``pass_count`` for the new decode, which loaded and rerouted
-those nets; the fix is an inverter of its own for the decode's inputs.
+those nets; inverters of the decode's own are the likely fix, not yet
+tried.
 
 Equivalence
 -----------
