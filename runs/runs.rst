@@ -371,6 +371,66 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - not synthesised or laid out
+   * - lane with 24 local gates at matching depths, fourth pass (:doc:`lane_fourth_pass`)
+     - 498f01a, ``make synth-lane`` to ``make views-lane``
+     - lane
+     - final and views
+     - +6.8
+     - 0.0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 16,699 um2, 60% (flow's report)
+   * - whole sign-off run of the fourth lane (:doc:`lane_fourth_pass`)
+     - 498f01a with the pending rows of 5f681e4, ``signoff run signoff/ahm_lane.toml -j 4`` (37 min)
+     - lane
+     - SIGNOFF FAIL on electrical (34 pins, 336 ps); size, slack, DRC, LVS, IR pass
+     - met
+     - 
+     - met
+     - 
+     - sign-off DRC pass
+     - 
+   * - ECO on the fourth lane (:doc:`lane_fourth_pass`)
+     - e4ffe41, ``make eco-lane`` (10 threads, ``ECO_HOLD=0``)
+     - lane
+     - stopped in detailed routing (227 violations after two iterations)
+     - 
+     - 
+     - 
+     - 
+     - 227
+     - 2 buffers added
+   * - top on the fourth lane, third pass (:doc:`top_third_pass`)
+     - 498f01a with 5456ba6, ``make final-top``
+     - top
+     - final
+     - -0.6 (global route)
+     - 
+     - -11.4 (FF, flow's report)
+     - 0
+     - 0
+     - 28,305 cells, 14.1% final
+   * - ECO on the third top (:doc:`top_third_pass`)
+     - b90a202, ``flow/pnr/eco.tcl`` (4 threads)
+     - top
+     - stopped in detailed routing (60% of the first pass in 13 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 cells added
+   * - sign-off of the third top's clocks and drop (:doc:`top_third_pass`)
+     - e3ba83f, ``signoff run signoff/ahm_top.toml -j 4 --only lock,ir,clocks`` (16 min)
+     - top
+     - clocks and ir pass (VSS 0.57%, VDD 0.62%)
+     - met
+     - 
+     - -11.4 (FF)
+     - 
+     - 
+     - 
    * - revision B ECO on the routed lane (:doc:`revision_b_eco`)
      - 58c8ef0 and 18bcc83, ``make eco-revb NUM_CORES=4``; ``signoff run signoff/ahm_lane_revb.toml --only logic,timing,layout,decks,project -j 4``
      - lane
