@@ -115,38 +115,66 @@ $(REVB_FINAL)/eco_cells.rpt: $(REVB_ECO)/start.odb $(REVB_FINAL)/ahm_lane.odb fl
 	  openroad -no_init -exit flow/eco/count_cells.tcl
 	mv $@.new $@
 
-# Equivalence of the ECO'd lane netlist with revision B's RTL. Both sides are
-# read in functional mode with their clock gates as enables; the proof runs
-# in EQUIV_DIR and passes only when EQY proves every partition.
-.PHONY: equiv-revb
+# Equivalence of the ECO'd lane netlist with revision B's RTL. The RTL is
+# taken through synthesis's generic steps only, both sides are read in
+# functional mode with their clock gates as enables and their macros and
+# registers cut, and ABC proves every next state and output equal. An
+# undecided proof, a stop after EQUIV_TIMEOUT seconds, or a folder above
+# EQUIV_DISK_MB fails the target.
+.PHONY: equiv-revb equiv-revb-mutant
 EQUIV_NETLIST ?= $(REVB_FINAL)/ahm_lane.v
 EQUIV_DIR ?= $(REVB_DIR)/equiv
-EQUIV_TIMEOUT ?= 21600
+EQUIV_TIMEOUT ?= 1200
+EQUIV_DISK_MB ?= 5000
+equiv_synth_args := $(shell sed -n 's/^export SYNTH_ARGS = //p' flow/synth/config.mk)
+equiv_flatten := $(shell sed -n 's/^export SYNTH_FLATTEN_MODULES = //p' flow/synth/ahm_lane.mk)
 
-# The logs and traces of a proved partition are removed as the proof runs,
-# because those of the whole lane fill tens of GB.
-equiv-revb: $(EQUIV_DIR)/gold.il $(EQUIV_DIR)/gate.il flow/equiv/revision_b.eqy
-	rm -rf $(EQUIV_DIR)/proof
-	cd $(EQUIV_DIR) && { timeout $(EQUIV_TIMEOUT) eqy -j $(NUM_CORES) -d proof $(CURDIR)/flow/equiv/revision_b.eqy \
-	  > equiv.log 2>&1 & proof=$$!; \
-	  while kill -0 $$proof 2>/dev/null; do \
-	    sleep 60; \
-	    for status in proof/strategies/*/*/status; do \
-	      if [ -f $$status ] && grep -q PASS $$status; then rm -rf $${status%status}run.log $${status%status}trace.vcd $${status%status}*/; fi; \
-	    done; \
-	  done; \
-	  wait $$proof; status=$$?; tail -3 equiv.log; \
-	  if [ $$status -eq 124 ]; then echo "equiv-revb: EQY stopped after $(EQUIV_TIMEOUT) s" >&2; fi; \
-	  test -f proof/PASS || { echo "equiv-revb: not proved, log $(EQUIV_DIR)/equiv.log" >&2; exit 1; }; }
-	@echo "equiv-revb: PASS, $$(grep -c 'Proved equivalence' $(EQUIV_DIR)/equiv.log) partitions proved"
-
-$(EQUIV_DIR)/gold.il: $(REVB_DIR)/rtl.stamp flow/equiv/prepare.py
+define equiv_step
 	@mkdir -p $(@D)
-	SIDE=gold RTL=$(REVB_DIR)/rtl OUT=$@ yosys -q -l $(@D)/gold.log -y flow/equiv/prepare.py
+	@timeout $(EQUIV_TIMEOUT) $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; echo "$@ failed" >&2; exit 1; }
+	@test $$(du -sm $(EQUIV_DIR) | cut -f1) -le $(EQUIV_DISK_MB) || { echo "$(EQUIV_DIR) above $(EQUIV_DISK_MB) MB" >&2; exit 1; }
+endef
+
+equiv-revb: $(EQUIV_DIR)/miter.aig
+	@echo "equiv-revb: $(EQUIV_NETLIST) against $(REVB_DIR)/rtl"
+	@cat $(EQUIV_DIR)/match.txt
+	@cd $(EQUIV_DIR) && timeout $(EQUIV_TIMEOUT) yosys-abc -c "read miter.aig; strash; print_stats; iprove" > proof.log 2>&1; \
+	  status=$$?; tail -1 proof.log; \
+	  if grep -q '^UNSATISFIABLE' proof.log; then echo "equiv-revb: PASS"; exit 0; fi; \
+	  if [ $$status -eq 124 ]; then echo "equiv-revb: FAIL, no answer in $(EQUIV_TIMEOUT) s" >&2; exit 1; fi; \
+	  output=$$(sed -n 's/^SATISFIABLE (output = \([0-9]*\)).*/\1/p' proof.log); \
+	  if [ -n "$$output" ]; then echo "equiv-revb: FAIL at $$(awk -v n=$$output '$$1 == "output" && $$2 == n {print $$4}' miter.map)" >&2; \
+	  else echo "equiv-revb: FAIL, undecided" >&2; fi; exit 1
+
+$(EQUIV_DIR)/rtl.il: $(REVB_LANE)/synth/1_synth.v flow/equiv/gold.tcl
+	$(call equiv_step,env CHECKPOINT=$(REVB_LANE)/synth/orfs/1_1_yosys_canonicalize.rtlil OUT=$@ \
+	  SYNTH_ARGS='$(equiv_synth_args)' SYNTH_FLATTEN_MODULES='$(equiv_flatten)' yosys -q -c flow/equiv/gold.tcl)
+
+$(EQUIV_DIR)/gold.il: $(EQUIV_DIR)/rtl.il flow/equiv/prepare.py
+	$(call equiv_step,env SIDE=gold GOLD=$< OUT=$@ yosys -q -y flow/equiv/prepare.py)
 
 $(EQUIV_DIR)/gate.il: $(EQUIV_NETLIST) flow/equiv/prepare.py
-	@mkdir -p $(@D)
-	SIDE=gate NETLIST=$< OUT=$@ yosys -q -l $(@D)/gate.log -y flow/equiv/prepare.py
+	$(call equiv_step,env SIDE=gate NETLIST=$< OUT=$@ yosys -q -y flow/equiv/prepare.py)
+
+$(EQUIV_DIR)/miter.aig: $(EQUIV_DIR)/gold.il $(EQUIV_DIR)/gate.il flow/equiv/miter.py
+	$(call equiv_step,env GOLD=$(EQUIV_DIR)/gold.il GATE=$(EQUIV_DIR)/gate.il REPORT=$(EQUIV_DIR)/match.txt \
+	  MAP=$(EQUIV_DIR)/miter.map AIGER=$@ yosys -q -y flow/equiv/miter.py)
+
+# The proof must fail on the ECO's netlist with the first AND2 of the new
+# cone turned into an OR2, at a register that the cone feeds.
+EQUIV_MUTANT_DIR := $(REVB_DIR)/equiv_mutant
+
+equiv-revb-mutant: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_MUTANT_DIR)
+	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) \(revision_b_gate_[0-9]*\) /s// OR2x2_ASAP7_75t_\1 \2 /' $< > $(EQUIV_MUTANT_DIR)/ahm_lane.v
+	@! cmp -s $< $(EQUIV_MUTANT_DIR)/ahm_lane.v || { echo "equiv-revb-mutant: no AND2 in the new cone" >&2; exit 1; }
+	@diff $< $(EQUIV_MUTANT_DIR)/ahm_lane.v || true
+	@if $(MAKE) --no-print-directory equiv-revb EQUIV_NETLIST=$(EQUIV_MUTANT_DIR)/ahm_lane.v EQUIV_DIR=$(EQUIV_MUTANT_DIR) \
+	  > $(EQUIV_MUTANT_DIR)/make.log 2>&1; then cat $(EQUIV_MUTANT_DIR)/make.log; echo "equiv-revb-mutant: FAIL, the mutant was proved equal" >&2; exit 1; fi
+	@cat $(EQUIV_MUTANT_DIR)/make.log
+	@grep -q -e 'FAIL at differ_next:u_gain.update_reg' -e 'FAIL at differ_next:floor_sampled' $(EQUIV_MUTANT_DIR)/make.log \
+	  || { echo "equiv-revb-mutant: FAIL, the proof did not stop at the cone" >&2; exit 1; }
+	@echo "equiv-revb-mutant: PASS, the mutant fails the proof"
 
 # scan shift through every chain of the ECO'd lane
 .PHONY: scan-sim-revb
