@@ -54,6 +54,7 @@ $(REVB_LANE)/synth/inputs.sha256: $(REVB_DIR)/rtl.stamp FORCE
 # and everything the ECO writes lies under build/revb/ahm_lane.
 .PHONY: eco-revb eco-revb-cells
 REVA_LANE_DB ?= build/ahm_lane/final/ahm_lane.odb
+REVA_LANE_SPEF ?= $(basename $(REVA_LANE_DB)).spef
 REVB_REGISTERS := u_gain.update_reg floor_sampled*_reg
 REVB_ECO := $(REVB_LANE)/eco
 REVB_FINAL := $(REVB_LANE)/final
@@ -72,9 +73,18 @@ $(REVB_ECO)/cone.v: $(REVB_LANE)/synth/1_synth.v flow/eco/revision_b_cone.tcl
 	NETLIST=$< REGISTERS='$(REVB_REGISTERS)' REPORT=$(@D)/cone.rpt CONE=$@ \
 	  yosys -q -l $(@D)/cone.log -c flow/eco/revision_b_cone.tcl
 
-# edits, placement of the new cells and global routing of the changed nets
-$(REVB_ECO)/edited.odb: $(REVB_ECO)/start.odb $(REVB_ECO)/cone.v $(call stamp,$(PNR)/eco_revision_b.tcl)
-	$(call pnr_stage,TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ CONE=$(REVB_ECO)/cone.v REGISTERS='$(REVB_REGISTERS)',$(PNR)/eco_revision_b.tcl)
+# edits, placement of the new cells, hold buffers at the new port captures
+# and global routing of the changed nets, timed on revision A's parasitics
+ECO_HOLD_MARGIN := 12
+
+$(REVB_ECO)/start.spef: $(REVA_LANE_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_ECO)/edited.odb: $(REVB_ECO)/start.odb $(REVB_ECO)/start.spef $(REVB_ECO)/cone.v constraints/ahm_lane.sdc \
+  $(call stamp,$(PNR)/eco_revision_b.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ SDC=constraints/ahm_lane.sdc \
+	  SPEF=$(REVB_ECO)/start.spef HOLD_MARGIN=$(ECO_HOLD_MARGIN) CONE=$(REVB_ECO)/cone.v REGISTERS='$(REVB_REGISTERS)',$(PNR)/eco_revision_b.tcl)
 
 # Detailed routing, fillers and the outputs. A run that stops at a pin
 # without access has taken the wires off that cell's nets in route.odb and

@@ -9,13 +9,13 @@ synth = "build/revb/ahm_lane/synth/1_synth.v"
 odb = "build/revb/ahm_lane/final/ahm_lane.odb"
 gds = "build/revb/ahm_lane/final/ahm_lane.gds"
 
-# Outline, pins and clock tree stay as routed in revision A. The floor's five
-# flops join the tree's existing leaves, so they are new sinks. Standard cells
-# are not frozen in place, because the ECO removes the gates that it replaces
-# in the update register's input, and the goal below bounds what it adds or
-# moves.
+# Outline, pins and clock tree stay as routed in revision A, whose final
+# database the ECO copies to its start. The floor's five flops join the
+# tree's existing leaves, so they are new sinks. Standard cells are not frozen
+# in place, because the ECO removes the gates that it replaces in the update
+# register's input, and the goal below bounds what it adds or moves.
 [frozen]
-start = "build/ahm_lane/final/ahm_lane.odb"
+start = "build/revb/ahm_lane/eco/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["floor_sampled*"]
 reason = "the floor is sampled once a snapshot in five new flops, which join existing clock leaves and scan chains"

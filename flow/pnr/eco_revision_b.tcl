@@ -7,6 +7,19 @@ set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# revision A's timing, on its extracted parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach lib_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $::env(SPEF)
+}
+proc report_slack {when} {
+  utl::info FLW 86 [format "%s: setup %.1f ps, hold %.1f ps" $when [expr {1e12 * [sta::worst_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+report_slack "revision A"
+
 # revision B's cone, as synthesis wrote it
 set file [open $::env(CONE)]
 set text [regsub -all {/\*.*?\*/} [read $file] {}]
@@ -136,8 +149,9 @@ foreach cell $changed {
 }
 
 # Each net of the cone is reduced through its buffers and inverters to a base
-# net and a polarity, so that inverter pairs drop out and an inverted source
-# can reuse an inverter that revision A already has.
+# net and a polarity, so that inverter pairs drop out. An inverted source gets
+# an inverter of its own, because revision A's inverters drive its own timing
+# paths.
 proc reduce {net} {
   global driver
   set net [canonical $net]
@@ -166,8 +180,9 @@ proc new_net {} {
   odb::dbNet_create $block "revision_b_net_[incr net_count]"
 }
 
+set new_ports {}
 proc base_net {net} {
-  global block made driver ports
+  global block made driver ports new_ports
   if {[dict exists $made $net]} {
     return [dict get $made $net]
   }
@@ -177,6 +192,9 @@ proc base_net {net} {
     if {$found eq "NULL"} {
       set found [new_net]
       $bterm connect $found
+    }
+    if {[$found getITermCount] == 0} {
+      lappend new_ports $bterm
     }
   } elseif {![dict exists $driver $net]} {
     utl::error FLW 73 "cone net $net has no driver, port or register"
@@ -196,27 +214,18 @@ proc base_net {net} {
 }
 
 set inverted_nets [dict create]
+set source_inverters {}
 proc inverted_net {net} {
-  global inverted_nets block db new_insts gate_count
+  global inverted_nets block db new_insts gate_count source_inverters
   if {[dict exists $inverted_nets $net]} {
     return [dict get $inverted_nets $net]
   }
-  set base [base_net $net]
-  set output "NULL"
-  foreach iterm [$base getITerms] {
-    set inst [$iterm getInst]
-    if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      set output [[$inst findITerm Y] getNet]
-      break
-    }
-  }
-  if {$output eq "NULL"} {
-    set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "revision_b_gate_[incr gate_count]"]
-    lappend new_insts $inst
-    [$inst findITerm A] connect $base
-    set output [new_net]
-    [$inst findITerm Y] connect $output
-  }
+  set inst [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "revision_b_gate_[incr gate_count]"]
+  lappend new_insts $inst
+  lappend source_inverters $inst
+  [$inst findITerm A] connect [base_net $net]
+  set output [new_net]
+  [$inst findITerm Y] connect $output
   dict set inverted_nets $net $output
   return $output
 }
@@ -292,6 +301,27 @@ foreach cell $changed {
 }
 foreach line $removed {
   utl::info FLW 74 "removed $line"
+}
+
+# port buffers, as revision A has at every other input
+proc buffer_loads {net master name} {
+  global block db new_insts
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lappend new_insts $inst
+  set output [new_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+set port_buffers [dict create]
+foreach bterm $new_ports {
+  set name [$bterm getName]
+  dict set port_buffers $name [buffer_loads [$bterm getNet] BUFx2_ASAP7_75t_L "revision_b_input_[dict size $port_buffers]"]
 }
 utl::info FLW 75 "[llength $new_insts] cells added, [llength $removed] removed, [llength $new_registers] of them registers added"
 
@@ -393,6 +423,8 @@ if {[llength $new_registers]} {
 
 # New gates go to the mean of the placed cells and pins they connect to,
 # over a few rounds, since some connect only to other new gates at first.
+# An inverter of a register output stands at its register, so that the
+# register's own net grows as little as possible.
 set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
@@ -407,6 +439,9 @@ for {set round 0} {$round < 8} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {$inst in $source_inverters && [$iterm isOutputSignal]} {
         continue
       }
       foreach other [$net getITerms] {
@@ -437,17 +472,25 @@ foreach inst $new_insts {
 }
 
 # legalisation of the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalise {} {
+  global block new_insts
+  set new_names [dict create]
+  foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise
 
 # New registers join the scan chain of the nearest register on their leaf,
 # ahead of it, so that the chain keeps its order and its clocking.
@@ -482,9 +525,61 @@ if {[llength $new_registers]} {
   utl::info FLW 79 "[llength $ordered] new registers ahead of [$next getName] in its scan chain: [join [lmap inst $ordered {$inst getName}] {, }]"
 }
 
+# Hold on the new port captures. The new registers are on the port
+# registers' leaf, which is later than the input budget's reference, so each
+# port gets hold buffers behind its port buffer, one a round, until every
+# capture it feeds has HOLD_MARGIN ps to spare at every corner. New nets
+# carry no wire here, which errs on the side of hold.
+set hold_margin $::env(HOLD_MARGIN)
+set hold_count 0
+report_slack "edited"
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  dict for {port buffer} $port_buffers {
+    set captures {}
+    set queue [list [[$buffer findITerm Y] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register [[$inst getMaster] getName]]} {
+          lappend captures "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[set output [$inst findITerm Y]] ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    set slack [tcl::mathfunc::min {*}[lmap pin $captures {get_property [get_pins $pin] slack_min}]]
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    set inst [buffer_loads [[$buffer findITerm Y] getNet] BUFx2_ASAP7_75t_R "revision_b_hold_[incr hold_count]"]
+    $inst setLocation {*}[$buffer getLocation]
+    $inst setPlacementStatus PLACED
+    dict set port_buffers $port $inst
+    utl::info FLW 87 [format "%s: hold %.1f ps at its captures, %s added" $port $slack [$inst getName]]
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+if {$added} {
+  utl::error FLW 88 "hold at the new port captures still misses after $round rounds"
+}
+legalise
+report_slack "with hold buffers"
+
 # no cell of revision A moves
 set moved 0
-foreach inst $locked {
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    continue
+  }
   lassign [dict get $before [$inst getName]] master x y
   if {[list $x $y] ne [$inst getLocation]} {
     incr moved
