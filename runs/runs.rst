@@ -431,6 +431,16 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - idle power on the lane's fourth and the top's third pass (:doc:`idle_power`)
+     - 090ae61 and f8b2843, ``make idle-power`` on that pass's final databases
+     - both
+     - 1.91% of the workload's standard-cell power (4.294 against 224.974 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - revision B ECO on the routed lane (:doc:`revision_b_eco`)
      - 58c8ef0 and 18bcc83, ``make eco-revb NUM_CORES=4``; ``signoff run signoff/ahm_lane_revb.toml --only logic,timing,layout,decks,project -j 4``
      - lane
