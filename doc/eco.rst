@@ -211,9 +211,21 @@ cone's gates under new names (``revision_b_gate_N`` on nets
 the copy. The gates of revision A's input to ``update`` that then drive
 nothing are removed, back to the registers. Buffers of the cone are left
 out, and each net is traced through its inverters to a register output of
-the same polarity, so that an inverted register output reuses an inverter
-that revision A already has. The five new registers are the kit's scan
-flops (``SDFHx1``), as the rest of the lane's registers are.
+the same polarity. Where the cone needs the inverse of a register output, it
+gets an ``INVx1`` of its own, placed at that register. Revision A's
+inverters are not reused, because loading them slows revision A's own
+paths. The five new registers are the kit's scan flops (``SDFHx1``), as the
+rest of the lane's registers are.
+
+Each ``cfg_floor`` port gets a ``BUFx2`` port buffer (``revision_b_input_N``),
+as revision A has at every other input. The edit step reads revision A's
+constraints and extracted parasitics (``REVA_LANE_SPEF``, by default beside
+``REVA_LANE_DB``, copied to ``eco/start.spef``) and times the new captures at
+SS and FF. Behind each port buffer it adds ``BUFx2`` hold buffers
+(``revision_b_hold_N``), one a round, until every capture of that port has
+12 ps of hold to spare, the margin of revision A's own hold repair. The new
+nets carry no wire in this estimate, which understates their delay and so
+errs on the side of hold.
 
 The new registers take the ungated clock, beside the capture registers of
 the other ``cfg_`` ports. They join the leaf of the port registers' tree
@@ -242,45 +254,45 @@ Equivalence
 -----------
 
 ``make equiv-revb`` proves the ECO's netlist (``EQUIV_NETLIST``, by default
-``build/revb/ahm_lane/final/ahm_lane.v``) equal to revision B's RTL with
-EQY, in ``build/revb/equiv``. ``flow/equiv/prepare.py`` reads both sides
-with Yosys:
+``build/revb/ahm_lane/final/ahm_lane.v``) equal to revision B's RTL, in
+``EQUIV_DIR`` (by default ``build/revb/equiv``).
 
-- The RTL is read with the options of synthesis and taken through the
-  coarse steps of synthesis module by module, so that memories are widened
-  and registers merged and named as synthesis names them. Its registers are
-  then split into bits, and bits of the same input and enable merged, as
-  synthesis does once it has split them.
-- The netlist's scan flops are modelled from their function, each holding
-  the value of the register that its name gives (``u_gain/x[3]_reg`` holds
-  ``u_gain.x[3]``), and its other nets lose their names.
-- On both sides ``scan_en`` is held low, as in the sign-off configuration,
-  and ``scan_out``, which the RTL ties low and the chains drive, is not
-  compared.
-- Each register behind a clock gate takes the ungated clock and holds its
-  value unless the gate's enable, and those of the gates ahead of it, are
-  high. A gate's latch samples the enable while the clock is low, so at a
-  rising edge this is the register enable that the gate stands for.
-- Each macro is cut out. Its inputs become outputs of the design and its
-  outputs inputs, named after the pins, so that what enters a macro is
-  compared and what leaves it is the same on both sides. The clock pins are
-  left out, since the enable that they carry is compared through the
-  registers that it holds.
-- Every register starts at zero on both sides. Yosys's SAT solver, as EQY
-  runs it, finds no model at all for a partition in which a register has no
-  initial value, so such a partition would pass without being checked.
-- Registers that hold the same value from that start are merged, since
-  synthesis keeps a memory's read address beside the pointer that it
-  copies.
+- ``flow/equiv/gold.tcl`` takes the RTL, as revision B's synthesis read it,
+  through the generic steps of ``flow/synth/synth.tcl`` with the same
+  settings, and stops ahead of clock gating. Registers are therefore merged
+  and named as in synthesis, and clock gating, flop mapping, ABC, scan,
+  placement, the clock tree, repair and the ECO all lie between the two
+  sides.
+- ``flow/equiv/prepare.py`` reads the netlist with the Liberty functions of
+  the kit's cells and models each scan flop as a flop named after its
+  instance, taking ``SI`` when ``SE`` is high. On both sides ``scan_en`` is
+  held low, ``scan_out`` is not compared, and each register behind a clock
+  gate takes the root clock and holds its value unless the gate's enable,
+  and those of the gates ahead of it, are high. A macro's clock pin becomes
+  the enable of its gates. Every register must then be on ``clk``.
+- Each macro is cut out. Its inputs, clock pins among them, become outputs
+  and its outputs become inputs, named after the pins.
+- Each register is cut as well. Its output becomes an input and its next
+  state an output, both named after the register.
+- ``flow/equiv/miter.py`` matches the two sides by these names and writes a
+  miter with one output for each compared port, high where the sides
+  differ. Synthesis leaves a few registers unnamed. These pair in the order
+  of their numbers within their unit. A wrong pairing fails, because the
+  pair's next states are compared as well.
+- ABC's ``iprove`` shows every output of the miter to be 0.
 
-EQY matches the registers by name and proves each partition between them
-with Yosys's SAT solver to a depth of 5. A partition that it cannot settle
-goes to ``abc pdr``, which also serves the wide sums of the gain and matrix
-trees. The target passes only when EQY proves every partition; an unproved
-or unfinished partition fails it, as does a stop after ``EQUIV_TIMEOUT``
-seconds. The logs of proved partitions are removed as the proof runs,
-because those of the whole lane fill tens of GB. The proof does not pass
-yet (see Results).
+Equal next states and outputs from every equal state prove the two designs
+equal from any common start. The proof is stronger than sequential
+equivalence, so it can fail on a difference in unreachable states, but it
+never passes a difference. The target passes only on ABC's
+``UNSATISFIABLE``. A counterexample fails it and names the register or port
+that differs, and so does an undecided proof, a step that runs past
+``EQUIV_TIMEOUT`` seconds (1,200 by default), or a folder above
+``EQUIV_DISK_MB`` (5,000 MB).
+
+``make equiv-revb-mutant`` turns the first ``AND2x2`` of the new cone in a
+copy of the netlist into an ``OR2x2`` and runs the proof on the copy. It
+passes only when the proof fails at ``update`` or ``floor_sampled``.
 
 Results
 -------

@@ -1,24 +1,33 @@
 Revision B ECO on the routed lane
 =================================
 
-Revision B (:doc:`../doc/eco`) was applied to revision A's routed lane with
-``make eco-revb NUM_CORES=4 REVA_LANE_DB=<revision A's final lane>`` and
-``ROUTE_MEMORY_GB=36 ROUTE_MEMORY_WAIT=40``. Revision A's database was the
-final lane of the pass with 24 local clock gates (SHA-256 ``4cf52b0f``),
-copied to ``build/revb/ahm_lane/eco/start.odb`` before the ECO read it. The
-edit step ran as committed at 58c8ef0 (with one unused variable, since
-removed). The routing step ran with a ``flow/pnr/eco_route.tcl`` that still
-started the extraction from within its own session; 18bcc83 moved the
-extraction and the timing report into sessions of their own after routing,
-and the timing report, GDS and count were written as committed there.
+Revision B (:doc:`../doc/eco`) was applied to revision A's routed lane in two
+rounds. The first round left hold misses at the new ``cfg_floor`` captures,
+ports without a buffer, a setup loss at SS and an equivalence proof that did
+not work. The second round gave the ports their buffers and hold buffers,
+gave the decode inverters of its own, and replaced the EQY proof.
 
-The ECO changes 33 cells of the lane and moves none, and the layout passes
-LVS, routing and the frozen items. It misses hold on the new capture path
-and setup elsewhere, the new ports have no buffer, and the EQY proof is not
-complete, so revision B's lane is not signed off.
+First round
+-----------
+
+The ECO ran with ``make eco-revb NUM_CORES=4 REVA_LANE_DB=<revision A's
+final lane>`` and ``ROUTE_MEMORY_GB=36 ROUTE_MEMORY_WAIT=40``. Revision A's
+database was the final lane of the pass with 24 local clock gates (SHA-256
+``4cf52b0f``), copied to ``build/revb/ahm_lane/eco/start.odb`` before the ECO
+read it. The edit step ran as committed at 58c8ef0 (with one unused
+variable, since removed). The routing step ran with a
+``flow/pnr/eco_route.tcl`` that still started the extraction from within its
+own session; 18bcc83 moved the extraction and the timing report into
+sessions of their own after routing, and the timing report, GDS and count
+were written as committed there.
+
+The ECO changed 33 cells of the lane and moved none, and the layout passed
+LVS, routing and the frozen items. It missed hold on the new capture path
+and setup elsewhere, the new ports had no buffer, and the EQY proof was not
+complete.
 
 Synthesis
----------
+~~~~~~~~~
 
 ``make synth-revb-lane`` at f97ef02 ran revision A's script and settings on
 the patched copy in 4 minutes, and revision A's figures are those of its
@@ -48,7 +57,7 @@ differs from revision A's by 460 logic cells although the change is about
 30 gates. The ECO therefore copies only the cone of the changed registers.
 
 Edits
------
+~~~~~
 
 ``flow/eco/revision_b_cone.tcl`` wrote a cone of 111 cells: the six changed
 registers (``u_gain.update_reg`` and ``floor_sampled[4:0]_reg``), the 21
@@ -82,7 +91,7 @@ of at most 150. Fillers are counted apart: 235 were taken out and 80 placed
 anew around the new cells.
 
 Routing
--------
+~~~~~~~
 
 Detailed routing of the changed nets ran seven times:
 
@@ -129,7 +138,7 @@ after the first pass to 0 in five passes:
    [INFO DRT-0267] cpu time = 02:39:14, elapsed time = 00:41:59, memory = 26647.61 (MB), peak = 27889.14 (MB)
 
 Timing
-------
+~~~~~~
 
 ``final/eco.rpt`` times the changed registers on the extracted layout with
 the flow's constraints. The comparison reaches ``update`` with 322 ps to
@@ -163,7 +172,7 @@ those nets; inverters of the decode's own are the likely fix, not yet
 tried.
 
 Equivalence
------------
+~~~~~~~~~~~
 
 ``make equiv-revb`` did not prove the ECO's netlist equal to revision B's
 RTL. The target fails.
@@ -217,7 +226,7 @@ pass, but they are sign-off's checks and no replacement for the project's
 proof.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/ahm_lane_revb.toml -j 4 --only
 logic,timing,layout,decks,project --out build/signoff/lane-revb-eco`` at
@@ -264,7 +273,7 @@ and the final netlist, from three random starts and from all ones (8
 minutes).
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make scan-sim-revb`` at 18bcc83 traced and shifted both chains of the
 final lane:
@@ -288,13 +297,91 @@ against the same lane before its global-route repair
 150`` and exits with status 1.
 
 Not run
--------
+~~~~~~~
 
 - The whole sign-off run of revision B's lane, for time. The two partial
   runs above cover every check but ``design``, ``bench``, ``coverage`` and
   ``mutants``, which ran on revision B's RTL at 1d2dc7c (``design`` again at
   0ebe2a1).
-- A second ECO round with the port buffers and the decode's own inverters,
-  and so the hold and setup fixes.
 - Revision B's top, which needs the lane's views of revision B and an ECO
   of its own.
+
+Second round
+------------
+
+The second round ran on revision A's lane as rebuilt with the slew repair at
+a 30% margin (final database SHA-256 ``0885414c``), with ``make eco-revb
+NUM_CORES=4 REVA_LANE_DB=<revision A's final lane> ROUTE_MEMORY_GB=32
+ROUTE_MEMORY_WAIT=120`` at 42fc24c. The ECO's folder was its own, so that
+revision A's folder was only read.
+
+Edits
+~~~~~
+
+The edit step now times the lane on revision A's extracted parasitics before
+and after its edits. The cone is that of the first round. Each ``cfg_floor``
+port got a ``BUFx2`` port buffer, and the hold loop then added a ``BUFx2``
+behind each port buffer per round:
+
+::
+
+   [INFO FLW-0086] revision A: setup 12.0 ps, hold 1.6 ps
+   [INFO FLW-0075] 51 cells added, 2 removed, 5 of them registers added
+   [INFO FLW-0086] edited: setup 12.0 ps, hold -32.0 ps
+   [INFO FLW-0087] cfg_floor[3]: hold -32.0 ps at its captures, revision_b_hold_1 added
+   [INFO FLW-0087] cfg_floor[3]: hold -7.7 ps at its captures, revision_b_hold_6 added
+   [INFO FLW-0087] cfg_floor[3]: hold 9.2 ps at its captures, revision_b_hold_11 added
+   [INFO FLW-0086] with hold buffers: setup 12.0 ps, hold 1.6 ps
+
+The other four ports read the same figures, since their paths are alike and
+the new nets carry no wire in this estimate. The 51 cells are the five
+flops, 23 gates of the cone, 18 inverters of the decode's own (in place of
+the first round's 5 new and reused ones) and the five port buffers.
+
+Equivalence
+~~~~~~~~~~~
+
+The EQY form of ``make equiv-revb`` was replaced, since it failed on correct
+netlists and had passed a wrong one. The new proof (:doc:`../doc/eco`,
+Equivalence) takes the RTL through synthesis's generic steps, cuts every
+register and macro on both sides, and lets ABC's ``iprove`` show each next
+state and output equal. ABC's ``&cec -m`` was tried first and dropped: on a
+miter of three outputs with the third one differing, it reported the
+networks equivalent, because it checks only the first output. ``iprove``
+named the third.
+
+Registers match by name except three that synthesis left unnamed, which
+pair in order within their unit:
+
+::
+
+   register u_gain._93371_ paired with $flatten\u_gain.$auto$ff.cc:337:slice$200744
+   register u_out_queue._1293_ paired with $flatten\u_out_queue.$auto$ff.cc:337:slice$95018
+   register u_out_queue._1294_ paired with $flatten\u_out_queue.$auto$ff.cc:337:slice$95019
+   compared next 8831
+   compared macro 96
+   compared outputs 4
+
+Left unpaired, the two of ``u_out_queue`` were free inputs and the proof
+failed at ``out_data``. Paired, it passes. Each run took about 5 minutes in
+all and 250 MB of disk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - command, commit
+     - result
+   * - first round's final netlist
+     - ``make equiv-revb EQUIV_NETLIST=<first round's ahm_lane.v>`` at 434aa3c
+     - pass, ``UNSATISFIABLE`` in 73 s
+   * - the same with ``revision_b_gate_17`` (``AND2x2``) turned into ``OR2x2``
+     - ``make equiv-revb-mutant EQUIV_NETLIST=<first round's ahm_lane.v>`` at 434aa3c
+     - the proof fails at ``u_gain.update_reg`` (``SATISFIABLE`` in 37 s), so
+       the target passes
+   * - second round's edited netlist, written from ``eco/edited.odb``
+     - ``make equiv-revb EQUIV_NETLIST=<edited.v>`` at 033609e
+     - pass, ``UNSATISFIABLE`` in 75 s
+   * - the same with ``revision_b_gate_30`` turned into ``OR2x2``
+     - ``make equiv-revb-mutant EQUIV_NETLIST=<edited.v>`` at 033609e
+     - the proof fails at ``u_gain.update_reg``, so the target passes

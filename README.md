@@ -128,7 +128,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make test-revb` | `make test` on revision B (`test-revb-lane`, `test-revb-top`) |
 | `make synth-revb-lane` | revision B's lane synthesis, with revision A's script and settings |
 | `make eco-revb` | the revision B ECO on revision A's routed lane (`REVA_LANE_DB`): cone, edits, routing of the changed nets, GDS and the count of cells added and moved |
-| `make equiv-revb` | EQY proof of the ECO's netlist against revision B's RTL |
+| `make equiv-revb` | ABC proof of the ECO's netlist against revision B's RTL, registers and macros cut (`make equiv-revb-mutant` shows it failing on a netlist with one gate of the new cone changed) |
 | `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
 | `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift |
 | `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
