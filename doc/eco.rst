@@ -325,42 +325,58 @@ the lanes' arithmetic and control and in the ingress's ``lane_wake``, none in
 the floor logic. Run on revision A's RTL, ``floor`` fails at its first
 report, whose ``update`` bit revision A sets.
 
-The ECO on revision A's final lane (``make eco-revb`` at 58c8ef0 and
-18bcc83, :doc:`../runs/revision_b_eco`) and the sign-off run of its result
-(``signoff run signoff/ahm_lane_revb.toml --only
-logic,timing,layout,decks,project``):
+The ECO ran in two rounds (:doc:`../runs/revision_b_eco`). The first round,
+``make eco-revb`` at 58c8ef0 and 18bcc83 on the final lane of the pass with
+24 local clock gates, and ``signoff run signoff/ahm_lane_revb.toml --only
+logic,timing,layout,decks,project`` of its result, had no port or hold
+buffers and reused revision A's inverters. The second round, ``make
+eco-revb`` at 42fc24c on revision A's lane as rebuilt with its slew repair
+at a 30% margin, stopped in detailed routing, where the kernel twice ended
+the router for want of memory while other jobs ran.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - result
-   * - cells added, removed, moved (``make eco-revb-cells``)
-     - 33, 2, 0 (goal: at most 150 added and moved)
+     - first round
+     - second round
+   * - cells added, removed, moved
+     - 33, 2, 0 (``make eco-revb-cells``)
+     - 66, 2, 0 (edit step; goal: at most 150 added and moved)
    * - new registers
      - five ``SDFHx1`` on ``clknet_2_3__leaf_clk_port_registers``, ahead of
        ``inv_beta_captured[4]_reg`` in its chain
+     - the same
+   * - ``cfg_floor`` ports
+     - no buffer
+     - a port buffer and three hold buffers each
+   * - hold on the ``cfg_floor`` captures
+     - -33.8 ps at SS, -17.4 ps at FF (extracted)
+     - -32.0 ps before the hold buffers, at least 12 ps after them (edit
+       step, new nets without wire)
+   * - setup at SS
+     - -12.0 ps (extracted, 24 endpoints), against +6.8 ps in revision A's
+       sign-off run of the same start database
+     - +12.0 ps (edit step, as revision A's), not measured after routing
    * - detailed routing of the changed nets
      - 0 violations, 42 minutes at 4 threads, 27.9 GB
-   * - setup at SS, extracted
-     - -12.0 ps (24 endpoints), against +6.8 ps in revision A's sign-off
-       run of the same start database
-   * - hold on the ``cfg_floor`` captures
-     - -33.8 ps at SS, -17.4 ps at FF
+     - stopped twice by the kernel at 27 GB, in the first pass
+   * - ``make equiv-revb``
+     - pass on the final netlist (at 434aa3c), and the mutant fails
+     - pass on the edited netlist, and the mutant fails
    * - ``frozen``, ``lvs``, ``drc``, ``routing``, ``equiv``, ``rtl``,
        ``structure``, ``crossings``
      - pass
+     - not run
    * - ``gatesim`` (``--only gatesim``)
      - 24 of 24 runs on the synthesised and the final netlist
+     - not run
    * - ``slack``, ``electrical``
      - fail: the hold misses above, the ``cfg_floor`` ports without a
        buffer, and 32 pins over the slew limit (34 in revision A)
-   * - ``make equiv-revb``
-     - fails: not proved (see the run record)
+     - not run
 
-The hold misses and the missing port buffers need a buffer at each
-``cfg_floor`` port. The worst setup path starts at ``pass_count[0]``, whose
-inverter in revision A the new decode reuses and loads, so the decode
-probably needs inverters of its own. Neither change of the edit step has
-been made or run, so revision B's lane is not signed off. The top of
-revision B has not been built.
+Revision B's lane is not signed off. The second round's edits close the
+port buffers and, by the edit step's estimate, the hold misses, and its
+netlist is proved equal to revision B's RTL, but it has no routed database
+yet. The top of revision B has not been built.

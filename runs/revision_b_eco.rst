@@ -385,3 +385,24 @@ all and 250 MB of disk:
    * - the same with ``revision_b_gate_30`` turned into ``OR2x2``
      - ``make equiv-revb-mutant EQUIV_NETLIST=<edited.v>`` at 033609e
      - the proof fails at ``u_gain.update_reg``, so the target passes
+
+Routing
+~~~~~~~
+
+Detailed routing of the changed nets did not finish. The routing session
+waits for 32 GB of free memory before it starts, and it started twice. Both
+times other jobs of the machine grew while it routed, and the kernel stopped
+it for want of memory in its first pass:
+
+::
+
+   Completing 70% with 328 violations.
+   elapsed time = 00:12:26, memory = 26970.73 (MB).
+   Killed
+   Out of memory: Killed process 21547 (openroad.bin) total-vm:27662852kB, anon-rss:27257964kB
+
+The second stop came at 50% of the first pass, 12 minutes in. A third
+session waited for the memory and did not get it in time. Revision B's lane
+of this round therefore has no final database, GDS, SPEF or final netlist,
+and its sign-off run, its cell count against the final database and its
+scan shift were not run.

@@ -451,3 +451,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 0
      - 33 cells added, 2 removed, 0 moved
+   * - revision B ECO, second round, on the lane rebuilt with slew repair at 30% (:doc:`revision_b_eco`)
+     - 42fc24c, ``make eco-revb NUM_CORES=4 ROUTE_MEMORY_GB=32``; ``make equiv-revb`` at 033609e on the edited netlist
+     - lane
+     - edits and global routing; detailed routing stopped twice by the kernel for memory; proof passes
+     - +12.0 (edit step, new nets without wire)
+     - 
+     - +1.6 (edit step; ``cfg_floor`` captures at least +12)
+     - 
+     - 
+     - 66 cells added, 2 removed, 0 moved

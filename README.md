@@ -67,7 +67,7 @@ along the die's south margin.
 | scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top`, this pass at f60e98c |
 | idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass | `make idle-power` at f8b2843 on that pass's databases; `runs/idle_power.rst` |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 0.57%, VDD 0.62% on the third pass (7.55% / 5.58% on the second) | lane whole run at 498f01a; `signoff run signoff/ahm_top.toml -j 4 --only lock,ir,clocks` on the third pass at e3ba83f |
-| revision B ECO | at most 150 lane cells added or moved | 33 added, 0 moved; gate-level runs 24 of 24; hold -33.8 ps at SS on the new captures, setup -12.0 ps; EQY proof not complete | `make eco-revb` at 58c8ef0 and 18bcc83, `signoff run` of `signoff/ahm_lane_revb.toml` in part (`runs/revision_b_eco.rst`) |
+| revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (slew); top: no whole run on this pass | lane whole run at 498f01a |
 
@@ -108,10 +108,11 @@ Open items, each in `signoff/pending` or below:
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
 - Revision B (`doc/eco.rst`) is applied to revision A's routed lane by
-  `make eco-revb`: 33 cells added, 2 removed, none moved, routed clean and
-  passing LVS and the frozen items. The new `cfg_floor` captures miss hold
-  by 33.8 ps at SS and their ports have no buffer, setup at SS fell to
-  -12.0 ps, and the EQY proof (`make equiv-revb`) is not complete
+  `make eco-revb`. The second round adds 66 cells (port and hold buffers at
+  `cfg_floor`, and inverters of the decode's own), removes 2 and moves
+  none, and `make equiv-revb` proves its netlist equal to revision B's RTL.
+  Its detailed routing was stopped twice by the kernel for want of memory,
+  so it has no routed database, and revision B's lane is not signed off
   (`runs/revision_b_eco.rst`). The top of revision B is not built.
 
 ## Building and testing
