@@ -287,8 +287,9 @@ equivalence, so it can fail on a difference in unreachable states, but it
 never passes a difference. The target passes only on ABC's
 ``UNSATISFIABLE``. A counterexample fails it and names the register or port
 that differs, and so does an undecided proof, a step that runs past
-``EQUIV_TIMEOUT`` seconds (1,200 by default), or a folder above
-``EQUIV_DISK_MB`` (5,000 MB).
+``EQUIV_TIMEOUT`` seconds (1,200 by default), a folder above
+``EQUIV_DISK_MB`` (5,000 MB), or less than ``EQUIV_DISK_FREE_GB`` (25 GB)
+left on the disk.
 
 ``make equiv-revb-mutant`` turns the first ``AND2x2`` of the new cone in a
 copy of the netlist into an ``OR2x2`` and runs the proof on the copy. It

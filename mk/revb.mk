@@ -129,18 +129,22 @@ $(REVB_FINAL)/eco_cells.rpt: $(REVB_ECO)/start.odb $(REVB_FINAL)/ahm_lane.odb fl
 # taken through synthesis's generic steps only, both sides are read in
 # functional mode with their clock gates as enables and their macros and
 # registers cut, and ABC proves every next state and output equal. An
-# undecided proof, a stop after EQUIV_TIMEOUT seconds, or a folder above
-# EQUIV_DISK_MB fails the target.
+# undecided proof, a stop after EQUIV_TIMEOUT seconds, a folder above
+# EQUIV_DISK_MB or less than EQUIV_DISK_FREE_GB left on the disk fails the
+# target.
 .PHONY: equiv-revb equiv-revb-mutant
 EQUIV_NETLIST ?= $(REVB_FINAL)/ahm_lane.v
 EQUIV_DIR ?= $(REVB_DIR)/equiv
 EQUIV_TIMEOUT ?= 1200
 EQUIV_DISK_MB ?= 5000
+EQUIV_DISK_FREE_GB ?= 25
 equiv_synth_args := $(shell sed -n 's/^export SYNTH_ARGS = //p' flow/synth/config.mk)
 equiv_flatten := $(shell sed -n 's/^export SYNTH_FLATTEN_MODULES = //p' flow/synth/ahm_lane.mk)
 
 define equiv_step
 	@mkdir -p $(@D)
+	@test $$(df --output=avail -BG $(@D) | tail -1 | tr -dc 0-9) -ge $(EQUIV_DISK_FREE_GB) \
+	  || { echo "less than $(EQUIV_DISK_FREE_GB) GB free for $(EQUIV_DIR)" >&2; exit 1; }
 	@timeout $(EQUIV_TIMEOUT) $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; echo "$@ failed" >&2; exit 1; }
 	@test $$(du -sm $(EQUIV_DIR) | cut -f1) -le $(EQUIV_DISK_MB) || { echo "$(EQUIV_DIR) above $(EQUIV_DISK_MB) MB" >&2; exit 1; }
 endef
