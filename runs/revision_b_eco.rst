@@ -338,6 +338,20 @@ the new nets carry no wire in this estimate. The 51 cells are the five
 flops, 23 gates of the cone, 18 inverters of the decode's own (in place of
 the first round's 5 new and reused ones) and the five port buffers.
 
+With no final database, the count script ran on the edited one
+(``START_DB=build/revb/ahm_lane/eco/start.odb
+ECO_DB=build/revb/ahm_lane/eco/edited.odb CELL_LIMIT=150 openroad -exit
+flow/eco/count_cells.tcl`` at fd453bb):
+
+::
+
+   eco cells: 66 added, 2 removed, 0 moved, 0 resized
+   eco cells: PASS, 66 added and moved of at most 150
+
+The 66 are 18 ``INVx1``, 15 ``BUFx2`` hold buffers, 5 ``BUFx2`` port
+buffers, 5 ``SDFHx1`` and 23 gates. The fillers were taken out for routing
+and are counted apart.
+
 Equivalence
 ~~~~~~~~~~~
 
@@ -406,3 +420,18 @@ session waited for the memory and did not get it in time. Revision B's lane
 of this round therefore has no final database, GDS, SPEF or final netlist,
 and its sign-off run, its cell count against the final database and its
 scan shift were not run.
+
+Own checks
+~~~~~~~~~~
+
+The scan shift ran on the edited database, whose netlist and chains are
+those that routing keeps (``make scan-sim-lane
+CHECK_LANE_DB=build/revb/ahm_lane/eco/edited.odb NUM_CORES=2`` at fd453bb):
+
+::
+
+   chain 0 on clk: 4418 flops traced, walking one out after 4418 shifts, non-inverting, 0 errors
+   chain 1 on clk: 4413 flops traced, walking one out after 4413 shifts, inverting, 0 errors
+   scan shift: PASS, 2 chains, 9124 shifts each
+
+The five new flops are in chain 0, as in the first round.
