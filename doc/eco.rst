@@ -185,8 +185,8 @@ lies under ``build/revb/ahm_lane/``.
        ports
    * - edits
      - ``flow/pnr/eco_revision_b.tcl`` (OpenROAD)
-     - ``eco/edited.odb``: the cone built into the database, placed and
-       routed globally
+     - ``eco/edited.odb``: the cone built into the database with port and
+       hold buffers at ``cfg_floor``, placed and routed globally
    * - routing
      - ``flow/pnr/eco_route.tcl`` (OpenROAD)
      - ``final/ahm_lane.odb``, ``.def`` and ``.v``

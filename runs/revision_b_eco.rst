@@ -416,10 +416,10 @@ it for want of memory in its first pass:
    Out of memory: Killed process 21547 (openroad.bin) total-vm:27662852kB, anon-rss:27257964kB
 
 The second stop came at 50% of the first pass, 12 minutes in. A third
-session waited for the memory and did not get it in time. Revision B's lane
-of this round therefore has no final database, GDS, SPEF or final netlist,
-and its sign-off run, its cell count against the final database and its
-scan shift were not run.
+session (``ROUTE_MEMORY_WAIT=24``) waited for the memory and did not get it
+in time. Revision B's lane of this round therefore has no final database,
+GDS, SPEF or final netlist. The count and the scan shift ran on the edited
+database instead.
 
 Own checks
 ~~~~~~~~~~
@@ -435,3 +435,43 @@ CHECK_LANE_DB=build/revb/ahm_lane/eco/edited.odb NUM_CORES=2`` at fd453bb):
    scan shift: PASS, 2 chains, 9124 shifts each
 
 The five new flops are in chain 0, as in the first round.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first round
+     - second round
+   * - cells added, removed, moved
+     - 33, 2, 0
+     - 66, 2, 0
+   * - ``cfg_floor`` port buffers
+     - none (sign-off's ``port_buffers`` fails on five ports)
+     - five, each with three hold buffers behind it
+   * - hold at the ``cfg_floor`` captures
+     - -33.8 ps at SS, extracted
+     - at least +12 ps at SS and FF, edit step, new nets without wire
+   * - setup at SS
+     - -12.0 ps, extracted, from ``pass_count[0]`` through revision A's
+       inverter
+     - +12.0 ps at the edit step, as revision A's; not measured after
+       routing
+   * - ``make equiv-revb``
+     - fails (EQY)
+     - passes, and fails on the mutant
+   * - detailed routing
+     - 0 violations
+     - not finished
+
+Not run
+~~~~~~~
+
+- Detailed routing, extraction, the timing report, GDS and the count on a
+  final database of this round, for want of memory (above).
+- Sign-off of this round's lane, which needs its final database and GDS.
+  The setup figure after routing, with the decode's own inverters, is
+  therefore not known.
+- Revision B's top.
