@@ -417,7 +417,13 @@ it for want of memory in its first pass:
 
 The second stop came at 50% of the first pass, 12 minutes in. A third
 session (``ROUTE_MEMORY_WAIT=24``) waited for the memory and did not get it
-in time. Revision B's lane of this round therefore has no final database,
+in time:
+
+::
+
+   [ERROR FLW-0082] 16 GB free after 24 minutes, 32 GB needed for detailed routing
+
+Revision B's lane of this round therefore has no final database,
 GDS, SPEF or final netlist. The count and the scan shift ran on the edited
 database instead.
 
