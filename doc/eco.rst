@@ -130,10 +130,11 @@ Sign-off configurations
 ``signoff/ahm_lane_revb.toml`` and ``signoff/ahm_top_revb.toml`` include the
 same locked limits as revision A. Their designs, ``designs/ahm_lane_revb.json``
 and ``designs/ahm_top_revb.json``, name the patched copy and the runs above.
-They name revision A's constraints, which revision B keeps, and revision A's
-synthesis settings, since revision B has none of its own until the ECO is
-written. Their layout files are the paths under ``build/revb/`` that the ECO
-will write, and their [frozen] tables compare its result with revision A's
+They name revision A's constraints, which revision B keeps. The lane's
+names ``flow/synth/revb/ahm_lane.mk``, which is revision A's synthesis
+configuration with the patched copy as its sources, and the top's names
+revision A's. Their layout files are the paths under ``build/revb/`` that the
+ECO writes, and their [frozen] tables compare its result with revision A's
 routed databases.
 
 .. list-table::
@@ -156,6 +157,143 @@ the gates that it replaces in the input of ``update``. The goal bounds what it
 adds and moves instead. ``make test-revb-lane`` and ``make test-revb-top``
 run ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on revision
 B.
+
+The ECO
+-------
+
+``make eco-revb`` applies revision B to revision A's routed lane. Revision
+A's database is read from ``REVA_LANE_DB`` (by default
+``build/ahm_lane/final/ahm_lane.odb``) and copied to
+``build/revb/ahm_lane/eco/start.odb`` first. Every file that the ECO writes
+lies under ``build/revb/ahm_lane/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - make target and script
+     - writes
+   * - synthesis
+     - ``make synth-revb-lane``: revision A's ``flow/synth/synth.tcl`` and
+       settings, with ``flow/synth/revb/ahm_lane.mk`` naming the patched copy
+     - ``synth/1_synth.v``, which is ``files.synth`` of the sign-off
+       configuration
+   * - cone
+     - ``flow/eco/revision_b_cone.tcl`` (Yosys)
+     - ``eco/cone.v``: the fan-in cone of the D pins of ``u_gain.update_reg``
+       and ``floor_sampled[4:0]``, up to registers, clock gates, macros and
+       ports
+   * - edits
+     - ``flow/pnr/eco_revision_b.tcl`` (OpenROAD)
+     - ``eco/edited.odb``: the cone built into the database with port and
+       hold buffers at ``cfg_floor``, placed and routed globally
+   * - routing
+     - ``flow/pnr/eco_route.tcl`` (OpenROAD)
+     - ``final/ahm_lane.odb``, ``.def`` and ``.v``
+   * - extraction and timing
+     - ``flow/pnr/extract.tcl`` and ``flow/pnr/eco_report.tcl``, each in a
+       session of its own
+     - ``final/ahm_lane.spef``, and ``final/eco.rpt`` with the timing of the
+       changed registers
+   * - layout
+     - the GDS rule of ``mk/pnr.mk``
+     - ``final/ahm_lane.gds``
+   * - count
+     - ``make eco-revb-cells``: ``flow/eco/count_cells.tcl``
+     - ``final/eco_cells.rpt``: cells added, removed, moved and resized
+       against revision A's database, failing above 150 added and moved
+
+Revision B's netlist and revision A's database share their register and
+port names, but not their gate and net names. The edit step therefore finds
+each input of the cone by the register or port that drives it, creates the
+cone's gates under new names (``revision_b_gate_N`` on nets
+``revision_b_net_N``), and connects the D pin of ``u_gain/update_reg`` to
+the copy. The gates of revision A's input to ``update`` that then drive
+nothing are removed, back to the registers. Buffers of the cone are left
+out, and each net is traced through its inverters to a register output of
+the same polarity. Where the cone needs the inverse of a register output, it
+gets an ``INVx1`` of its own, placed at that register. Revision A's
+inverters are not reused, because loading them slows revision A's own
+paths. The five new registers are the kit's scan flops (``SDFHx1``), as the
+rest of the lane's registers are.
+
+Each ``cfg_floor`` port gets a ``BUFx2`` port buffer (``revision_b_input_N``),
+as revision A has at every other input. The edit step reads revision A's
+constraints and extracted parasitics (``REVA_LANE_SPEF``, by default beside
+``REVA_LANE_DB``, copied to ``eco/start.spef``) and times the new captures at
+SS and FF. Behind each port buffer it adds ``BUFx2`` hold buffers
+(``revision_b_hold_N``), one a round, until every capture of that port has
+12 ps of hold to spare, the margin of revision A's own hold repair. The new
+nets carry no wire in this estimate, which understates their delay and so
+errs on the side of hold.
+
+The new registers take the ungated clock, beside the capture registers of
+the other ``cfg_`` ports. They join the leaf of the port registers' tree
+whose registers lie nearest the ``cfg_floor`` pins, so that the floor is
+captured on the same branch of the clock, with the same insertion delay, as
+the other configuration inputs. They enter the scan chain of the nearest scan
+register on that leaf, ahead of it, so that the shift path into them leaves
+the same register as before and the path out of them ends on their own
+leaf. The chain is otherwise in its old order.
+
+The new cells are placed at the mean of the cells and pins that they
+connect to and legalised with every other cell locked, so that no cell of
+revision A moves. The stage fails if one does. Routing follows
+``flow/pnr/eco.tcl``: fillers are removed, global routing is incremental,
+and only the nets whose pins changed lose their wires. Detailed routing
+runs in a session of its own. When the router stops at a pin without an
+access point (DRT-1231), the nets of that cell lose their wires as well and
+a new routing session starts from the edited database less those wires, up
+to four times. Fillers go back after routing.
+
+With ``ROUTE_MEMORY_GB`` set, the routing session waits up to
+``ROUTE_MEMORY_WAIT`` minutes for that much free memory before detailed
+routing, which can take 31 GB on the lane, and stops if it does not come.
+
+Equivalence
+-----------
+
+``make equiv-revb`` proves the ECO's netlist (``EQUIV_NETLIST``, by default
+``build/revb/ahm_lane/final/ahm_lane.v``) equal to revision B's RTL, in
+``EQUIV_DIR`` (by default ``build/revb/equiv``).
+
+- ``flow/equiv/gold.tcl`` takes the RTL, as revision B's synthesis read it,
+  through the generic steps of ``flow/synth/synth.tcl`` with the same
+  settings, and stops ahead of clock gating. Registers are therefore merged
+  and named as in synthesis, and clock gating, flop mapping, ABC, scan,
+  placement, the clock tree, repair and the ECO all lie between the two
+  sides.
+- ``flow/equiv/prepare.py`` reads the netlist with the Liberty functions of
+  the kit's cells and models each scan flop as a flop named after its
+  instance, taking ``SI`` when ``SE`` is high. On both sides ``scan_en`` is
+  held low, ``scan_out`` is not compared, and each register behind a clock
+  gate takes the root clock and holds its value unless the gate's enable,
+  and those of the gates ahead of it, are high. A macro's clock pin becomes
+  the enable of its gates. Every register must then be on ``clk``.
+- Each macro is cut out. Its inputs, clock pins among them, become outputs
+  and its outputs become inputs, named after the pins.
+- Each register is cut as well. Its output becomes an input and its next
+  state an output, both named after the register.
+- ``flow/equiv/miter.py`` matches the two sides by these names and writes a
+  miter with one output for each compared port, high where the sides
+  differ. Synthesis leaves a few registers unnamed. These pair in the order
+  of their numbers within their unit. A wrong pairing fails, because the
+  pair's next states are compared as well.
+- ABC's ``iprove`` shows every output of the miter to be 0.
+
+Equal next states and outputs from every equal state prove the two designs
+equal from any common start. The proof is stronger than sequential
+equivalence, so it can fail on a difference in unreachable states, but it
+never passes a difference. The target passes only on ABC's
+``UNSATISFIABLE``. A counterexample fails it and names the register or port
+that differs, and so does an undecided proof, a step that runs past
+``EQUIV_TIMEOUT`` seconds (1,200 by default), a folder above
+``EQUIV_DISK_MB`` (5,000 MB), or less than ``EQUIV_DISK_FREE_GB`` (25 GB)
+left on the disk.
+
+``make equiv-revb-mutant`` turns the first ``AND2x2`` of the new cone in a
+copy of the netlist into an ``OR2x2`` and runs the proof on the copy. It
+passes only when the proof fails at ``update`` or ``floor_sampled``.
 
 Results
 -------
@@ -188,6 +326,58 @@ the lanes' arithmetic and control and in the ingress's ``lane_wake``, none in
 the floor logic. Run on revision A's RTL, ``floor`` fails at its first
 report, whose ``update`` bit revision A sets.
 
-The ECO on the routed lane database, its equivalence proof and revision B's
-layout sign-off are not written yet, so the checks of either configuration
-that need a netlist or a layout (from ``gatesim`` on) have not run.
+The ECO ran in two rounds (:doc:`../runs/revision_b_eco`). The first round,
+``make eco-revb`` at 58c8ef0 and 18bcc83 on the final lane of the pass with
+24 local clock gates, and ``signoff run signoff/ahm_lane_revb.toml --only
+logic,timing,layout,decks,project`` of its result, had no port or hold
+buffers and reused revision A's inverters. The second round, ``make
+eco-revb`` at 42fc24c on revision A's lane as rebuilt with its slew repair
+at a 30% margin, stopped in detailed routing, where the kernel twice ended
+the router for want of memory while other jobs ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first round
+     - second round
+   * - cells added, removed, moved
+     - 33, 2, 0 (``make eco-revb-cells``)
+     - 66, 2, 0 (edit step; goal: at most 150 added and moved)
+   * - new registers
+     - five ``SDFHx1`` on ``clknet_2_3__leaf_clk_port_registers``, ahead of
+       ``inv_beta_captured[4]_reg`` in its chain
+     - the same
+   * - ``cfg_floor`` ports
+     - no buffer
+     - a port buffer and three hold buffers each
+   * - hold on the ``cfg_floor`` captures
+     - -33.8 ps at SS, -17.4 ps at FF (extracted)
+     - -32.0 ps before the hold buffers, at least 12 ps after them (edit
+       step, new nets without wire)
+   * - setup at SS
+     - -12.0 ps (extracted, 24 endpoints), against +6.8 ps in revision A's
+       sign-off run of the same start database
+     - +12.0 ps (edit step, as revision A's), not measured after routing
+   * - detailed routing of the changed nets
+     - 0 violations, 42 minutes at 4 threads, 27.9 GB
+     - stopped twice by the kernel at 27 GB, in the first pass
+   * - ``make equiv-revb``
+     - pass on the final netlist (at 434aa3c), and the mutant fails
+     - pass on the edited netlist, and the mutant fails
+   * - ``frozen``, ``lvs``, ``drc``, ``routing``, ``equiv``, ``rtl``,
+       ``structure``, ``crossings``
+     - pass
+     - not run
+   * - ``gatesim`` (``--only gatesim``)
+     - 24 of 24 runs on the synthesised and the final netlist
+     - not run
+   * - ``slack``, ``electrical``
+     - fail: the hold misses above, the ``cfg_floor`` ports without a
+       buffer, and 32 pins over the slew limit (34 in revision A)
+     - not run
+
+Revision B's lane is not signed off. The second round's edits close the
+port buffers and, by the edit step's estimate, the hold misses, and its
+netlist is proved equal to revision B's RTL, but it has no routed database
+yet. The top of revision B has not been built.

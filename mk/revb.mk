@@ -39,3 +39,167 @@ test-revb-top: revb-rtl
 
 test-revb-lane: revb-rtl
 	$(SIGNOFF) signoff/ahm_lane_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff/lane-revb-bench
+
+# revision B's lane synthesis, with revision A's script, settings and cells
+.PHONY: synth-revb-lane
+REVB_LANE := $(REVB_DIR)/ahm_lane
+revb_lane_rtl = $(wildcard $(REVB_DIR)/rtl/common/*.sv $(REVB_DIR)/rtl/lane/*.sv)
+
+synth-revb-lane: $(REVB_LANE)/synth/1_synth.v
+
+$(REVB_LANE)/synth/inputs.sha256: $(REVB_DIR)/rtl.stamp FORCE
+	$(call content_stamp,$(revb_lane_rtl) flow/synth/revb/ahm_lane.mk flow/synth/ahm_lane.mk $(synth_flow))
+
+# ECO of revision A's routed lane. Revision A's database is copied first,
+# and everything the ECO writes lies under build/revb/ahm_lane.
+.PHONY: eco-revb eco-revb-cells
+REVA_LANE_DB ?= build/ahm_lane/final/ahm_lane.odb
+REVA_LANE_SPEF ?= $(basename $(REVA_LANE_DB)).spef
+REVB_REGISTERS := u_gain.update_reg floor_sampled*_reg
+REVB_ECO := $(REVB_LANE)/eco
+REVB_FINAL := $(REVB_LANE)/final
+ECO_CELL_LIMIT := 150
+
+eco-revb: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.gds $(REVB_FINAL)/ahm_lane.spef $(REVB_FINAL)/eco.rpt \
+  $(REVB_FINAL)/eco_cells.rpt
+
+$(REVB_ECO)/start.odb: $(REVA_LANE_DB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the fan-in cone of the changed registers, from revision B's netlist
+$(REVB_ECO)/cone.v: $(REVB_LANE)/synth/1_synth.v flow/eco/revision_b_cone.tcl
+	@mkdir -p $(@D)
+	NETLIST=$< REGISTERS='$(REVB_REGISTERS)' REPORT=$(@D)/cone.rpt CONE=$@ \
+	  yosys -q -l $(@D)/cone.log -c flow/eco/revision_b_cone.tcl
+
+# edits, placement of the new cells, hold buffers at the new port captures
+# and global routing of the changed nets, timed on revision A's parasitics
+ECO_HOLD_MARGIN := 12
+
+$(REVB_ECO)/start.spef: $(REVA_LANE_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_ECO)/edited.odb: $(REVB_ECO)/start.odb $(REVB_ECO)/start.spef $(REVB_ECO)/cone.v constraints/ahm_lane.sdc \
+  $(call stamp,$(PNR)/eco_revision_b.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 IN_DB=$< OUT_DB=$@ SDC=constraints/ahm_lane.sdc \
+	  SPEF=$(REVB_ECO)/start.spef HOLD_MARGIN=$(ECO_HOLD_MARGIN) CONE=$(REVB_ECO)/cone.v REGISTERS='$(REVB_REGISTERS)',$(PNR)/eco_revision_b.tcl)
+
+# Detailed routing, fillers and the outputs. A run that stops at a pin
+# without access has taken the wires off that cell's nets in route.odb and
+# exits with status 3, and runs again; route.odb keeps that for a later run.
+$(REVB_ECO)/route.odb: $(REVB_ECO)/edited.odb
+	cp $< $@
+
+$(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.def $(REVB_FINAL)/ahm_lane.v &: \
+  $(REVB_ECO)/route.odb $(call stamp,$(PNR)/eco_route.tcl)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
+	@mkdir -p $(@D)/logs
+	@for attempt in 1 2 3 4; do \
+	  echo "$(PNR)/eco_route.tcl, attempt $$attempt -> $@"; \
+	  TOP_LAYER=M6 IN_DB=$< OUT_DIR=$(@D) $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -40 $(@D)/logs/route_$$attempt.log; exit 1; fi; \
+	done; \
+	echo "eco-revb: pins without access after 4 attempts" >&2; exit 1
+
+# extraction and the timing of the changed registers, each in a session of
+# its own after routing
+REVB_REPORT_PINS := u_gain/update_reg/D floor_sampled*/D
+
+$(REVB_FINAL)/ahm_lane.spef: $(REVB_FINAL)/ahm_lane.odb $(call stamp,$(PNR)/extract.tcl)
+	$(call pnr_stage,IN_DB=$< OUT_SPEF=$@,$(PNR)/extract.tcl)
+
+$(REVB_FINAL)/eco.rpt: $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.spef constraints/ahm_lane.sdc \
+  $(call stamp,$(PNR)/eco_report.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" IN_DB=$< SPEF=$(REVB_FINAL)/ahm_lane.spef SDC=constraints/ahm_lane.sdc \
+	  REPORT=$@ REPORT_PINS='$(REVB_REPORT_PINS)',$(PNR)/eco_report.tcl)
+
+# cells added, removed and moved against revision A's database
+eco-revb-cells: $(REVB_FINAL)/eco_cells.rpt
+
+$(REVB_FINAL)/eco_cells.rpt: $(REVB_ECO)/start.odb $(REVB_FINAL)/ahm_lane.odb flow/eco/count_cells.tcl
+	START_DB=$< ECO_DB=$(REVB_FINAL)/ahm_lane.odb CELL_LIMIT=$(ECO_CELL_LIMIT) REPORT=$@.new \
+	  openroad -no_init -exit flow/eco/count_cells.tcl
+	mv $@.new $@
+
+# Equivalence of the ECO'd lane netlist with revision B's RTL. The RTL is
+# taken through synthesis's generic steps only, both sides are read in
+# functional mode with their clock gates as enables and their macros and
+# registers cut, and ABC proves every next state and output equal. An
+# undecided proof, a stop after EQUIV_TIMEOUT seconds, a folder above
+# EQUIV_DISK_MB or less than EQUIV_DISK_FREE_GB left on the disk fails the
+# target.
+.PHONY: equiv-revb equiv-revb-mutant
+EQUIV_NETLIST ?= $(REVB_FINAL)/ahm_lane.v
+EQUIV_DIR ?= $(REVB_DIR)/equiv
+EQUIV_TIMEOUT ?= 1200
+EQUIV_DISK_MB ?= 5000
+EQUIV_DISK_FREE_GB ?= 25
+equiv_synth_args := $(shell sed -n 's/^export SYNTH_ARGS = //p' flow/synth/config.mk)
+equiv_flatten := $(shell sed -n 's/^export SYNTH_FLATTEN_MODULES = //p' flow/synth/ahm_lane.mk)
+
+define equiv_step
+	@mkdir -p $(@D)
+	@test $$(df --output=avail -BG $(@D) | tail -1 | tr -dc 0-9) -ge $(EQUIV_DISK_FREE_GB) \
+	  || { echo "less than $(EQUIV_DISK_FREE_GB) GB free for $(EQUIV_DIR)" >&2; exit 1; }
+	@timeout $(EQUIV_TIMEOUT) $(1) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; echo "$@ failed" >&2; exit 1; }
+	@test $$(du -sm $(EQUIV_DIR) | cut -f1) -le $(EQUIV_DISK_MB) || { echo "$(EQUIV_DIR) above $(EQUIV_DISK_MB) MB" >&2; exit 1; }
+endef
+
+equiv-revb: $(EQUIV_DIR)/miter.aig
+	@echo "equiv-revb: $(EQUIV_NETLIST) against $(REVB_DIR)/rtl"
+	@cat $(EQUIV_DIR)/match.txt
+	@cd $(EQUIV_DIR) && timeout $(EQUIV_TIMEOUT) yosys-abc -c "read miter.aig; strash; print_stats; iprove" > proof.log 2>&1; \
+	  status=$$?; tail -1 proof.log; \
+	  if grep -q '^UNSATISFIABLE' proof.log; then echo "equiv-revb: PASS"; exit 0; fi; \
+	  if [ $$status -eq 124 ]; then echo "equiv-revb: FAIL, no answer in $(EQUIV_TIMEOUT) s" >&2; exit 1; fi; \
+	  output=$$(sed -n 's/^SATISFIABLE (output = \([0-9]*\)).*/\1/p' proof.log); \
+	  if [ -n "$$output" ]; then echo "equiv-revb: FAIL at $$(awk -v n=$$output '$$1 == "output" && $$2 == n {print $$4}' miter.map)" >&2; \
+	  else echo "equiv-revb: FAIL, undecided" >&2; fi; exit 1
+
+$(EQUIV_DIR)/rtl.il: $(REVB_LANE)/synth/1_synth.v flow/equiv/gold.tcl
+	$(call equiv_step,env CHECKPOINT=$(REVB_LANE)/synth/orfs/1_1_yosys_canonicalize.rtlil OUT=$@ \
+	  SYNTH_ARGS='$(equiv_synth_args)' SYNTH_FLATTEN_MODULES='$(equiv_flatten)' yosys -q -c flow/equiv/gold.tcl)
+
+$(EQUIV_DIR)/gold.il: $(EQUIV_DIR)/rtl.il flow/equiv/prepare.py
+	$(call equiv_step,env SIDE=gold GOLD=$< OUT=$@ yosys -q -y flow/equiv/prepare.py)
+
+$(EQUIV_DIR)/gate.il: $(EQUIV_NETLIST) flow/equiv/prepare.py
+	$(call equiv_step,env SIDE=gate NETLIST=$< OUT=$@ yosys -q -y flow/equiv/prepare.py)
+
+$(EQUIV_DIR)/miter.aig: $(EQUIV_DIR)/gold.il $(EQUIV_DIR)/gate.il flow/equiv/miter.py
+	$(call equiv_step,env GOLD=$(EQUIV_DIR)/gold.il GATE=$(EQUIV_DIR)/gate.il REPORT=$(EQUIV_DIR)/match.txt \
+	  MAP=$(EQUIV_DIR)/miter.map AIGER=$@ yosys -q -y flow/equiv/miter.py)
+
+# The proof must fail on the ECO's netlist with the first AND2 of the new
+# cone turned into an OR2, at a register that the cone feeds.
+EQUIV_MUTANT_DIR := $(REVB_DIR)/equiv_mutant
+
+equiv-revb-mutant: $(EQUIV_NETLIST)
+	@mkdir -p $(EQUIV_MUTANT_DIR)
+	sed '0,/^ AND2x2_ASAP7_75t_\([RL]\) \(revision_b_gate_[0-9]*\) /s// OR2x2_ASAP7_75t_\1 \2 /' $< > $(EQUIV_MUTANT_DIR)/ahm_lane.v
+	@! cmp -s $< $(EQUIV_MUTANT_DIR)/ahm_lane.v || { echo "equiv-revb-mutant: no AND2 in the new cone" >&2; exit 1; }
+	@diff $< $(EQUIV_MUTANT_DIR)/ahm_lane.v || true
+	@if $(MAKE) --no-print-directory equiv-revb EQUIV_NETLIST=$(EQUIV_MUTANT_DIR)/ahm_lane.v EQUIV_DIR=$(EQUIV_MUTANT_DIR) \
+	  > $(EQUIV_MUTANT_DIR)/make.log 2>&1; then cat $(EQUIV_MUTANT_DIR)/make.log; echo "equiv-revb-mutant: FAIL, the mutant was proved equal" >&2; exit 1; fi
+	@cat $(EQUIV_MUTANT_DIR)/make.log
+	@grep -q -e 'FAIL at differ_next:u_gain.update_reg' -e 'FAIL at differ_next:floor_sampled' $(EQUIV_MUTANT_DIR)/make.log \
+	  || { echo "equiv-revb-mutant: FAIL, the proof did not stop at the cone" >&2; exit 1; }
+	@echo "equiv-revb-mutant: PASS, the mutant fails the proof"
+
+# scan shift through every chain of the ECO'd lane
+.PHONY: scan-sim-revb
+scan-sim-revb:
+	$(MAKE) scan-sim-lane CHECK_LANE_DB=$(REVB_FINAL)/ahm_lane.odb CHECKS_DIR=$(REVB_DIR)/checks
+
+# revision B's lane from revision A's routed lane: the ECO, its proof, the
+# sign-off command and the scan shift
+.PHONY: signoff-revb
+signoff-revb:
+	$(MAKE) eco-revb
+	$(MAKE) equiv-revb
+	$(SIGNOFF) signoff/ahm_lane_revb.toml --out build/signoff/lane-revb
+	$(MAKE) scan-sim-revb

@@ -471,3 +471,23 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 0 (sign-off)
      - 98,526 cells
+   * - revision B ECO on the routed lane (:doc:`revision_b_eco`)
+     - 58c8ef0 and 18bcc83, ``make eco-revb NUM_CORES=4``; ``signoff run signoff/ahm_lane_revb.toml --only logic,timing,layout,decks,project -j 4``
+     - lane
+     - ECO routed and signed off in part; hold misses on the new captures, proof not complete
+     - -12.0 (extracted, SS)
+     - -0.147
+     - -33.8 (SS, ``cfg_floor`` captures)
+     - 
+     - 0
+     - 33 cells added, 2 removed, 0 moved
+   * - revision B ECO, second round, on the lane rebuilt with slew repair at 30% (:doc:`revision_b_eco`)
+     - 42fc24c, ``make eco-revb NUM_CORES=4 ROUTE_MEMORY_GB=32``; ``make equiv-revb`` at 033609e on the edited netlist
+     - lane
+     - edits and global routing; detailed routing stopped twice by the kernel for memory; proof passes
+     - +12.0 (edit step, new nets without wire)
+     - 
+     - +1.6 (edit step; ``cfg_floor`` captures at least +12)
+     - 
+     - 
+     - 66 cells added, 2 removed, 0 moved

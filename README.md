@@ -67,6 +67,7 @@ along the die's south margin.
 | scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top`, this pass at f60e98c |
 | idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass | `make idle-power` at f8b2843 on that pass's databases; `runs/idle_power.rst` |
 | static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 0.57%, VDD 0.62% on the third pass (7.55% / 5.58% on the second) | lane whole run at 498f01a; `signoff run signoff/ahm_top.toml -j 4 --only lock,ir,clocks` on the third pass at e3ba83f |
+| revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (slew); top: no whole run on this pass | lane whole run at 498f01a |
 
@@ -106,10 +107,13 @@ Open items, each in `signoff/pending` or below:
 - The merge writes its per-chain fault fields at constant indexes, because
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
-- Revision B (`doc/eco.rst`) stands as a patch of the lane RTL with its
-  own cases and sign-off configurations, and is tested on RTL only. The ECO
-  on the routed lane, its equivalence proof and revision B's layout
-  sign-off are not complete.
+- Revision B (`doc/eco.rst`) is applied to revision A's routed lane by
+  `make eco-revb`. The second round adds 66 cells (port and hold buffers at
+  `cfg_floor`, and inverters of the decode's own), removes 2 and moves
+  none, and `make equiv-revb` proves its netlist equal to revision B's RTL.
+  Its detailed routing was stopped twice by the kernel for want of memory,
+  so it has no routed database, and revision B's lane is not signed off
+  (`runs/revision_b_eco.rst`). The top of revision B is not built.
 
 ## Building and testing
 
@@ -123,6 +127,11 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make cases` | regenerates `tests/cases/` from the reference model, revision B's `floor` run included |
 | `make revb-rtl` | revision B's RTL: `eco/revision_b.patch` applied to a copy of `rtl/` in `build/revb/rtl` (`doc/eco.rst`) |
 | `make test-revb` | `make test` on revision B (`test-revb-lane`, `test-revb-top`) |
+| `make synth-revb-lane` | revision B's lane synthesis, with revision A's script and settings |
+| `make eco-revb` | the revision B ECO on revision A's routed lane (`REVA_LANE_DB`): cone, edits, routing of the changed nets, GDS and the count of cells added and moved |
+| `make equiv-revb` | ABC proof of the ECO's netlist against revision B's RTL, registers and macros cut (`make equiv-revb-mutant` shows it failing on a netlist with one gate of the new cone changed) |
+| `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
+| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift |
 | `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
