@@ -14,11 +14,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
-# the margin rows open for repair
-foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
 # routed as the global-route stage routes, which then starts afresh, since
 # repair after these edits in one session stopped with EST-0104
 set_routing_layers -signal M2-M7 -clock M5-M7

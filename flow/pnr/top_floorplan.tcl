@@ -98,16 +98,6 @@ foreach entry [lsort -unique $margin_rows] {
   create_row margin_east_row_$y $site $centre_x1 [$core xMax] $y $orient
 }
 
-# Global placement spread 3,900 of the top's cells along the margin rows,
-# away from the spine. The margins beside the central channel keep soft
-# blockages until the leaves stage, so that global placement leaves them to
-# repair after global routing. Hard blockages failed the taps in them.
-foreach {y0 y1} [list [$core yMin] $margin_top $margin_bottom [$core yMax]] {
-  foreach {x0 x1} [list [$core xMin] [expr {round($centre_x0)}] [expr {round($centre_x1)}] [$core xMax]] {
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
-  }
-}
-
 # pins: ingress, clock, reset and scan under the central south channel,
 # report, interrupt and APB over the central north channel
 set centre_x [expr {$die_width / 2}]
