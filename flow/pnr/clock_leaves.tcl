@@ -67,16 +67,10 @@ proc leaf_means {} {
 proc delay_leaf {name count} {
   global block leaf_master leaf_count
   set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  # The buffer that takes over the flops is as strong as their old driver:
-  # a BUFx4 in its place broke the 60 ps clock slew limit at TT.
-  set strong [expr {[string match BUF* [[$driver getMaster] getName]] ? [$driver getMaster] \
-    : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]}]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
   set leaf ""
   for {set k 0} {$k < $count} {incr k} {
-    set master [expr {$k == 0 ? $strong : $leaf_master}]
-    set buffer [odb::dbInst_create $block $master clock_leaf_delay_[incr leaf_count]]
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_delay_[incr leaf_count]]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set delayed [odb::dbNet_create $block [$buffer getName]]
