@@ -291,29 +291,28 @@ lacks setup slack (run record "Fourth layout pass of the top").
      - measured, ps
    * - ``clk`` pin to the lane clock pins (trunk and H-tree)
      - 320
-     - 295 at global route
-   * - lane clock pin to its flops, root gate included (mean, span)
+     - 218 (late, extracted)
+   * - lane clock pin to its flops (mean, late span)
      - 240
-     - 257, 27
+     - 227, 69
    * - lane clock pin to its latest macro clock pin
      - 
-     - 299
+     - 334
    * - margin
      - 35
-     - 1
+     - 42
    * - limit
      - 595
      - 595
 
-The measured figures come from the third pass of the lane (extracted) and
-the top's global route of the same pass (run records "Third layout pass of
-the lane" and "Second layout pass of the top"). The trunk and H-tree take
-295 ps only because global routing holds the top's clock nets to M5 and
-above; on M4 and M5 the same tree took 346 ps. The lane's registers are
-reached 50 ps earlier than with its 67 local gates, which the tree builder
-balanced with chains of delay buffers, but the lane's latest macro leaves no
-margin at all, so the top's own registers must be balanced to the lanes'
-mean register arrival (about 552 ps) within the 100 ps skew limit.
+The measured figures come from the lane's fifth and the top's fourth pass
+(run records "Fifth layout pass of the lane" and "Fourth layout pass of
+the top") and from flat timing on both, which gives 468.5 to 552.6 ps at SS
+over every clock pin, the latest a lane's ring macro. Before the trunk and
+H-tree were SLVT, the lane pins were reached at 280 ps and that macro at
+607 ps. The top's own registers are balanced to the lanes' mean register
+arrival at SS and at FF, and the flat skew is 84.1 ps at SS and 92.7 ps at
+FF.
 
 .. list-table:: Skew (planned)
    :header-rows: 1

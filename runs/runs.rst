@@ -491,3 +491,53 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 66 cells added, 2 removed, 0 moved
+   * - top, fourth layout pass (:doc:`top_fourth_pass`)
+     - c63ef21 (scripts), ``make NUM_CORES=8 final-top`` on the lane's fifth-pass views
+     - top
+     - final
+     - +21.4 (extracted)
+     - 0.0
+     - -8.7 (FF, extracted)
+     - 0
+     - 0
+     - 28,648 cells, 13.4% of the rows
+   * - ECO on the fourth top (:doc:`top_fourth_pass`)
+     - c63ef21, ``make NUM_CORES=8 eco-top``
+     - top
+     - stopped: DRT-1231 in each of four detailed-routing attempts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34 cells new or changed
+   * - sign-off of the fourth top (:doc:`top_fourth_pass`)
+     - c63ef21 with two pending rows removed, ``signoff run signoff/ahm_top.toml -j 4``
+     - top
+     - SIGNOFF FAIL: crossings, electrical, slack (hold), clocks (slew at TT)
+     - met
+     - 0.0
+     - -20.2 (SS)
+     - 
+     - 0 (sign-off)
+     - 
+   * - flat timing on the lane's fifth and the top's fourth pass (:doc:`top_fourth_pass`)
+     - 5c7fffb, ``make -j2 NUM_CORES=4 flat-timing``
+     - both
+     - insertion 468.5 to 552.6 ps and skew 84.1 ps at SS, skew 92.7 ps at FF
+     - +12.0
+     - 0.0
+     - -35.2 (SS)
+     - 
+     - 
+     - 
+   * - development run of the top's leaf stage with strong leaf buffers (:doc:`top_fourth_pass`)
+     - f7abee0, ``flow/pnr`` scripts by hand to global routing (stopped there)
+     - top
+     - leaves stage: spread 483 to 582 ps at SS; withdrawn
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -18,58 +18,62 @@ table of runs in `runs/runs.rst`.
 
 ## Status
 
-The design is not signed off. This is the lane's fourth layout pass and the
-top's third. The lane's figures come from its whole sign-off run on the
-databases built at 498f01a (`signoff run signoff/ahm_lane.toml -j 4`, 37
-minutes), the top's from the flow's own reports on the databases built from
-498f01a with the grid and abstract of 5456ba6 (`make final-top`), and the
-flat figures from `make flat-timing` on both. The top's third pass has not
-been through a sign-off run: the time went to the lane's ECO, whose routing
-did not converge. Where a target is measured only on the top's second pass
-(the whole run at 066cfab), the table says so. Layout figures are at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty; SRAM arcs are
-estimates from the kit's typical-only views, and the top is timed with the
-lane's Liberty views.
+The lane is signed off; the top and the block as a whole are not. This is
+the lane's fifth layout pass and the top's fourth. The lane's figures come
+from its whole sign-off run with `--record` on the databases built at
+92db9bf (`signoff run signoff/ahm_lane.toml -j 4 --record`, SIGNOFF PASS,
+figures in `runs/signoff.csv`). The top's come from its whole sign-off run
+on the databases built at c63ef21 (`signoff run signoff/ahm_top.toml -j 4`,
+SIGNOFF FAIL), and the flat figures from `make flat-timing` on both at
+5c7fffb. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
+setup uncertainty; SRAM arcs are estimates from the kit's typical-only
+views, and the top is timed with the lane's Liberty views.
 
-The lane's run is SIGNOFF FAIL on one real miss, slew: 34 pins of one
-select net, worst 336 ps against 320 ps. Size (80,017 logic cells with 24
-local clock gates), setup and hold, the comparison with the RTL, DRC, LVS,
-IR drop, gate-level runs, coverage and mutants pass. The flow's extraction
-now takes the platform's via resistances, without which it read that net
-under the limit. The ECO that adds two buffers stopped in detailed routing.
+Lane: every check passes. Global-route repair now keeps 30% of slew
+margin, which cleared the fourth pass's one miss (a select net of 105
+loads at 336 ps); the worst slew is now 297 ps. Setup +12.0 ps at SS, hold
++1.6 ps at FF, 98,526 placed cells, clock skew 48.9 ps
+(`runs/lane_fifth_pass.rst`).
 
-The top's third pass moves the reset synchroniser beside the clock taps,
-rebuilds M8 and M9 and reads the lanes' split supply pins, and puts a gated
-group's delay behind its gate. A sign-off run of its clock and IR checks
-(`--only lock,ir,clocks`, 16 minutes) passes both: port skew is within its
-bar, and the drop is 0.57% on VSS and 0.62% on VDD. The same run's timing
-shows hold -3.1 ps at SS and -11.4 ps at FF, and slew 565 ps on a scan wire
-along the die's south margin.
+Top: the trunk and H-tree are SLVT, rows run along both die margins, and a
+stage after global routing balances the top's register leaves to the lanes'
+register arrival at SS and FF (`runs/top_fourth_pass.rst`). Flat insertion
+delay and skew now meet their limits at both corners. The whole run fails
+on four items: hold at 22 ingress input-store flops (-20.2 ps at SS, -11.8 ps
+at FF, from the stream inputs), clock slew at TT on 18 flops behind a leaf
+delay buffer (84.9 ps against 60 ps), slew on three input ports whose
+buffers stand 129 um from their pins (336 ps against 320 ps), and crossings
+from the scan inputs into the lanes' scan inputs in func, for which an
+entry has since been added to its configuration. DRC, LVS, IR drop,
+gate-level runs, coverage and mutants pass. The ECO stage that would add
+the 27 hold buffers and 7 slew buffers stopped on DRT-1231 in each of its
+four routing attempts.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 498f01a |
+| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 92db9bf |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above |
-| testbench | every run passes | 12 of 12 at each level | lane whole run at 498f01a; top `make test-top` in CI |
-| gate-level runs | every run from three random starts and from all ones | lane 24 of 24 on this pass's netlist; top 24 of 24 on the second pass | lane whole run at 498f01a; top whole run at 066cfab |
-| coverage | 90% of lines and branches | top 100% / 99.8%; lane 100% / 99.6% | lane whole run at 498f01a; top `signoff run --only design,bench,coverage,mutants` at a7f4972 |
-| mutants | 26 of 30, 14 of 20 in control | lane passes (whole run at 498f01a); top 27 of 30, control 18 of 20 | as above |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup and hold met; top: setup met, hold -3.1 ps at SS and -11.4 ps at FF, port skew and clock checks pass | lane whole run at 498f01a; top `--only lock,ir,clocks` run on the third pass at e3ba83f |
-| flat timing | (own check) | setup -8.3 ps at SS, hold -40.2 ps at FF, in func | `make flat-timing` on this pass's databases |
-| insertion delay | at most 595 ps | flat 461.8 to 607.3 ps at SS (the latest a lane macro's write clock) | `make flat-timing`, this pass |
-| skew | at most 100 ps | flat 145.5 ps at SS, 135.6 ps at FF; lane flops alone 55 ps, top flops 125 ps | `make flat-timing`; `runs/lane_fourth_pass.rst`, `runs/top_third_pass.rst` |
-| lane size | bar 81,000 logic cells | passes (80,017 in synthesis) | lane whole run at 498f01a |
-| top size | 32,000 cells planned | 28,305 cells | `make util-top`, this pass |
-| lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 52.3% of the free rows placed, 56.0% final; 98,489 cells | `make util-lane`, this pass |
-| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 12.9% of the rows placed, 14.1% final | `make util-top`, this pass |
-| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; lane sign-off DRC passes | `runs/lane_fourth_pass.rst`, `runs/top_third_pass.rst` |
-| SLVT share | at most 28% of cells | lane 0.75%, top 0.22% | `make slvt-lane slvt-top`, this pass |
-| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top`, this pass at f60e98c |
-| idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass | `make idle-power` at f8b2843 on that pass's databases; `runs/idle_power.rst` |
-| static IR drop | 1.0% lane, 2.0% top | lane passes; top VSS 0.57%, VDD 0.62% on the third pass (7.55% / 5.58% on the second) | lane whole run at 498f01a; `signoff run signoff/ahm_top.toml -j 4 --only lock,ir,clocks` on the third pass at e3ba83f |
+| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane and top whole runs of this pass |
+| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level on this pass's netlists | lane and top whole runs of this pass |
+| coverage | 90% of lines and branches | lane 100% / 99.6%; top passes | lane and top whole runs of this pass |
+| mutants | 26 of 30, 14 of 20 in control | lane 96.7%, control 95%; top passes | lane and top whole runs of this pass |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup met, hold -20.2 ps at SS and -11.8 ps at FF (22 input-store flops) | lane and top whole runs of this pass |
+| flat timing | (own check) | setup +12.0 ps at SS; hold -35.2 ps at SS (stream inputs into the ingress store) and -0.6 ps at FF in func, -8.4 ps at FF in shift | `make flat-timing` at 5c7fffb |
+| insertion delay | at most 595 ps | flat 468.5 to 552.6 ps at SS, 291.7 to 384.4 ps at FF | `make flat-timing` at 5c7fffb |
+| skew | at most 100 ps | flat 84.1 ps at SS, 92.7 ps at FF; lane alone 48.9 ps | `make flat-timing` at 5c7fffb; lane whole run |
+| clock slew | at most 60 ps at TT (sign-off) | lane passes; top 84.9 ps at 18 flops behind a BUFx4 leaf delay | lane and top whole runs of this pass |
+| lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers | lane whole run at 92db9bf |
+| lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells, 60.0% of the core | lane whole run at 92db9bf |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um | top whole run of this pass |
+| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at both levels | lane and top whole runs of this pass |
+| SLVT share | at most 28% of cells | lane 0.82%, top 0.36% | `make slvt-lane slvt-top` at 5c7fffb on this pass |
+| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top` at 5c7fffb on this pass |
+| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane util-top` at 5c7fffb on this pass |
+| idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass; not measured on this pass | `make idle-power` at f8b2843; `runs/idle_power.rst` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.55%; top passes | lane and top whole runs of this pass |
 | revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL (slew); top: no whole run on this pass | lane whole run at 498f01a |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (crossings, electrical, slack, clocks) | lane whole run with `--record` at 92db9bf; top whole run at c63ef21 |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -80,26 +84,32 @@ report, a review or a failing test.
 
 Open items, each in `signoff/pending` or below:
 
-- Lane slew: 34 pins of `u_array/net19200` at 336 ps. The wiring-safe ECO
-  (`make eco-lane`) finds it, and with `ECO_HOLD=0` adds two buffers, but
-  its detailed routing reprocesses the whole lane at about 7 minutes an
-  iteration and 31 GB and had 227 violations left after two iterations. It
-  mends DRT-1231 by reading the pin from the router's log. The final stages
-  take the routed database.
-- Top hold (-11.4 ps at FF, -3.1 ps at SS) and slew (565 ps on the eastern
-  lanes' scan wires along the south margin, where no rows lie between the
-  channels). The top's ECO found 22 cells to add
-  and was stopped in routing so that the lane's ECO could run alone in
-  memory.
-- The top's third pass has had no whole sign-off run, so its DRC on the new
-  M8 and M9, LVS and gate-level runs are not checked.
-- Insertion and skew: flat 607.3 ps and 145.5 ps at SS. The lanes are
-  reached at 280 ps; the top's flops spread from 431 to 556 ps at SS,
-  and the lane's flops span 55 ps once extracted against 39 ps on placement
-  estimates.
-- The lane's clock tree hangs its 24 local gates at the depth that matches
-  their own branch (`flow/pnr/lane_cts.tcl`); registers sit 227 ps behind
-  the pin on average (257 ps without local gates).
+- Top hold at the stream inputs: 22 ingress input-store flops, -20.2 ps at
+  SS (-35.2 ps flat). Their leaves were delayed towards the lanes' register
+  arrival, about 40 ps after the register that the port budgets count
+  from, and repair at global route left -3.6 ps. The ECO's 27 hold buffers
+  did not route (below).
+- Top clock slew at TT: the leaf stage puts a BUFx4 in front of a whole
+  leaf of 16 flops (84.9 ps against 60 ps). A first buffer as strong as the
+  leaf's old driver spread the leaves further on a development run
+  (483 to 582 ps at SS) for a reason not yet found, and was withdrawn.
+- Top port slew: three stream input buffers placed 129 um north of their
+  pins in the central channel (336 ps against 320 ps).
+- Top crossings: the scan inputs into the lanes' scan inputs in func. A
+  static entry with its reason is in `signoff/ahm_top.toml` and has not been
+  through a sign-off run.
+- The top's ECO (`make eco-top`): 34 cells and 54 nets to route again, but
+  all four detailed-routing attempts stopped with DRT-1231 on a pin beside
+  the changes, so no ECO database. The final stages take the routed
+  database.
+- `make check-floorplan-top` fails its spine item: 3,909 of the top's cells
+  stand in the channels' rows, which were meant for port, repeater and
+  repair buffers (65 on earlier passes).
+- The lane holds +1.6 ps of hold at FF, less than the 4 to 6 ps by which
+  flat timing can read a block's hold worse.
+- Flat hold also misses -0.6 ps at FF in func and -8.4 ps at FF in shift.
+- Idle power was not measured on this pass's databases (1.91% on the
+  previous pass).
 - The block holds about 830,000 cells (eight lanes and the top), against
   the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
@@ -114,6 +124,7 @@ Open items, each in `signoff/pending` or below:
   Its detailed routing was stopped twice by the kernel for want of memory,
   so it has no routed database, and revision B's lane is not signed off
   (`runs/revision_b_eco.rst`). The top of revision B is not built.
+- Hand-off (`make handoff`) and the release are not done.
 
 ## Building and testing
 
