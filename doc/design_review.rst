@@ -96,10 +96,12 @@ R13 and R14 came from a second reading of the plan.
        leave ``scan_en`` free, and the sign-off modes hold it by case
        analysis.
      - scan shift simulation through all 18 top chains with the lane's
-       netlist (``make scan-sim-top`` on the databases of the top's second
-       pass), shift-mode hold at FF in the lane's whole sign-off run at
-       498f01a (passes) and the top's at 066cfab (-3.3 ps, open), and flat
-       shift timing through the gates (``make flat-timing``)
+       netlist (``make scan-sim-top`` at 5c7fffb on the top's fourth pass),
+       shift-mode hold in the lane's whole sign-off run at 92db9bf (passes)
+       and the top's on its fourth pass (-20.2 ps at SS on the stream
+       inputs, open), and flat shift timing through the gates (``make
+       flat-timing`` at 5c7fffb: the clock pins in shift are within 0.5 ps
+       of func, hold -30.1 ps at SS and -8.4 ps at FF, open)
    * - R8
      - With all lane ports registered, the flops that carry ``scan_en`` are
        on chains themselves and shift data, so the lane's gates and muxes
@@ -107,9 +109,9 @@ R13 and R14 came from a second reading of the plan.
      - moderate
      - ``scan_en`` and the chain ports are buffered at the lane boundary,
        never registered.
-     - scan shift simulation (``make scan-sim-top``, run on the final
-       databases of the top's third pass with the netlist of the lane's
-       fourth: 18 chains, 0 errors)
+     - scan shift simulation (``make scan-sim-top``, run at 5c7fffb on the
+       final databases of the top's fourth pass with the netlist of the
+       lane's fifth: 18 chains, 15,182 shifts each, 0 errors)
    * - R9
      - ``rst_n`` falls in the middle of a snapshot. With synchronous resets
        and credits at their reset value, ``s_axis_tready`` stays high and
@@ -130,10 +132,11 @@ R13 and R14 came from a second reading of the plan.
        register tree is built by the tree builder from H-tree taps, with few,
        coarse gates.
      - flat skew and insertion script (``make flat-timing``), run on the
-       final databases of the lane's fourth pass and the top's third:
-       145.5 ps of skew and up to 607.3 ps of insertion at SS, both open;
-       the trees are in the run records "Fourth layout pass of the lane"
-       and "Third layout pass of the top"
+       final databases of the lane's fifth pass and the top's fourth at
+       5c7fffb: 84.1 ps of skew and 468.5 to 552.6 ps of insertion at SS,
+       92.7 ps of skew at FF, both within their limits; the top's leaves
+       are balanced to the lanes at SS and FF after global routing (run
+       record "Fourth layout pass of the top")
    * - R11
      - Ascending subbands do not repeat a subband in a lane, so the W' and P'
        forwards do not run in the throughput run. At 277 cycles the block
