@@ -102,9 +102,17 @@ with the pending rows of the top's slew and level removed::
    FAIL  clocks       14 of 16 items passed
            fail slew/func/TT: 84.881 ps (at most 60), u_merge/fault_status[63]_reg/CLK; 18 of 7543 pins over
 
-Size, structure, equivalence, design, bench, grid, macros, gate-level runs
-(24 of 24), coverage, placement, power, parasitics, corners, LVS,
-exceptions, constrained, sdc, rtl, IR drop, routing and mutants pass.
+   PASS  drc          3 of 3 items passed, 8130 s
+   SIGNOFF FAIL ahm_top (not signed off): 25 passed; failed: crossings, clocks, electrical; open: slack, record
+
+The run took 2 h 16 min, most of it DRC on 558 windows. Size, structure,
+equivalence, design, bench, grid, macros, gate-level runs (24 of 24),
+coverage (100% of lines, 99.8% of branches), placement, power (830.9 mW),
+parasitics, corners, LVS, exceptions, constrained, sdc, rtl, IR drop
+(0.86%, 6.05 mV), routing, DRC, mutants (27 of 30, control 18 of 20),
+levels and goals pass. Setup is +29.5 ps, clock skew 71.4 ps, port skew
+36.2 ps, and the mean register clock arrival is 480.4 ps at SS and
+302.1 ps at FF.
 
 Causes, as read from the reports:
 

@@ -45,7 +45,8 @@ delay buffer (84.9 ps against 60 ps), slew on three input ports whose
 buffers stand 129 um from their pins (336 ps against 320 ps), and crossings
 from the scan inputs into the lanes' scan inputs in func, for which an
 entry has since been added to its configuration. DRC, LVS, IR drop,
-gate-level runs, coverage and mutants pass. The ECO stage that would add
+gate-level runs, coverage, mutants and the level check pass (a 2 h 16 min
+run, most of it DRC). The ECO stage that would add
 the 27 hold buffers and 7 slew buffers stopped on DRT-1231 in each of its
 four routing attempts.
 
@@ -55,22 +56,22 @@ four routing attempts.
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above |
 | testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane and top whole runs of this pass |
 | gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level on this pass's netlists | lane and top whole runs of this pass |
-| coverage | 90% of lines and branches | lane 100% / 99.6%; top passes | lane and top whole runs of this pass |
-| mutants | 26 of 30, 14 of 20 in control | lane 96.7%, control 95%; top passes | lane and top whole runs of this pass |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup met, hold -20.2 ps at SS and -11.8 ps at FF (22 input-store flops) | lane and top whole runs of this pass |
+| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% | lane and top whole runs of this pass |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | lane and top whole runs of this pass |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup +29.5 ps, hold -20.2 ps at SS and -11.8 ps at FF (22 input-store flops); port skew 35.4 ps lane, 36.2 ps top | lane and top whole runs of this pass |
 | flat timing | (own check) | setup +12.0 ps at SS; hold -35.2 ps at SS (stream inputs into the ingress store) and -0.6 ps at FF in func, -8.4 ps at FF in shift | `make flat-timing` at 5c7fffb |
 | insertion delay | at most 595 ps | flat 468.5 to 552.6 ps at SS, 291.7 to 384.4 ps at FF | `make flat-timing` at 5c7fffb |
 | skew | at most 100 ps | flat 84.1 ps at SS, 92.7 ps at FF; lane alone 48.9 ps | `make flat-timing` at 5c7fffb; lane whole run |
 | clock slew | at most 60 ps at TT (sign-off) | lane passes; top 84.9 ps at 18 flops behind a BUFx4 leaf delay | lane and top whole runs of this pass |
 | lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers | lane whole run at 92db9bf |
 | lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells, 60.0% of the core | lane whole run at 92db9bf |
-| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um | top whole run of this pass |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 28,648 placed cells | top whole run of this pass |
 | routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at both levels | lane and top whole runs of this pass |
 | SLVT share | at most 28% of cells | lane 0.82%, top 0.36% | `make slvt-lane slvt-top` at 5c7fffb on this pass |
 | scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top` at 5c7fffb on this pass |
 | utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane util-top` at 5c7fffb on this pass |
 | idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass; not measured on this pass | `make idle-power` at f8b2843; `runs/idle_power.rst` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.55%; top passes | lane and top whole runs of this pass |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) | lane and top whole runs of this pass |
 | revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (crossings, electrical, slack, clocks) | lane whole run with `--record` at 92db9bf; top whole run at c63ef21 |
