@@ -103,3 +103,13 @@ taken again once they are written. Revision B was not measured. The idle
 interval is 34 edges long, just above the script's minimum of 32. The
 simulation has no delays, so glitch power is not counted. The demonstration
 of a failing session was made on the top only.
+
+On the lane's fifth and the top's fourth pass
+---------------------------------------------
+
+``make -j2 NUM_CORES=4 idle-power`` at 5c7fffb on the final databases of
+this pass (default inputs, 44 minutes)::
+
+   idle interval: 8 of 8 lane root gates closed, 2 of 2 ports quiet (psel, s_axis_tvalid)
+   idle standard-cell power 4.421 mW, workload 225.167 mW, ratio 1.96% (limit 15%)
+   PASS

@@ -70,7 +70,7 @@ four routing attempts.
 | SLVT share | at most 28% of cells | lane 0.82%, top 0.36% | `make slvt-lane slvt-top` at 5c7fffb on this pass |
 | scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top` at 5c7fffb on this pass |
 | utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane util-top` at 5c7fffb on this pass |
-| idle power | at most 15% of full load | 1.91% (4.294 against 224.974 mW) on the lane's fourth and the top's third pass; not measured on this pass | `make idle-power` at f8b2843; `runs/idle_power.rst` |
+| idle power | at most 15% of full load | 1.96% (4.421 against 225.167 mW standard-cell power); 1.91% on the previous pass | `make -j2 NUM_CORES=4 idle-power` at 5c7fffb on this pass's databases; `runs/idle_power.rst` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) | lane and top whole runs of this pass |
 | revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
@@ -109,8 +109,6 @@ Open items, each in `signoff/pending` or below:
 - The lane holds +1.6 ps of hold at FF, less than the 4 to 6 ps by which
   flat timing can read a block's hold worse.
 - Flat hold also misses -0.6 ps at FF in func and -8.4 ps at FF in shift.
-- Idle power was not measured on this pass's databases (1.91% on the
-  previous pass).
 - The block holds about 830,000 cells (eight lanes and the top), against
   the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
