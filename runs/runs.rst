@@ -541,3 +541,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - idle power on the lane's fifth and the top's fourth pass (:doc:`idle_power`)
+     - 5c7fffb, ``make -j2 NUM_CORES=4 idle-power``
+     - both
+     - 1.96% of the workload's standard-cell power (4.421 against 225.167 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -123,7 +123,10 @@ Open items, each in `signoff/pending` or below:
   Its detailed routing was stopped twice by the kernel for want of memory,
   so it has no routed database, and revision B's lane is not signed off
   (`runs/revision_b_eco.rst`). The top of revision B is not built.
-- Hand-off (`make handoff`) and the release are not done.
+- `make handoff` runs on this pass and writes GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF and SDC of each level; SDC by mode, the routed
+  databases and revision B's files are not in it yet. The release is not
+  done.
 
 ## Building and testing
 
