@@ -2,10 +2,9 @@ Fourth layout pass of the top
 =============================
 
 The top was laid out again on the views of the lane's fifth pass (``make
-NUM_CORES=8 final-top`` from the floorplan on, at 92db9bf with the changes
-of the working tree that were committed with this record). Development runs
-of each change were made on the lane's fourth-pass views in a scratch folder
-up to global routing.
+NUM_CORES=8 final-top`` from the floorplan on, with the scripts as committed
+at c63ef21). Development runs of each change were made on the lane's
+fourth-pass views in a scratch folder up to global routing.
 
 Changes
 -------
@@ -55,9 +54,9 @@ The first version moved gates' delay before the leaves were delayed and
 with 10 ps of margin; the ingress gate's enable then missed setup by 20.4 ps
 after global route, because the port budgets' reference register moved
 later with the leaves. Moving after the leaves with 40 ps of margin gave
-+10.5 ps. A hold margin of 20 ps at global route, tried for the input ports'
-hold misses of the third pass, found 7,443 endpoints against 889 at 12 ps
-and was dropped.
++10.5 ps. A hold margin of 20 ps at global route, tried on a development
+run for the input ports' hold misses of the third pass, found 7,443
+endpoints against 889 at 12 ps and was dropped.
 
 Results
 -------
