@@ -211,6 +211,14 @@ channel to the next there. Without them the scan net of an eastern lane ran
 195 um along the south margin with no row to take a buffer, and its slew
 reached 565 ps (run record "Fourth layout pass of the top").
 
+Each port's buffer stands at its pin. Global placement had put the stream
+inputs' buffers beside their loads, up to 129 um north of their pins in the
+central channel, where the port's own driver saw the whole wire (336 ps at
+SS against 320 ps). The placement stage now moves every port buffer to its
+pin before repair, which then buffers the wire on the far side, and
+legalisation puts it in the rows nearest the pin (run record "Fifth layout
+pass of the top").
+
 .. list-table::
    :header-rows: 1
 
@@ -281,7 +289,11 @@ to the lanes' mean register arrival (the lane pin's arrival plus the
 latency that the lane's views give at that corner). It removes delay
 buffers above late groups, adds delay buffers behind early leaves, and
 moves delay from behind a clock gate to ahead of it where the gate's enable
-lacks setup slack (run record "Fourth layout pass of the top").
+lacks setup slack (run record "Fourth layout pass of the top"). Where a
+leaf's flops see more than 65 ps of slew at SS on global-route parasitics,
+the delay buffer at the leaf's head becomes a BUFx12, as the tree's own leaf
+drivers are; a BUFx4 there gave 84.9 ps at TT on a leaf 93 um wide, against
+the 60 ps limit (run record "Fifth layout pass of the top").
 
 .. list-table:: Insertion delay at SS
    :header-rows: 1

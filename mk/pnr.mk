@@ -148,7 +148,7 @@ $(TOP)/place/2_pdn.odb: $(TOP)/place/1_floorplan.odb $(call stamp,$(PNR)/top_pdn
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D),$(PNR)/top_pdn.tcl)
 
 $(TOP)/place/3_place.odb: $(TOP)/place/2_pdn.odb $(TOP)/synth/1_synth.sdc $(call stamp,$(PNR)/place.tcl)
-	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY),$(PNR)/place.tcl)
+	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1,$(PNR)/place.tcl)
 
 stitch-top: $(TOP)/place/3_scan.odb
 
@@ -175,7 +175,7 @@ $(TOP)/route/5_0_leaves.odb: $(TOP)/cts/4_cts.odb $(TOP_SDC) $(call stamp,$(LANE
 
 $(TOP)/route/5_1_grt.odb: $(TOP)/route/5_0_leaves.odb $(TOP_SDC) $(call stamp,$(LANE_LATENCY_FILE)) $(call stamp,$(PNR)/global_route.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) \
-	  TOP_LAYER=M7 SLEW_MARGIN=30 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
+	  TOP_LAYER=M7 SLEW_MARGIN=30 INPUT_HOLD_MARGIN=15 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/global_route.tcl)
 
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)

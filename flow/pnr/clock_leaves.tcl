@@ -110,6 +110,49 @@ proc leaf_delay_count {mean target} {
   return $best
 }
 
+# A BUFx4 at the head of a leaf drives all its flops. One leaf of 17 flops
+# spread over 93 um reached them at 84.9 ps of slew at TT, over the clock
+# slew limit of 60 ps; on global-route parasitics at SS the same flops saw
+# 121.2 ps, and 63.2 ps with a BUFx12 in its place. Where a leaf's flops see
+# more than 65 ps at SS on global-route parasitics, its buffer becomes a
+# BUFx12, the master of the tree's own leaf drivers, and the next pass
+# balances the leaf again.
+set leaf_strong_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_slew_limit 65.0
+proc upsize_slow_leaves {} {
+  global block leaf_strong_master leaf_slew_limit
+  estimate_parasitics -global_routing
+  set slow {}
+  set worst_seen 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clock_leaf_delay_* [$inst getName]] || [[$inst getMaster] getName] eq [$leaf_strong_master getName]} {
+      continue
+    }
+    set worst 0.0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    set worst_seen [expr {max($worst_seen, $worst)}]
+    if {$worst > $leaf_slew_limit} {
+      lappend slow $inst
+    }
+  }
+  utl::info FLW 91 [format "leaf buffers: worst slew %.1f ps at SS, %d over %.0f ps take %s" \
+    $worst_seen [llength $slow] $leaf_slew_limit [$leaf_strong_master getName]]
+  if {[llength $slow]} {
+    global_route -start_incremental
+    foreach inst $slow {
+      $inst swapMaster $leaf_strong_master
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_leaves.rpt
+  }
+  return [lmap inst $slow {[[$inst findITerm Y] getNet] getName}]
+}
+
 proc leaf_spread {means} {
   global leaf_corners
   set text {}
@@ -223,7 +266,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_leaves.rpt
 
-  # steps measured on the leaves that took delay
+  set upsized [upsize_slow_leaves]
+
+  # steps measured on the leaves that took delay, other than those whose
+  # buffer was made larger
   estimate_parasitics -global_routing
   worst_slack -max
   set after [leaf_means]
@@ -232,6 +278,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set measured 0
     dict for {name count} $counts {
       set leaf [dict get $renamed $name]
+      if {$leaf in $upsized} {
+        continue
+      }
       if {[dict exists $after $leaf]} {
         set added [expr {$added + [dict get $after $leaf $lib_corner] - [dict get $means $name $lib_corner]}]
         incr measured $count

@@ -28,6 +28,17 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT_DIR)/
 
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
+
+# The top's port budgets take their reference register when the constraints
+# are read. Read before any parasitics, they took a register 14 ps later at
+# SS than the one that sign-off takes on extracted parasitics, so the ingress
+# paths' hold was repaired against too late a reference (sign-off -20.2 ps).
+# The top reads them again here, so that the reference comes from the
+# global-route parasitics.
+if {[info exists ::env(LANE_LATENCY)]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 # The top's long channel wires came out of detailed routing up to 26% over
 # their estimated slew, so the top repairs with a larger margin.
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 15}]
@@ -39,7 +50,21 @@ global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_conges
 # Extracted setup came out 6 ps under the global-route estimate on the lane,
 # so setup is repaired to a margin.
 estimate_parasitics -global_routing
+# The top's ingress paths came out of detailed routing 17 ps under their
+# global-route hold slack. A hold margin of 25 ps for every path found 9,845
+# endpoints (against 771 at 12 ps) and its repair had not finished after
+# 25 minutes, so only the stream and ready inputs take more margin
+# (INPUT_HOLD_MARGIN): their minimum input delay is lowered by it for the
+# repair and the constraints are read again after it.
+if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min -$::env(INPUT_HOLD_MARGIN) \
+    [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
+}
 repair_timing -setup -hold -setup_margin 8 -hold_margin 12 -repair_tns 100
+if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_congestion_timing.rpt

@@ -9,6 +9,39 @@ set_dont_use $dont_use_cells
 buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# At the top, global placement left stream input buffers up to 129 um from
+# their pins in the central channel, where the port's own driver saw the
+# whole wire (336 ps at the buffer's input at SS). With PORT_BUFFERS_AT_PINS
+# each port's buffer goes to its pin, inside the core, before repair, which
+# then buffers the wire on the far side; legalisation puts it in the rows
+# nearest the pin.
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] || ![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 90 "$moved port buffers moved to their pins"
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -max_wire_length 150
