@@ -260,10 +260,11 @@ bumps: $(TOP)/place/2_pdn.odb
 
 # hand-off views of each level: GDS, abstract LEF, Liberty (one session a
 # corner, from the final database and its extracted parasitics), netlist,
-# SPEF and the sign-off constraints
+# SPEF, the routed database, the constraints as written and as each mode
+# resolves them
 .PHONY: handoff
 HANDOFF := build/handoff
-handoff_files = $(foreach f,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc,$(HANDOFF)/$(1)/$(1)$(f))
+handoff_files = $(foreach f,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .odb .sdc _func.sdc _shift.sdc,$(HANDOFF)/$(1)/$(1)$(f))
 handoff: $(call handoff_files,ahm_lane) $(call handoff_files,ahm_top)
 
 $(HANDOFF)/ahm_lane/ahm_lane.lef: $(HANDOFF)/ahm_lane/ahm_lane_SS.lib
@@ -272,9 +273,14 @@ $(HANDOFF)/ahm_lane/ahm_lane_%.lib: $(LANE)/final/ahm_lane.odb $(LANE_SDC) $(cal
 	$(call pnr_stage,CORNER=$* VIEW_DB=$< SPEF=$(LANE)/final/ahm_lane.spef SDC=$(LANE_SDC) VIEWS_DIR=$(@D),$(PNR)/views.tcl)
 $(HANDOFF)/ahm_top/ahm_top_%.lib: $(TOP)/final/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/views.tcl $(PNR)/platform.tcl)
 	$(call pnr_stage,CORNER=$* LANE_VIEWS=$(LANE_VIEWS) VIEW_DB=$< SPEF=$(TOP)/final/ahm_top.spef SDC=$(TOP_SDC) VIEWS_DIR=$(@D),$(PNR)/views.tcl)
-$(foreach d,ahm_lane ahm_top,$(foreach f,gds v spef,$(HANDOFF)/$(d)/$(d).$(f))): $(HANDOFF)/%: build/$$(word 1,$$(subst /, ,$$*))/final/$$(notdir $$*)
+$(foreach d,ahm_lane ahm_top,$(foreach f,gds v spef odb,$(HANDOFF)/$(d)/$(d).$(f))): $(HANDOFF)/%: build/$$(word 1,$$(subst /, ,$$*))/final/$$(notdir $$*)
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/%.sdc: constraints/$$(notdir $$*).sdc
 	@mkdir -p $(@D)
 	cp $< $@
+# the extraction has one RC corner, so one SPEF serves SS, TT and FF
+$(HANDOFF)/ahm_lane/ahm_lane_%.sdc: $(LANE)/final/ahm_lane.odb $(LANE)/final/ahm_lane.spef $(LANE_SDC) $(call stamp,$(PNR)/mode_sdc.tcl $(PNR)/platform.tcl)
+	$(call pnr_stage,SIGNOFF_MODE=$* IN_DB=$< SPEF=$(LANE)/final/ahm_lane.spef SDC=$(LANE_SDC) OUT_SDC=$@,$(PNR)/mode_sdc.tcl)
+$(HANDOFF)/ahm_top/ahm_top_%.sdc: $(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.spef $(TOP_SDC) $(call stamp,$(PNR)/mode_sdc.tcl $(PNR)/platform.tcl)
+	$(call pnr_stage,SIGNOFF_MODE=$* LANE_VIEWS=$(LANE_VIEWS) IN_DB=$< SPEF=$(TOP)/final/ahm_top.spef SDC=$(TOP_SDC) OUT_SDC=$@,$(PNR)/mode_sdc.tcl)

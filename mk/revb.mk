@@ -197,9 +197,55 @@ scan-sim-revb:
 
 # revision B's lane from revision A's routed lane: the ECO, its proof, the
 # sign-off command and the scan shift
+# revision B's lane views, written as revision A's are, from the ECO'd lane
+# and its extracted parasitics
+.PHONY: views-revb-lane
+REVB_VIEWS := $(REVB_LANE)/views
+revb_view_inputs := $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.spef $(LANE_SDC) $(call stamp,$(PNR)/views.tcl $(PNR)/platform.tcl)
+revb_view_env = VIEW_DB=$(REVB_FINAL)/ahm_lane.odb SPEF=$(REVB_FINAL)/ahm_lane.spef SDC=$(LANE_SDC) VIEWS_DIR=$(@D)
+
+views-revb-lane: $(REVB_VIEWS)/ahm_lane.lef $(REVB_VIEWS)/ahm_lane_SS.lib $(REVB_VIEWS)/ahm_lane_TT.lib \
+  $(REVB_VIEWS)/ahm_lane_FF.lib $(REVB_VIEWS)/ahm_lane.gds
+
+$(REVB_VIEWS)/ahm_lane_SS.lib $(REVB_VIEWS)/ahm_lane.lef $(REVB_VIEWS)/ahm_lane_latency_ps.txt &: $(revb_view_inputs)
+	$(call pnr_stage,CORNER=SS $(revb_view_env) LATENCY_FILE=$(@D)/ahm_lane_latency_ps.txt,$(PNR)/views.tcl)
+
+$(REVB_VIEWS)/ahm_lane_FF.lib $(REVB_VIEWS)/ahm_lane_latency_FF_ps.txt &: $(revb_view_inputs)
+	$(call pnr_stage,CORNER=FF $(revb_view_env) LATENCY_FILE=$(@D)/ahm_lane_latency_FF_ps.txt,$(PNR)/views.tcl)
+
+$(REVB_VIEWS)/ahm_lane_TT.lib: $(revb_view_inputs)
+	$(call pnr_stage,CORNER=TT $(revb_view_env),$(PNR)/views.tcl)
+
+$(REVB_VIEWS)/ahm_lane.gds: $(REVB_FINAL)/ahm_lane.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Revision B's top is revision A's routed top, whole and unchanged, with
+# revision B's lanes: its netlist and database are copies, and its GDS takes
+# revision B's lane layout in place of the abstract.
+.PHONY: final-revb-top
+REVB_TOP := $(REVB_DIR)/ahm_top
+
+final-revb-top: $(REVB_TOP)/synth/1_synth.v $(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.spef \
+  $(REVB_TOP)/final/ahm_top.gds
+
+$(REVB_TOP)/synth/1_synth.v: $(TOP)/synth/1_synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.def $(REVB_TOP)/final/ahm_top.spef: $(REVB_TOP)/final/%: $(TOP)/final/%
+	@mkdir -p $(@D)/logs
+	cp $< $@
+
+$(REVB_TOP)/final/ahm_top.gds: $(REVB_VIEWS)/ahm_lane.gds $(REVB_VIEWS)/ahm_lane.lef
+$(REVB_TOP)/final/ahm_top.gds: private GDS_EXTRA_LEFS = $(REVB_VIEWS)/ahm_lane.lef
+$(REVB_TOP)/final/ahm_top.gds: private GDS_EXTRA_FILES = $(REVB_VIEWS)/ahm_lane.gds
+
 .PHONY: signoff-revb
 signoff-revb:
 	$(MAKE) eco-revb
 	$(MAKE) equiv-revb
 	$(SIGNOFF) signoff/ahm_lane_revb.toml --out build/signoff/lane-revb
 	$(MAKE) scan-sim-revb
+	$(MAKE) views-revb-lane final-revb-top
+	$(SIGNOFF) signoff/ahm_top_revb.toml --out build/signoff/top-revb

@@ -78,3 +78,10 @@ reason = "the chains are stitched after placement, and scan_en is low in functio
 module = "ahm_reciprocal"
 text = ["product_total[33:31] != 3'd0"]
 reason = "q0 u + 2^14 stays below 2^30 for every normalised mantissa (the largest q over all 2^15 mantissas is 32766), so the saturation of q is never taken"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "a chain that starts in a lane takes the scan input on the lane's scan flops only with scan_en high, and func holds scan_en low; the lane's timing view keeps the scan input's setup arc but not that mux"
