@@ -472,12 +472,64 @@ Before and after
      - 0 violations
      - not finished
 
-Not run
-~~~~~~~
+Not run in the second round's own session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Detailed routing, extraction, the timing report, GDS and the count on a
-  final database of this round, for want of memory (above).
-- Sign-off of this round's lane, which needs its final database and GDS.
-  The setup figure after routing, with the decode's own inverters, is
-  therefore not known.
-- Revision B's top.
+  final database of this round, for want of memory (above). They were run
+  afterwards, below.
+
+Routed and signed off
+---------------------
+
+The second round's edit step was run again and routed with ``make
+NUM_CORES=6 eco-revb`` at 063990c, while the top's detailed routing ran
+beside it (peak 28.1 GB for the lane's router). Revision A's database was
+the lane's fifth pass, signed off (byte-identical to
+``build/revb/ahm_lane/eco/start.odb``). The first routing session stopped
+at a pin without access (``u_wgt2/read_data[28]_reg/D``), took the wires off
+that cell's nets and exited for a second session, which routed with 0
+violations in 27 min (``DRT-0199``).
+
+Count (``build/revb/ahm_lane/final/eco_cells.rpt``)::
+
+   added        66
+   removed       2
+   moved         0
+   resized       0
+   added and moved     66 of at most 150
+   fillers and taps placed anew 91, taken out 315
+
+Timing of the changed registers on the extracted parasitics
+(``build/revb/ahm_lane/final/eco.rpt``): setup at least +335.5 ps at SS
+(``u_gain/update_reg``), hold at least +55.5 ps at SS (``floor_sampled[1]``);
+the lane's worst setup is +12.3 ps at SS, as revision A's.
+
+``make equiv-revb`` on the routed netlist: 8,831 next-state functions, 96
+macro inputs and 4 outputs compared, ``UNSATISFIABLE`` in 75.9 s, PASS.
+``make equiv-revb-mutant``: the mutant fails the proof at
+``differ_next:u_gain.update_reg``, PASS.
+
+``signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
+build/signoff/lane-revb`` at af56f63::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS ahm_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv``, rows ``ahm_lane_revb``): setup +12.3 ps,
+hold +2.0 ps, 86,598 synthesised cells, 103.2 mW, 66 ECO cells. The
+mutants survived are 15 and 96 (as listed in the run's notes); the bench,
+coverage (2 points of 359 left out with their reason), gate-level runs, IR
+drop and DRC pass as for revision A. The same command without
+``--record``, run first, failed only its record item.
+
+Not run: revision B's top (its views and database targets are in
+``mk/revb.mk`` as ``views-revb-lane`` and ``final-revb-top``, and have not
+been built).
