@@ -180,14 +180,37 @@ $(TOP)/route/5_1_grt.odb: $(TOP)/route/5_0_leaves.odb $(TOP_SDC) $(call stamp,$(
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)
 
-eco-top: $(TOP)/route/5_3_eco.odb
+# The top's ECO on the routed database: electrical and timing repair on
+# extracted parasitics (hold with 4 ps of margin, a repeater on clock wires
+# to single sinks over 65 ps of slew at SS), the changed nets' wires
+# removed, then detailed routing of what changed in sessions of their own.
+# A routing session that stops at a pin without access takes the wires off
+# that cell's nets in route.odb and exits with status 3, and runs again.
+eco-top: $(TOP)/eco/ahm_top.odb
 
 $(TOP)/route/5_3_eco.odb: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=65 \
+	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
+
+$(TOP)/eco/route.odb: $(TOP)/route/5_3_eco.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP)/eco/ahm_top.odb: $(TOP)/eco/route.odb $(call stamp,$(PNR)/eco_route.tcl)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
+	@mkdir -p $(@D)/logs
+	@for attempt in 1 2 3 4 5 6; do \
+	  echo "$(PNR)/eco_route.tcl, attempt $$attempt -> $@"; \
+	  LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DIR=$(@D) $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -40 $(@D)/logs/route_$$attempt.log; exit 1; fi; \
+	done; \
+	echo "eco-top: pins without access after 6 attempts" >&2; exit 1
 
 final-top: $(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.gds
 
-$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
+$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) IN_DB=$< OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/final.tcl)
 
 # the top's GDS takes the lane's layout in place of its abstract

@@ -68,15 +68,58 @@ set_global_routing_layer_adjustment M3-$top_layer 0.25
 global_route -start_incremental
 
 # edits, on the extracted parasitics of every net they leave alone
+
+# With ECO_CLOCK_SLEW (ps at the first corner), a clock net with a single
+# sink whose slew there is over it takes a repeater, the trunk's SLVT
+# master, two thirds of the way from its driver to the sink. At the top the
+# wires from the tree's repeaters to some column gates ran 134 um and gave
+# 101 ps at SS.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set clock_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sink [lindex $sinks 0]
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow [list $net $sink [get_property $pin slew_max]]
+    }
+  }
+  set count 0
+  foreach entry $slow {
+    lassign $entry net sink slew
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+    lassign [[$sink getInst] getLocation] x1 y1
+    set repeater [odb::dbInst_create $block $clock_repeater clock_eco_repeater_[incr count]]
+    $repeater setLocation [expr {$x0 + 2 * ($x1 - $x0) / 3}] [expr {$y0 + 2 * ($y1 - $y0) / 3}]
+    $repeater setPlacementStatus PLACED
+    set far [odb::dbNet_create $block [$repeater getName]]
+    $far setSigType CLOCK
+    $sink disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far
+    $sink connect $far
+    utl::info FLW 92 [format "%s/%s: clock slew %.1f ps, repeater %s" [[$sink getInst] getName] [[$sink getMTerm] getName] $slew [$repeater getName]]
+  }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 # Only what misses is repaired. With both corners in one session the lane
 # read hold misses on 55 endpoints that sign-off, one corner at a time, did
 # not see, and the hold buffers that mended them left neighbouring pins
 # without access (DRT-1231), so a level can leave hold out (ECO_HOLD=0).
+# ECO_HOLD_MARGIN keeps some hold margin on the extracted parasitics.
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {[info exists ::env(ECO_HOLD)] && !$::env(ECO_HOLD)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 } else {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -repair_tns 100
+  repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
 }
 
 # legalisation of new and changed cells only
@@ -141,6 +184,15 @@ foreach {name net} $touched {
 utl::info FLW 66 [format "ECO: %d cells new or changed, %d moved, %d removed, %d nets to route again" \
   [llength $changed] $moved $removed [dict size $touched]]
 global_route -end_incremental
+
+# With EDIT_ONLY the stage ends here and eco_route.tcl routes the database in
+# sessions of their own. At the top, each of four routing attempts in this
+# session stopped with DRT-1231, while the lane's revision B ECO routed in a
+# fresh session after one such stop.
+if {[info exists ::env(EDIT_ONLY)]} {
+  write_db $::env(OUT_DB)
+  exit
+}
 
 # The router can find a pin beside the changes without an access point
 # (DRT-1231); the nets of its cell lose their wires too and the router runs
