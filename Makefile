@@ -138,8 +138,8 @@ ci-layout:
 	$(MAKE) xprop
 	$(MAKE) scan-sim-lane slvt-lane util-lane CHECK_LANE_DB=$(CI_LANE_DB)
 
-# every level from the committed files, the sign-off command on each, then
-# the project's own checks on the final databases
+# every level of both revisions from the committed files, the sign-off
+# command on each, then the project's own checks and the hand-off
 signoff:
 	$(MAKE) synth-lane
 	$(MAKE) final-lane views-lane
@@ -147,8 +147,9 @@ signoff:
 	$(MAKE) synth-top
 	$(MAKE) final-top
 	$(SIGNOFF) signoff/ahm_top.toml
+	$(MAKE) signoff-revb
 	$(MAKE) own-checks
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-revb
 
 .PHONY: own-checks
 own-checks:

@@ -249,3 +249,42 @@ signoff-revb:
 	$(MAKE) scan-sim-revb
 	$(MAKE) views-revb-lane final-revb-top
 	$(SIGNOFF) signoff/ahm_top_revb.toml --out build/signoff/top-revb
+
+# Revision B's hand-off: each level's files as revision A's, the ECO script,
+# the patch, the proof's log and match, the ECO's cell count and timing, and
+# revision B's sign-off reports. Revision B's top differs from revision A's
+# only in its GDS, which holds revision B's lane layout; its other files are
+# revision A's top's.
+.PHONY: handoff-revb
+REVB_HANDOFF := $(HANDOFF)/revb
+revb_lane_handoff := $(foreach f,.gds .v .spef .odb .lef _SS.lib _TT.lib _FF.lib .sdc _func.sdc _shift.sdc,$(REVB_HANDOFF)/ahm_lane/ahm_lane$(f))
+revb_top_handoff := $(foreach f,.gds .v .spef .odb .lef _SS.lib _TT.lib _FF.lib .sdc _func.sdc _shift.sdc,$(REVB_HANDOFF)/ahm_top/ahm_top$(f))
+revb_eco_handoff := $(addprefix $(REVB_HANDOFF)/eco/,eco_revision_b.tcl revision_b.patch proof.log match.txt eco_cells.rpt eco.rpt) \
+  $(REVB_HANDOFF)/signoff/ahm_lane_revb.json $(REVB_HANDOFF)/signoff/ahm_top_revb.json
+
+handoff-revb: $(revb_lane_handoff) $(revb_top_handoff) $(revb_eco_handoff)
+
+$(foreach f,gds v spef odb,$(REVB_HANDOFF)/ahm_lane/ahm_lane.$(f)): $(REVB_HANDOFF)/ahm_lane/%: $(REVB_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(foreach f,.lef _SS.lib _TT.lib _FF.lib,$(REVB_HANDOFF)/ahm_lane/ahm_lane$(f)): $(REVB_HANDOFF)/ahm_lane/%: $(REVB_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(REVB_HANDOFF)/ahm_lane/ahm_lane_func.sdc $(REVB_HANDOFF)/ahm_lane/ahm_lane_shift.sdc: $(REVB_HANDOFF)/ahm_lane/ahm_lane_%.sdc: \
+  $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.spef $(LANE_SDC) $(call stamp,$(PNR)/mode_sdc.tcl $(PNR)/platform.tcl)
+	$(call pnr_stage,SIGNOFF_MODE=$* IN_DB=$< SPEF=$(REVB_FINAL)/ahm_lane.spef SDC=$(LANE_SDC) OUT_SDC=$@,$(PNR)/mode_sdc.tcl)
+$(REVB_HANDOFF)/ahm_top/ahm_top.gds: $(REVB_TOP)/final/ahm_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(filter-out %.gds,$(revb_top_handoff)): $(REVB_HANDOFF)/ahm_top/%: $(HANDOFF)/ahm_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(REVB_HANDOFF)/eco/eco_revision_b.tcl: $(PNR)/eco_revision_b.tcl
+$(REVB_HANDOFF)/eco/revision_b.patch: $(REVB_PATCH)
+$(REVB_HANDOFF)/eco/proof.log $(REVB_HANDOFF)/eco/match.txt: $(REVB_HANDOFF)/eco/%: $(EQUIV_DIR)/%
+$(REVB_HANDOFF)/eco/eco_cells.rpt $(REVB_HANDOFF)/eco/eco.rpt: $(REVB_HANDOFF)/eco/%: $(REVB_FINAL)/%
+$(REVB_HANDOFF)/signoff/ahm_lane_revb.json: build/signoff/lane-revb/report.json
+$(REVB_HANDOFF)/signoff/ahm_top_revb.json: build/signoff/top-revb/report.json
+$(revb_eco_handoff):
+	@mkdir -p $(@D)
+	cp $< $@

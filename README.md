@@ -144,13 +144,14 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make eco-revb` | the revision B ECO on revision A's routed lane (`REVA_LANE_DB`): cone, edits, routing of the changed nets, GDS and the count of cells added and moved |
 | `make equiv-revb` | ABC proof of the ECO's netlist against revision B's RTL, registers and macros cut (`make equiv-revb-mutant` shows it failing on a netlist with one gate of the new cone changed) |
 | `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
-| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift |
+| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift, then revision B's lane views, its top (`final-revb-top`: revision A's routed top with revision B's lane layout) and `signoff run` of that top |
+| `make views-revb-lane final-revb-top` | revision B's lane views, and revision B's top from revision A's final top |
 | `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
 | `make stitch-lane stitch-top` | scan chains stitched by location |
 | `make cts-lane route-lane final-lane` | clock tree, global and detailed routing, final database, GDS |
-| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out); no later stage takes its database yet |
+| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's routes in sessions of their own, adds repeaters on slow single-sink clock wires, and its database is the one the top's final stage takes; the lane's final stage takes the routed database |
 | `make views-lane` | the lane's LEF, Liberty (one session a corner) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
@@ -160,7 +161,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make early` | `signoff run --early` on each level |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make images` | the layout pictures in `runs/` |
-| `make handoff` | GDS, LEF, Liberty (one session a corner), netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (one session a corner), netlist, SPEF (one RC corner serves SS, TT and FF), the routed database, and the SDC as written and as each mode resolves it on the final database, of each level in `build/handoff/` |
 | `make idle-power` | idle against workload standard-cell power on the final databases |
 
 Stages redo when the contents of their scripts or inputs change, not their
