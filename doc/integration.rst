@@ -34,27 +34,28 @@ constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% OCV, and
 the source's jitter must fit within them. Insertion delay from the ``clk`` pin
 to any flop or macro is at most 595 ps.
 
-.. list-table:: ``clk`` insertion delay, flat, on the lane's fifth and the top's fourth pass
+.. list-table:: ``clk`` insertion delay, flat, on the lane's fifth and the top's fifth pass
    :header-rows: 1
 
    * - corner
      - every clock pin (late)
      - skew
-     - mean register arrival at the top
+     - mean register arrival at the top (fourth pass)
    * - SS
-     - 468.5 to 552.6 ps
-     - 84.1 ps
+     - 481.3 to 576.7 ps
+     - 95.4 ps
      - 480.4 ps
    * - FF
-     - 291.7 to 384.4 ps
-     - 92.7 ps
+     - 294.4 to 391.7 ps
+     - 97.4 ps
      - 302.1 ps
 
 The port budgets below count from the top's mean register arrival, so the
-parent must balance the registers that face these ports to 480.4 ps at SS
-and 302.1 ps at FF. The flat figures come from ``make flat-timing`` and the
-means from the top's whole sign-off run, both on databases whose top still
-misses hold at the stream inputs (README, Status).
+parent must balance the registers that face these ports to that arrival.
+The flat figures come from ``make flat-timing`` on the fifth pass; the
+means come from the top's whole sign-off run of the fourth pass, since the
+fifth pass's run has not yet reported them. Both passes' tops still miss
+hold (README, Status).
 
 Resets
 ------

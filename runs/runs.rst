@@ -551,3 +551,63 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - revision B ECO, routed, on the lane's fifth pass (:doc:`revision_b_eco`)
+     - 063990c, ``make NUM_CORES=6 eco-revb``; ``make equiv-revb equiv-revb-mutant``
+     - lane
+     - final; two routing sessions (the first stopped at a pin without access); proof passes, fails on the mutant
+     - +12.3 (extracted)
+     - 
+     - +55.5 (SS, changed registers)
+     - 0
+     - 0
+     - 66 cells added, 2 removed, 0 moved
+   * - sign-off of revision B's lane (:doc:`revision_b_eco`)
+     - af56f63, ``signoff run signoff/ahm_lane_revb.toml -j 4 --record --out build/signoff/lane-revb``
+     - lane
+     - SIGNOFF PASS (29 checks)
+     - +12.3
+     - 0.0
+     - +2.0
+     - 
+     - 0 (sign-off)
+     - 86,598 synthesised cells
+   * - top, fifth layout pass (:doc:`top_fifth_pass`)
+     - fdc3e76 (scripts), ``make NUM_CORES=8 final-top`` from placement on
+     - top
+     - final (from the routed database)
+     - +8.2 (global route)
+     - 0.0
+     - +11.3 (global route)
+     - 0
+     - 0
+     - 28,931 cells, 13.4% of the rows
+   * - ECO on the fifth top (:doc:`top_fifth_pass`)
+     - 7cf3b77 (scripts), edit step and ``flow/pnr/eco_route.tcl`` sessions by hand in a scratch folder
+     - top
+     - stopped in the second routing session (DRT-1231 in the first)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 cells new or changed, 18 nets
+   * - sign-off of the fifth top, revision A (:doc:`top_fifth_pass`)
+     - d6853fa, ``signoff run signoff/ahm_top.toml -j 4``
+     - top
+     - stopped by the kernel for memory after 21 checks; hold -2.8 ps at FF on one endpoint, electrical and clocks fail only on their stale pending rows
+     - 
+     - 
+     - -2.8 (FF)
+     - 
+     - 
+     - 
+   * - flat timing on the lane's fifth and the top's fifth pass (:doc:`top_fifth_pass`)
+     - c340561, ``make -j1 NUM_CORES=2 flat-timing``
+     - both
+     - insertion 481.3 to 576.7 ps and skew 95.4 ps at SS, 294.4 to 391.7 ps and 97.4 ps at FF
+     - +12.0
+     - 0.0
+     - -26.8 (FF)
+     - 
+     - 
+     - 

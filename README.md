@@ -18,63 +18,72 @@ table of runs in `runs/runs.rst`.
 
 ## Status
 
-The lane is signed off; the top and the block as a whole are not. This is
-the lane's fifth layout pass and the top's fourth. The lane's figures come
-from its whole sign-off run with `--record` on the databases built at
-92db9bf (`signoff run signoff/ahm_lane.toml -j 4 --record`, SIGNOFF PASS,
-figures in `runs/signoff.csv`). The top's come from its whole sign-off run
-on the databases built at c63ef21 (`signoff run signoff/ahm_top.toml -j 4`,
-SIGNOFF FAIL), and the flat figures from `make flat-timing` on both at
-5c7fffb. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
+Revision A's lane and revision B's lane are signed off; the top of either
+revision is not, by one hold endpoint at FF (-2.8 ps). This is the lane's
+fifth layout pass and the top's fifth. The lane's figures come from its
+whole sign-off run with `--record` on the databases built at 92db9bf
+(`signoff run signoff/ahm_lane.toml -j 4 --record`, SIGNOFF PASS), revision
+B's lane's from `signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
+build/signoff/lane-revb` at af56f63 on the ECO built by `make eco-revb` at
+063990c (SIGNOFF PASS); both sets of figures are in `runs/signoff.csv`. The
+top's come from its whole sign-off run on the databases built with the
+scripts of fdc3e76 (`signoff run signoff/ahm_top.toml -j 4` at d6853fa,
+stopped by the kernel for want of memory 21 minutes in, after 21 of its
+checks had reported; it has been started again and had not finished at this
+commit), revision B's top's from `signoff run signoff/ahm_top_revb.toml -j 4
+--out build/signoff/top-revb` at c340561 on the same top with revision B's
+lanes (not finished at this commit: 27 checks reported, DRC, the frozen
+check, levels and goals still running), and the flat figures from `make
+flat-timing` at c340561. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty; SRAM arcs are estimates from the kit's typical-only
 views, and the top is timed with the lane's Liberty views.
 
-Lane: every check passes. Global-route repair now keeps 30% of slew
-margin, which cleared the fourth pass's one miss (a select net of 105
-loads at 336 ps); the worst slew is now 297 ps. Setup +12.0 ps at SS, hold
+Lane: every check passes at both revisions. Setup +12.0 ps at SS, hold
 +1.6 ps at FF, 98,526 placed cells, clock skew 48.9 ps
-(`runs/lane_fifth_pass.rst`).
+(`runs/lane_fifth_pass.rst`). Revision B adds 66 cells and removes 2 (none
+moved, bound 150), routes with 0 violations and signs off with setup
++12.3 ps and hold +2.0 ps; `make equiv-revb` proves its routed netlist equal
+to revision B's RTL and fails on a one-gate mutant (`runs/revision_b_eco.rst`).
 
-Top: the trunk and H-tree are SLVT, rows run along both die margins, and a
-stage after global routing balances the top's register leaves to the lanes'
-register arrival at SS and FF (`runs/top_fourth_pass.rst`). Flat insertion
-delay and skew now meet their limits at both corners. The whole run fails
-on four items: hold at 22 ingress input-store flops (-20.2 ps at SS, -11.8 ps
-at FF, from the stream inputs), clock slew at TT on 18 flops behind a leaf
-delay buffer (84.9 ps against 60 ps), slew on three input ports whose
-buffers stand 129 um from their pins (336 ps against 320 ps), and crossings
-from the scan inputs into the lanes' scan inputs in func, for which an
-entry has since been added to its configuration. DRC, LVS, IR drop,
-gate-level runs, coverage, mutants and the level check pass (a 2 h 16 min
-run, most of it DRC). The ECO stage that would add
-the 27 hold buffers and 7 slew buffers stopped on DRT-1231 in each of its
-four routing attempts.
+Top: port buffers now stand at their pins, a slow leaf's head buffer is a
+BUFx12, and the port budgets' reference register is taken on global-route
+parasitics with 15 ps more hold margin at the stream inputs
+(`runs/top_fifth_pass.rst`). The fourth pass's misses at the stream inputs'
+hold, the input ports' slew, the clock slew at TT and the scan crossings are
+gone. Of the checks that have reported, the only miss is hold at FF in
+func and shift: one scan input of a column input store, -2.8 ps
+(`g_column[3].u_column/g_input[0].u_input/store[1][32]_reg/SI`). In
+revision A's run, electrical and clocks also fail, each only because its
+pending row from the fourth pass was still listed and nothing failed under
+it; both rows are now removed. The ECO stage now routes in sessions of
+its own, but on this pass its routing had not finished after two sessions
+and was stopped, so the final database is the routed one.
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 92db9bf |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above |
-| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane and top whole runs of this pass |
-| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level on this pass's netlists | lane and top whole runs of this pass |
-| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% | lane and top whole runs of this pass |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | lane and top whole runs of this pass |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup +29.5 ps, hold -20.2 ps at SS and -11.8 ps at FF (22 input-store flops); port skew 35.4 ps lane, 36.2 ps top | lane and top whole runs of this pass |
-| flat timing | (own check) | setup +12.0 ps at SS; hold -35.2 ps at SS (stream inputs into the ingress store) and -0.6 ps at FF in func, -8.4 ps at FF in shift | `make flat-timing` at 5c7fffb |
-| insertion delay | at most 595 ps | flat 468.5 to 552.6 ps at SS, 291.7 to 384.4 ps at FF | `make flat-timing` at 5c7fffb |
-| skew | at most 100 ps | flat 84.1 ps at SS, 92.7 ps at FF; lane alone 48.9 ps | `make flat-timing` at 5c7fffb; lane whole run |
-| clock slew | at most 60 ps at TT (sign-off) | lane passes; top 84.9 ps at 18 flops behind a BUFx4 leaf delay | lane and top whole runs of this pass |
+| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane whole run at 92db9bf; top whole run of the fifth pass (revision A, d6853fa) |
+| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level | lane whole run at 92db9bf; top whole run of the fifth pass |
+| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% on the fourth pass; the fifth pass's top runs pass the check, with their figures not yet read out | lane whole run at 92db9bf; top whole runs of the fourth and fifth pass |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 on the fourth pass (revision B's top run of the fifth pass passes the check) | lane whole run at 92db9bf; top whole runs of the fourth and fifth pass |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: hold -2.8 ps at FF (one scan input of a column input store), setup met | lane whole run; top whole run of the fifth pass |
+| flat timing | (own check) | setup +12.0 ps at SS; hold -3.1 ps at SS and -26.8 ps at FF in both modes, from a lane's output queue into the top's latest register group | `make flat-timing` at c340561 |
+| insertion delay | at most 595 ps | flat 481.3 to 576.7 ps at SS, 294.4 to 391.7 ps at FF | `make flat-timing` at c340561 |
+| skew | at most 100 ps | flat 95.4 ps at SS, 97.4 ps at FF; lane alone 48.9 ps | `make flat-timing` at c340561; lane whole run |
+| clock slew | at most 60 ps at TT (sign-off) | lane passes; top passes | lane whole run; top whole run of the fifth pass |
 | lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers | lane whole run at 92db9bf |
 | lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells, 60.0% of the core | lane whole run at 92db9bf |
-| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 28,648 placed cells | top whole run of this pass |
-| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at both levels | lane and top whole runs of this pass |
-| SLVT share | at most 28% of cells | lane 0.82%, top 0.36% | `make slvt-lane slvt-top` at 5c7fffb on this pass |
-| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each) | `make scan-sim-top` at 5c7fffb on this pass |
-| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane util-top` at 5c7fffb on this pass |
-| idle power | at most 15% of full load | 1.96% (4.421 against 225.167 mW standard-cell power); 1.91% on the previous pass | `make -j2 NUM_CORES=4 idle-power` at 5c7fffb on this pass's databases; `runs/idle_power.rst` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) | lane and top whole runs of this pass |
-| revision B ECO | at most 150 lane cells added or moved | second round: 66 added, 2 removed, 0 moved; port and hold buffers at `cfg_floor` (hold at least 12 ps at the edit step's estimate); proof passes, and fails on a netlist with one gate of the cone changed; detailed routing stopped twice by the kernel for memory, so no routed database and no sign-off run | `make eco-revb` at 42fc24c, `make equiv-revb` and `make equiv-revb-mutant` at 033609e (`runs/revision_b_eco.rst`) |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 28,931 placed cells | top whole run of the fifth pass; `make util-top` at c340561 |
+| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off LVS passes at both levels, DRC passes at the lane and passed at the top on the fourth pass | lane whole run; top whole runs of the fourth and fifth pass |
+| SLVT share | at most 28% of cells | lane 0.82%, top 0.28% | `make slvt-lane` at 5c7fffb, `make slvt-top` at c340561 |
+| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each); revision B's lane 2 chains, 9,124 shifts each | `make scan-sim-top` at c340561; `make scan-sim-revb` at af56f63 |
+| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane` at 5c7fffb, `make util-top` at c340561 |
+| idle power | at most 15% of full load | 1.96% (4.421 against 225.167 mW standard-cell power) on the fourth pass; not measured on the fifth pass nor on revision B | `make -j2 NUM_CORES=4 idle-power` at 5c7fffb; `runs/idle_power.rst` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) on the fourth pass; revision B's top run of the fifth pass passes the check | lane whole run; top whole runs of the fourth and fifth pass |
+| revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (crossings, electrical, slack, clocks) | lane whole run with `--record` at 92db9bf; top whole run at c63ef21 |
+| sign-off | SIGNOFF PASS at every level | revision A's lane and revision B's lane SIGNOFF PASS; the tops of both revisions miss hold at FF by 2.8 ps on one endpoint (runs not finished at this commit) | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs of the fifth pass |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -85,30 +94,31 @@ report, a review or a failing test.
 
 Open items, each in `signoff/pending` or below:
 
-- Top hold at the stream inputs: 22 ingress input-store flops, -20.2 ps at
-  SS (-35.2 ps flat). Their leaves were delayed towards the lanes' register
-  arrival, about 40 ps after the register that the port budgets count
-  from, and repair at global route left -3.6 ps. The ECO's 27 hold buffers
-  did not route (below).
-- Top clock slew at TT: the leaf stage puts a BUFx4 in front of a whole
-  leaf of 16 flops (84.9 ps against 60 ps). A first buffer as strong as the
-  leaf's old driver spread the leaves further on a development run
-  (483 to 582 ps at SS) for a reason not yet found, and was withdrawn.
-- Top port slew: three stream input buffers placed 129 um north of their
-  pins in the central channel (336 ps against 320 ps).
-- Top crossings: the scan inputs into the lanes' scan inputs in func. A
-  static entry with its reason is in `signoff/ahm_top.toml` and has not been
-  through a sign-off run.
-- The top's ECO (`make eco-top`): 34 cells and 54 nets to route again, but
-  all four detailed-routing attempts stopped with DRT-1231 on a pin beside
-  the changes, so no ECO database. The final stages take the routed
-  database.
-- `make check-floorplan-top` fails its spine item: 3,909 of the top's cells
-  stand in the channels' rows, which were meant for port, repeater and
-  repair buffers (65 on earlier passes).
-- The lane holds +1.6 ps of hold at FF, less than the 4 to 6 ps by which
-  flat timing can read a block's hold worse.
-- Flat hold also misses -0.6 ps at FF in func and -8.4 ps at FF in shift.
+- Top hold at FF: one scan input of a column input store, -2.8 ps in func
+  and shift, in the runs of both revisions' tops. The ECO stage (now edits,
+  then routing in sessions of their own) would add its hold buffer, but its
+  routing had not finished after two sessions of 30 and 25 minutes, each
+  reporting hundreds of markers over the whole design for 18 changed nets,
+  and was stopped; why the router finds them was not found.
+- The top's final stage takes the ECO's database since 7cf3b77, so `make
+  final-top` now runs the ECO first; this pass's final database was written
+  from the routed database, before that change.
+- Revision A's top whole run was stopped by the kernel for memory and has
+  been started again; revision B's top run had not finished DRC, the frozen
+  check, levels and goals. Neither has a recorded result, and `--record`
+  waits for a clean run of the top.
+- Flat hold: -3.1 ps at SS and -26.8 ps at FF in both modes, from a lane's
+  output queue into the top's latest register group (the stores of
+  `g_column[1].u_column/g_input[1].u_input`), clocked 141 ps and 95 ps after
+  the lane register. Flat skew is within its limit with less room than
+  before (95.4 ps at SS, 97.4 ps at FF).
+- `make check-floorplan-top` fails its spine item: 3,915 of the top's cells
+  stand in the channel and margin rows, which were meant for port, repeater
+  and repair buffers (65 on earlier passes).
+- The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
+  4 to 6 ps by which flat timing can read a block's hold worse.
+- Idle power was not measured on the fifth pass of the top nor on revision
+  B's databases.
 - The block holds about 830,000 cells (eight lanes and the top), against
   the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
@@ -116,16 +126,14 @@ Open items, each in `signoff/pending` or below:
 - The merge writes its per-chain fault fields at constant indexes, because
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
-- Revision B (`doc/eco.rst`) is applied to revision A's routed lane by
-  `make eco-revb`. The second round adds 66 cells (port and hold buffers at
-  `cfg_floor`, and inverters of the decode's own), removes 2 and moves
-  none, and `make equiv-revb` proves its netlist equal to revision B's RTL.
-  Its detailed routing was stopped twice by the kernel for want of memory,
-  so it has no routed database, and revision B's lane is not signed off
-  (`runs/revision_b_eco.rst`). The top of revision B is not built.
-- `make handoff` runs on this pass and writes GDS, LEF, Liberty at SS, TT
-  and FF, netlist, SPEF and SDC of each level; SDC by mode, the routed
-  databases and revision B's files are not in it yet. The release is not
+- Revision B (`doc/eco.rst`): its lane is signed off; its top
+  (`make final-revb-top`: revision A's top with revision B's lane layout)
+  was built and its run has not finished (above).
+- `make handoff handoff-revb` now lists, for each revision and level, GDS,
+  LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database, SDC as
+  written and by mode, and for revision B the ECO script, patch, proof log,
+  cell count and sign-off reports. Only the lane's `func` SDC has been
+  built so far; the complete hand-off has not been run. The release is not
   done.
 
 ## Building and testing
