@@ -611,3 +611,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - sign-off of the fifth top, revision B (:doc:`top_fifth_pass`)
+     - c340561, ``signoff run signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb``
+     - top
+     - stopped by the kernel for memory after 27 checks, before DRC; hold -2.8 ps at FF on one endpoint, every other reported check passes
+     - 
+     - 
+     - -2.8 (FF)
+     - 
+     - 
+     - 

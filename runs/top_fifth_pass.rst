@@ -140,16 +140,18 @@ checks that had reported::
 
 Electrical and clocks pass every item of their own; both pending rows are
 now removed. An earlier start of the same run was stopped the same way
-during its clocks check, with the same figures for electrical and slack.
-The run has been started again.
+during its clocks check, with the same figures for electrical and slack,
+and a later start was stopped with revision B's run below.
 
 ``signoff run signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb``
 at c340561, on this pass's top with revision B's lane views and layout
 (``make final-revb-top``): bench, gatesim, crossings, electrical (13 of 13),
 clocks (16 of 16), IR drop, LVS, routing, mutants and the rest pass so far;
 slack fails on the same endpoint (-2.8 ps at FF, 1 of 16,632 endpoints in
-func). DRC, the frozen check, levels and goals had not reported when this
-record was written.
+func). The kernel stopped it for want of memory after these 27 checks,
+when a CI run started beside it and revision A's second start; DRC, the
+frozen check, levels and goals did not report. A top run takes about
+15 GB, so two of them beside another large job do not fit in 47 GB.
 
 
 Flat timing

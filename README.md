@@ -29,12 +29,12 @@ build/signoff/lane-revb` at af56f63 on the ECO built by `make eco-revb` at
 top's come from its whole sign-off run on the databases built with the
 scripts of fdc3e76 (`signoff run signoff/ahm_top.toml -j 4` at d6853fa,
 stopped by the kernel for want of memory 21 minutes in, after 21 of its
-checks had reported; it has been started again and had not finished at this
-commit), revision B's top's from `signoff run signoff/ahm_top_revb.toml -j 4
---out build/signoff/top-revb` at c340561 on the same top with revision B's
-lanes (not finished at this commit: 27 checks reported, DRC, the frozen
-check, levels and goals still running), and the flat figures from `make
-flat-timing` at c340561. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
+checks had reported), revision B's top's from `signoff run
+signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb` at c340561 on
+the same top with revision B's lanes (stopped the same way after 27 checks,
+before DRC, the frozen check, levels and goals), and the flat figures from
+`make flat-timing` at c340561. A second start of revision A's top run was
+stopped with it; two top runs beside the CI run did not fit in memory. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
 setup uncertainty; SRAM arcs are estimates from the kit's typical-only
 views, and the top is timed with the lane's Liberty views.
 
@@ -83,7 +83,7 @@ and was stopped, so the final database is the routed one.
 | static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) on the fourth pass; revision B's top run of the fifth pass passes the check | lane whole run; top whole runs of the fourth and fifth pass |
 | revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | revision A's lane and revision B's lane SIGNOFF PASS; the tops of both revisions miss hold at FF by 2.8 ps on one endpoint (runs not finished at this commit) | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs of the fifth pass |
+| sign-off | SIGNOFF PASS at every level | revision A's lane and revision B's lane SIGNOFF PASS; the tops of both revisions miss hold at FF by 2.8 ps on one endpoint (runs stopped for memory before DRC) | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs of the fifth pass |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -103,10 +103,11 @@ Open items, each in `signoff/pending` or below:
 - The top's final stage takes the ECO's database since 7cf3b77, so `make
   final-top` now runs the ECO first; this pass's final database was written
   from the routed database, before that change.
-- Revision A's top whole run was stopped by the kernel for memory and has
-  been started again; revision B's top run had not finished DRC, the frozen
-  check, levels and goals. Neither has a recorded result, and `--record`
-  waits for a clean run of the top.
+- Neither top has a complete whole run on this pass: the kernel stopped
+  revision A's run twice and revision B's once for want of memory (a top
+  run takes about 15 GB; two of them beside another 15 GB job do not fit
+  in the machine's 47 GB). DRC, the frozen check, levels and goals have not
+  reported on this pass, and `--record` waits for a clean run of the top.
 - Flat hold: -3.1 ps at SS and -26.8 ps at FF in both modes, from a lane's
   output queue into the top's latest register group (the stores of
   `g_column[1].u_column/g_input[1].u_input`), clocked 141 ps and 95 ps after
@@ -128,7 +129,7 @@ Open items, each in `signoff/pending` or below:
   index (all chains but 0 were lost in the mutant runs).
 - Revision B (`doc/eco.rst`): its lane is signed off; its top
   (`make final-revb-top`: revision A's top with revision B's lane layout)
-  was built and its run has not finished (above).
+  was built and its run was stopped for memory (above).
 - `make handoff handoff-revb` now lists, for each revision and level, GDS,
   LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database, SDC as
   written and by mode, and for revision B the ECO script, patch, proof log,
