@@ -34,28 +34,30 @@ constraints carry 30 ps of setup and 8 ps of hold uncertainty and 5% OCV, and
 the source's jitter must fit within them. Insertion delay from the ``clk`` pin
 to any flop or macro is at most 595 ps.
 
-.. list-table:: ``clk`` insertion delay, flat, on the lane's fifth and the top's fifth pass
+.. list-table:: ``clk`` insertion delay, flat, on the lane's fifth and the top's sixth pass
    :header-rows: 1
 
    * - corner
      - every clock pin (late)
      - skew
-     - mean register arrival at the top (fourth pass)
+     - mean register arrival at the top
    * - SS
-     - 481.3 to 576.7 ps
-     - 95.4 ps
-     - 480.4 ps
+     - 478.9 to 577.0 ps
+     - 98.1 ps
+     - 516.5 ps
    * - FF
-     - 294.4 to 391.7 ps
-     - 97.4 ps
-     - 302.1 ps
+     - 290.9 to 390.9 ps
+     - 100.0 ps
+     - 323.9 ps
 
 The port budgets below count from the top's mean register arrival, so the
 parent must balance the registers that face these ports to that arrival.
-The flat figures come from ``make flat-timing`` on the fifth pass; the
-means come from the top's whole sign-off run of the fourth pass, since the
-fifth pass's run has not yet reported them. Both passes' tops still miss
-hold (README, Status).
+The flat figures come from ``make flat-timing`` on the sixth pass (run
+record "Sixth layout pass of the top"). The mean is the late arrival, in
+the top's final database, at the register that the constraints take as
+their reference in the sign-off run of that pass
+(``u_merge/sums[17][48]_reg`` at SS, ``u_ingress/u_buffer/store[0][80]_reg``
+at FF); on the fourth pass it was 480.4 ps and 302.1 ps.
 
 Resets
 ------
@@ -212,6 +214,12 @@ limit on the block's static drop is 3% of the supply from the bumps, of which
 on top. The final bump coordinates must be supplied to the block team, since
 the drop analysis uses a regular 50 um array until then.
 
+Standard-cell power at TT with activity from the bench on the final
+netlists (``make idle-power``, sixth pass of the top; run record "Idle
+power"): 225.3 mW in the sustained workload and 4.36 mW idle, with no
+snapshots and APB quiet (1.93%). The 96 SRAM macros add an estimated
+115.2 mW at full load (below); their idle power is not modelled.
+
 Scan
 ----
 
@@ -292,7 +300,8 @@ The Makefile builds all views from a clean checkout, for each revision.
      - abstract of ``ahm_top``: outline, pins, obstructions up to M9
    * - Liberty
      - timing model of ``ahm_top``, one per corner: SS 0.63 V 100 C,
-       TT 0.7 V 25 C, FF 0.77 V 0 C
+       TT 0.7 V 25 C, FF 0.77 V 0 C; each written in a session with that
+       corner alone, and each clocked output with two arcs (below)
    * - netlist
      - Verilog of ``ahm_top`` and ``ahm_lane`` as routed, scan chains
        included
@@ -300,6 +309,24 @@ The Makefile builds all views from a clean checkout, for each revision.
      - parasitics of the top and the lane, one per corner
    * - SDC
      - constraints of the modes ``func`` and ``shift``
+
+Each timing model (the lane's, which the top is timed with, and the top's
+own) gives every clocked output two clock-to-output arcs: the latest path's,
+as OpenSTA's ``write_timing_model`` writes it, and the earliest path's, which
+is the same table less the difference between the latest and the earliest
+arrival at the output's driver without derates. OpenSTA's model writer gives
+only the latest path, so that the parent's hold check read an output as late
+as its setup check did: on the fifth layout pass a lane data output left the
+lane 158 ps (rise) earlier at FF than its arc said, and flat timing found
+hold misses of up to -26.8 ps at FF from the lanes' output queues into the
+top's column input stores, which neither the top's hold repair nor its
+sign-off had seen. Both arcs carry a condition that always holds
+(``scan_en | !scan_en`` and ``!scan_en | scan_en``), since OpenSTA keeps only
+one of two unconditioned arcs between the same pins; a parent's timer that
+drops a conditioned arc when its condition is constant must evaluate them as
+true. The difference is measured at the load that the block's SDC sets
+(10 fF) and applied at every load of the table, which is an estimate for
+loads far from it.
 
 Estimates
 ---------

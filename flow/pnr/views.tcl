@@ -30,7 +30,9 @@ if {[info exists ::env(SPEF)]} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
+set lib_file $::env(VIEWS_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+
 
 # supply pins split at the lane's own M5 to M6 vias
 # The top's drop analysis draws a block's current from the middle of each pin
@@ -107,3 +109,94 @@ if {[info exists ::env(LATENCY_FILE)]} {
   puts $latency [format %.1f [expr {$total / $count}]]
   close $latency
 }
+
+# write_timing_model gives each output one clock-to-output arc, with the
+# latest path's delay, at every corner. A parent's hold check then reads the
+# output as late as its setup check does: at FF a lane data output left the
+# lane 140 ps earlier in flat timing than its arc said, and the top's hold
+# repair never saw the paths from it. Each such output gets a second arc, the
+# first one's tables less the difference between the latest and the earliest
+# arrival at the output's driver (without derates, as the model is written);
+# the timer takes the later arc for setup and the earlier one for hold. The
+# timer keeps only one of two unconditioned arcs between the same pins, and
+# switches an unconditioned arc off beside a conditioned one, so both arcs
+# carry a condition that always holds, written differently on each
+# ("scan_en | !scan_en" and "!scan_en | scan_en").
+# It comes last, since it takes the derates off.
+unset_timing_derate
+set earlier [dict create]
+foreach port [get_ports -quiet -filter "direction == output" *] {
+  set net [[[ord::get_db_block] findBTerm [get_property $port name]] getNet]
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set shift {}
+  foreach edge {rise fall} {
+    set late [get_property $drivers arrival_max_$edge]
+    set early [get_property $drivers arrival_min_$edge]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      set shift {}
+      break
+    }
+    lappend shift $edge [expr {$late - $early}]
+  }
+  if {$shift ne {}} {
+    dict set earlier [get_property $port name] $shift
+  }
+}
+set channel [open $lib_file]
+set lines [split [read $channel] \n]
+close $channel
+set result {}
+set pin_name ""
+set group {}
+set in_group 0
+set table ""
+set added 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin_name $name
+  }
+  if {!$in_group && [regexp {^(\s*)timing\(\) \{$} $line -> indent] && [dict exists $earlier $pin_name]} {
+    set in_group 1
+    set group [list $line]
+    continue
+  }
+  if {$in_group} {
+    lappend group $line
+    if {$line eq "$indent\}"} {
+      set in_group 0
+      if {[lsearch -glob $group {*timing_type : rising_edge;*}] < 0} {
+        lappend result {*}$group
+        continue
+      }
+      set group [linsert $group 2 "$indent  when : \"scan_en | !scan_en\";"]
+      lappend result {*}$group
+      set shift [dict get $earlier $pin_name]
+      lappend result "$indent/* the earliest path: the arc above less [format {%.2f (rise) and %.2f (fall)} [dict get $shift rise] [dict get $shift fall]] */"
+      foreach copy $group {
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copy -> table
+        if {[regexp {^(\s*values\(")([^"]+)("\);)$} $copy -> head values tail] && [string match cell_* $table]} {
+          set by [dict get $shift [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+          set copy $head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $by}]}] ", "]$tail
+        }
+        if {[string match {*when : *} $copy]} {
+          set copy "$indent  when : \"!scan_en | scan_en\";"
+        }
+        lappend result $copy
+      }
+      incr added
+    }
+    continue
+  }
+  lappend result $line
+}
+set clocked [llength [lsearch -all $lines {*timing_type : rising_edge;*}]]
+if {$added != $clocked} {
+  utl::error FLW 94 "$lib_file: $added of $clocked clock-to-output arcs have an earliest arc"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $result \n]
+close $channel
+utl::info FLW 93 "$lib_file: $added outputs take an earliest clock-to-output arc"
