@@ -153,4 +153,4 @@ signoff:
 
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top flat-timing idle-power
+	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top flat-timing idle-power idle-power-revb

@@ -180,16 +180,22 @@ $(TOP)/route/5_1_grt.odb: $(TOP)/route/5_0_leaves.odb $(TOP_SDC) $(call stamp,$(
 $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_route.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D),$(PNR)/detail_route.tcl)
 
-# The top's ECO on the routed database: electrical and timing repair on
-# extracted parasitics (hold with 4 ps of margin, a repeater on clock wires
-# to single sinks over 65 ps of slew at SS), the changed nets' wires
-# removed, then detailed routing of what changed in sessions of their own.
-# A routing session that stops at a pin without access takes the wires off
-# that cell's nets in route.odb and exits with status 3, and runs again.
+# The top's ECO on the routed database, on extracted parasitics (with the
+# nets named as cells renamed first, so that extraction serves them) and in
+# the func mode that sign-off times: hold misses below 4 ps are
+# mended by threshold swaps on their data paths alone (ECO_VT_ONLY), which
+# keep every wire, so that the routing stage finds no net to route and leaves
+# the router out. The swaps slow data paths only, so shift-mode hold can only
+# gain from them. Where an ECO does remove wires,
+# detailed routing runs in sessions of its own: a session that stops at a
+# pin without access takes the wires off that cell's nets in route.odb and
+# exits with status 3, and runs again. (On the fifth pass, buffers and clock
+# repeaters here left the router two sessions of 25 to 30 minutes over the
+# whole design, with hundreds of markers, for 18 nets.)
 eco-top: $(TOP)/eco/ahm_top.odb
 
 $(TOP)/route/5_3_eco.odb: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=4 ECO_CLOCK_SLEW=65 \
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=4 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_RENAME_NETS=1 \
 	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
 
 $(TOP)/eco/route.odb: $(TOP)/route/5_3_eco.odb

@@ -241,6 +241,15 @@ $(REVB_TOP)/final/ahm_top.gds: $(REVB_VIEWS)/ahm_lane.gds $(REVB_VIEWS)/ahm_lane
 $(REVB_TOP)/final/ahm_top.gds: private GDS_EXTRA_LEFS = $(REVB_VIEWS)/ahm_lane.lef
 $(REVB_TOP)/final/ahm_top.gds: private GDS_EXTRA_FILES = $(REVB_VIEWS)/ahm_lane.gds
 
+# Revision B's idle power: the same script and bench runs as revision A's,
+# on revision B's lane netlist and views under the top of revision B, in a
+# folder of its own.
+.PHONY: idle-power-revb
+idle-power-revb:
+	$(MAKE) idle-power POWER_LANE_DB=$(REVB_FINAL)/ahm_lane.odb POWER_LANE_SPEF=$(REVB_FINAL)/ahm_lane.spef \
+	  POWER_LANE_VIEWS=$(REVB_VIEWS) POWER_TOP_DB=$(REVB_TOP)/final/ahm_top.odb \
+	  POWER_TOP_SPEF=$(REVB_TOP)/final/ahm_top.spef POWER_DIR=$(REVB_DIR)/power
+
 .PHONY: signoff-revb
 signoff-revb:
 	$(MAKE) eco-revb

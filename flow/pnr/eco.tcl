@@ -36,8 +36,28 @@ proc read_parasitics {spef} {
   }
 }
 
+# With ECO_RENAME_NETS, a net named as a cell (the clock tree's delay and
+# leaf buffers name their output nets so) is renamed before extraction, as
+# final.tcl does. The parasitics of such nets were otherwise not found, and
+# at the top the clock reached the lanes 98 ps early at FF: the ECO read hold
+# misses at the lanes' outputs that sign-off does not see, and missed the one
+# that it does. The lane's ECO stage was built without it (40 such nets).
+set extract_db $::env(IN_DB)
+if {[info exists ::env(ECO_RENAME_NETS)]} {
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  utl::info FLW 98 "$renamed nets named as cells renamed"
+  set extract_db $out_dir/5_3_eco_in.odb
+  write_db $extract_db
+}
+
 # extracted parasitics, from a session of its own
-exec env IN_DB=$::env(IN_DB) OUT_SPEF=$out_dir/5_3_eco_before.spef \
+exec env IN_DB=$extract_db OUT_SPEF=$out_dir/5_3_eco_before.spef \
   openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -61,13 +81,108 @@ foreach net [$block getNets] {
   }
 }
 
+# edits, on the extracted parasitics of every net they leave alone
+
+# With ECO_VT_HOLD, a hold miss (below ECO_HOLD_MARGIN) is first mended by
+# giving cells of its data path the slower twin of their master (SLVT to
+# LVT, LVT to RVT), beginning at the endpoint's driver and going back to the
+# launching flop. The twins share footprint and pin shapes (their layouts
+# differ only in the threshold implant), so the wiring stays as it is; the
+# swaps come before incremental global routing starts, which would take the
+# wires off the swapped cells' nets. A swap stands only if the endpoint's hold slack grows and the cell's outputs keep
+# ECO_VT_SETUP_MARGIN ps of setup slack (50 unless set). The top's one hold
+# miss after routing (-2.8 ps at FF, a column input store's scan input) went
+# to +5.7 ps with its launching flop in RVT, whose own setup slack was 583 ps.
+proc vt_base {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+proc vt_twin {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master_name -> base flavour]} {
+    return ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  }
+  return ""
+}
+# The database's own swap keeps the nets' wires (replace_cell took them off).
+proc swap_master {inst_name master_name} {
+  set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+  if {![$inst swapMaster [[ord::get_db] findMaster $master_name]]} {
+    utl::error FLW 97 "$inst_name: no swap to $master_name"
+  }
+}
+proc output_setup_slack {inst_name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set vt_swaps 0
+if {[info exists ::env(ECO_VT_HOLD)]} {
+  set vt_setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 50}]
+  for {set round 1} {$round <= 5} {incr round} {
+    set progress 0
+    # The paths are read out as names first: a swap rebuilds the timing
+    # graph, and the path objects found before it are then stale.
+    set misses {}
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$eco_hold_margin * 1e-12}]] {
+      set end_inst [get_full_name [[$end pin] instance]]
+      set drivers {}
+      # the path's pins run from the endpoint back to the clock source
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin is_clock]} {
+          break
+        }
+        set inst_name [get_full_name [$pin instance]]
+        if {[$pin is_driver] && $inst_name ne $end_inst} {
+          lappend drivers $inst_name
+        }
+      }
+      lappend misses [get_full_name [$end pin]] $drivers
+    }
+    foreach {end_name drivers} $misses {
+      if {[get_property [get_pins $end_name] slack_min] >= $eco_hold_margin} {
+        continue
+      }
+      foreach inst_name $drivers {
+        set master [get_property [get_cells $inst_name] ref_name]
+        set twin [vt_twin $master]
+        set hold [get_property [get_pins $end_name] slack_min]
+        if {$twin eq "" || [output_setup_slack $inst_name] < $vt_setup_margin} {
+          continue
+        }
+        swap_master $inst_name $twin
+        set new_hold [get_property [get_pins $end_name] slack_min]
+        if {$new_hold <= $hold || [output_setup_slack $inst_name] < $vt_setup_margin} {
+          swap_master $inst_name $master
+          continue
+        }
+        incr vt_swaps
+        incr progress
+        utl::info FLW 95 [format "%s: hold %.1f to %.1f ps, %s to %s" $end_name $hold $new_hold $inst_name $twin]
+        if {$new_hold >= $eco_hold_margin} {
+          break
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+}
+
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
 global_route -start_incremental
-
-# edits, on the extracted parasitics of every net they leave alone
 
 # With ECO_CLOCK_SLEW (ps at the first corner), a clock net with a single
 # sink whose slew there is over it takes a repeater, the trunk's SLVT
@@ -109,20 +224,27 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+if {![info exists ::env(ECO_VT_ONLY)]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+# With ECO_VT_ONLY the stage ends its edits with the swaps above.
 # Only what misses is repaired. With both corners in one session the lane
 # read hold misses on 55 endpoints that sign-off, one corner at a time, did
 # not see, and the hold buffers that mended them left neighbouring pins
 # without access (DRT-1231), so a level can leave hold out (ECO_HOLD=0).
 # ECO_HOLD_MARGIN keeps some hold margin on the extracted parasitics.
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-if {[info exists ::env(ECO_HOLD)] && !$::env(ECO_HOLD)} {
+if {[info exists ::env(ECO_VT_ONLY)]} {
+  # the threshold swaps alone: no cells or wires are added
+} elseif {[info exists ::env(ECO_HOLD)] && !$::env(ECO_HOLD)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 } else {
   repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin -repair_tns 100
 }
 
-# legalisation of new and changed cells only
+# legalisation of new and changed cells only. With ECO_VT_HOLD a cell that
+# took its master's threshold twin (here or in repair_timing) counts as
+# unchanged: it is not legalised and its nets keep their wires.
+set keep_twins [info exists ::env(ECO_VT_HOLD)]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -130,7 +252,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     continue
   }
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+  set master [[$inst getMaster] getName]
+  set master_before [lindex [dict get $before $name] 0]
+  if {$master ne $master_before && !($keep_twins && [vt_base $master] eq [vt_base $master_before])} {
     lappend changed $inst
   }
 }
@@ -154,6 +278,10 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master x y
     if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
+    # a threshold twin keeps its pins where they were, and so its wires
+    if {$keep_twins && [vt_base $master] eq [vt_base [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
       continue
     }
     if {[list $x $y] ne [$inst getLocation]} {
@@ -181,8 +309,8 @@ foreach {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 66 [format "ECO: %d cells new or changed, %d moved, %d removed, %d nets to route again" \
-  [llength $changed] $moved $removed [dict size $touched]]
+utl::info FLW 66 [format "ECO: %d cells new or changed, %d moved, %d removed, %d threshold swaps, %d nets to route again" \
+  [llength $changed] $moved $removed $vt_swaps [dict size $touched]]
 global_route -end_incremental
 
 # With EDIT_ONLY the stage ends here and eco_route.tcl routes the database in

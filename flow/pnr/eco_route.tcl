@@ -35,7 +35,19 @@ if {[info exists ::env(ROUTE_MEMORY_GB)]} {
 # router's output; the nets of its cell lose their wires in the input
 # database, and the stage exits with status 3 for make to run it again.
 set route_log $out_dir/eco_route.log
-if {[catch {tee -file $route_log "detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
+# An ECO of threshold swaps alone leaves every net its wires, and the
+# router, run on a routed database in a session of its own, goes over the
+# whole design again (at the top, about 10 minutes an iteration with some
+# 600 markers that it then removes), so it runs only where a net lacks wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+if {$unrouted == 0} {
+  utl::info FLW 96 "every net has its wires: no detailed routing"
+} elseif {[catch {tee -file $route_log "detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1"} message]} {
   set file [open $route_log]
   set text [read $file]
   close $file

@@ -160,8 +160,8 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
 | `make stitch-lane stitch-top` | scan chains stitched by location |
 | `make cts-lane route-lane final-lane` | clock tree, global and detailed routing, final database, GDS |
-| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's routes in sessions of their own, adds repeaters on slow single-sink clock wires, and its database is the one the top's final stage takes; the lane's final stage takes the routed database |
-| `make views-lane` | the lane's LEF, Liberty (one session a corner) and GDS for the top |
+| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's mends hold misses by threshold swaps alone (a cell takes the slower twin of its master, same footprint and pins, so no wire changes and the router is left out), in func mode, on parasitics extracted after the nets named as cells are renamed; its database is the one the top's final stage takes. The lane's final stage takes the routed database |
+| `make views-lane` | the lane's LEF, Liberty (one session a corner, each clocked output with its latest and its earliest clock-to-output arc) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
 | `make scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation |
@@ -171,7 +171,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make ci` | what CI runs (`.ci/run`) |
 | `make images` | the layout pictures in `runs/` |
 | `make handoff` | GDS, LEF, Liberty (one session a corner), netlist, SPEF (one RC corner serves SS, TT and FF), the routed database, and the SDC as written and as each mode resolves it on the final database, of each level in `build/handoff/` |
-| `make idle-power` | idle against workload standard-cell power on the final databases |
+| `make idle-power idle-power-revb` | idle against workload standard-cell power on the final databases, of revision A and of revision B (its lane under the same top) |
 
 Stages redo when the contents of their scripts or inputs change, not their
 dates. `build/` may be a link to a cache folder; every result is rebuilt from
