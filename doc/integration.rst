@@ -217,7 +217,8 @@ the drop analysis uses a regular 50 um array until then.
 Standard-cell power at TT with activity from the bench on the final
 netlists (``make idle-power``, sixth pass of the top; run record "Idle
 power"): 225.3 mW in the sustained workload and 4.36 mW idle, with no
-snapshots and APB quiet (1.93%). The 96 SRAM macros add an estimated
+snapshots and APB quiet (1.93%); with revision B's lanes 225.4 mW and
+4.43 mW (1.97%, ``make idle-power-revb``). The 96 SRAM macros add an estimated
 115.2 mW at full load (below); their idle power is not modelled.
 
 Scan

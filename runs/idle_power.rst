@@ -113,3 +113,31 @@ this pass (default inputs, 44 minutes)::
    idle interval: 8 of 8 lane root gates closed, 2 of 2 ports quiet (psel, s_axis_tvalid)
    idle standard-cell power 4.421 mW, workload 225.167 mW, ratio 1.96% (limit 15%)
    PASS
+
+On the lane's fifth and the top's sixth pass
+--------------------------------------------
+
+``make -j2 NUM_CORES=4 idle-power`` on the final databases of this pass
+(default inputs; run record "Sixth layout pass of the top"), 55 minutes
+beside two sign-off runs::
+
+   idle interval: 8 of 8 lane root gates closed, 2 of 2 ports quiet (psel, s_axis_tvalid)
+   idle standard-cell power 4.355 mW, workload 225.263 mW, ratio 1.93% (limit 15%)
+   PASS
+
+Revision B
+----------
+
+``make -j2 NUM_CORES=4 idle-power-revb``: the same script and bench runs on
+revision B's lane (the ECO'd lane that its sign-off passed) under the top of
+this pass, in ``build/revb/power``, about an hour beside revision A's top
+sign-off run::
+
+   idle interval: 8 of 8 lane root gates closed, 2 of 2 ports quiet (psel, s_axis_tvalid)
+   idle standard-cell power 4.430 mW, workload 225.371 mW, ratio 1.97% (limit 15%)
+   PASS
+
+The bench's runs leave ``floor`` at its reset value of 0, so revision B's
+lanes run revision A's function here, as the specification has them do;
+their power differs from revision A's only by the ECO's 66 cells and the
+lane's new wiring.

@@ -621,3 +621,33 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - sixth top, from its floorplan on views with earliest arcs (:doc:`top_sixth_pass`)
+     - 8d9505f (scripts), ``make NUM_CORES=8 route-top``
+     - top
+     - detailed route, 49 min at 8 threads
+     - +8.2 (global route)
+     - 0.0
+     - +6.2 (global route)
+     - 0
+     - 0
+     - 2,072 hold buffers
+   * - ECO and final of the sixth top (:doc:`top_sixth_pass`)
+     - 8d9505f, ``make NUM_CORES=8 final-top``
+     - top
+     - final and GDS; 1 threshold swap, no wire changed
+     - +10.6 (extracted)
+     - 0.0
+     - -5.4 to +3.1 (FF, extracted)
+     - 
+     - 
+     - 
+   * - flat timing on the lane's fifth and the top's sixth pass (:doc:`top_sixth_pass`)
+     - 8d9505f, ``make -j1 NUM_CORES=2 flat-timing``
+     - both
+     - insertion 478.9 to 577.0 ps and skew 98.1 ps at SS, 290.9 to 390.9 ps and 100.0 ps at FF
+     - +10.6
+     - 0.0
+     - +1.6 (FF)
+     - 
+     - 
+     - 

@@ -18,25 +18,21 @@ table of runs in `runs/runs.rst`.
 
 ## Status
 
-Revision A's lane and revision B's lane are signed off; the top of either
-revision is not, by one hold endpoint at FF (-2.8 ps). This is the lane's
-fifth layout pass and the top's fifth. The lane's figures come from its
-whole sign-off run with `--record` on the databases built at 92db9bf
-(`signoff run signoff/ahm_lane.toml -j 4 --record`, SIGNOFF PASS), revision
-B's lane's from `signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
-build/signoff/lane-revb` at af56f63 on the ECO built by `make eco-revb` at
-063990c (SIGNOFF PASS); both sets of figures are in `runs/signoff.csv`. The
-top's come from its whole sign-off run on the databases built with the
-scripts of fdc3e76 (`signoff run signoff/ahm_top.toml -j 4` at d6853fa,
-stopped by the kernel for want of memory 21 minutes in, after 21 of its
-checks had reported), revision B's top's from `signoff run
-signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb` at c340561 on
-the same top with revision B's lanes (stopped the same way after 27 checks,
-before DRC, the frozen check, levels and goals), and the flat figures from
-`make flat-timing` at c340561. A second start of revision A's top run was
-stopped with it; two top runs beside the CI run did not fit in memory. Layout figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps
-setup uncertainty; SRAM arcs are estimates from the kit's typical-only
-views, and the top is timed with the lane's Liberty views.
+Revision A is signed off at both levels: its lane with `--record` on the
+databases built at 92db9bf (`signoff run signoff/ahm_lane.toml -j 4
+--record`, SIGNOFF PASS) and its top with `--record` on the databases of the
+top's sixth layout pass (`signoff run signoff/ahm_top.toml -j 4 --record`
+on the scripts of 8d9505f, SIGNOFF PASS, figures in `runs/signoff.csv`).
+Revision B's lane is signed off (`signoff run signoff/ahm_lane_revb.toml -j
+4 --record --out build/signoff/lane-revb` at af56f63 on the ECO built by
+`make eco-revb` at 063990c); revision B's top is not yet: its run on this
+pass was stopped by the kernel for want of memory seven minutes in, beside
+revision A's top run (it had been set to be the first that the kernel
+stops, so that revision A's run would go on).
+Flat figures come from `make flat-timing` on this pass (8d9505f). Layout
+figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty; SRAM arcs are estimates from the kit's typical-only views, and
+the top is timed with the lane's Liberty views.
 
 Lane: every check passes at both revisions. Setup +12.0 ps at SS, hold
 +1.6 ps at FF, 98,526 placed cells, clock skew 48.9 ps
@@ -45,45 +41,41 @@ moved, bound 150), routes with 0 violations and signs off with setup
 +12.3 ps and hold +2.0 ps; `make equiv-revb` proves its routed netlist equal
 to revision B's RTL and fails on a one-gate mutant (`runs/revision_b_eco.rst`).
 
-Top: port buffers now stand at their pins, a slow leaf's head buffer is a
-BUFx12, and the port budgets' reference register is taken on global-route
-parasitics with 15 ps more hold margin at the stream inputs
-(`runs/top_fifth_pass.rst`). The fourth pass's misses at the stream inputs'
-hold, the input ports' slew, the clock slew at TT and the scan crossings are
-gone. Of the checks that have reported, the only miss is hold at FF in
-func and shift: one scan input of a column input store, -2.8 ps
-(`g_column[3].u_column/g_input[0].u_input/store[1][32]_reg/SI`). In
-revision A's run, electrical and clocks also fail, each only because its
-pending row from the fourth pass was still listed and nothing failed under
-it; both rows are now removed. The ECO stage now routes in sessions of
-its own, but on this pass its routing had not finished after two sessions
-and was stopped, so the final database is the routed one.
+Top (`runs/top_sixth_pass.rst`): the lane's Liberty views gave each output
+only its latest clock-to-output arc, so the top's hold repair and sign-off
+read the lanes' outputs up to 216 ps late at FF, and flat timing alone saw
+hold at -26.8 ps. The views now carry the earliest arc beside it, the top was
+laid out again from its floorplan on them, and the ECO stage mends the last
+hold miss (a scan input, -5.4 ps at FF) by a threshold swap that changes no
+wire. Sign-off: setup +9.4 ps at SS, hold +3.1 ps at FF; flat timing: setup
++10.6 ps, hold +17.7 ps at SS and +1.6 ps at FF, skew 98.1 ps at SS and
+100.0 ps at FF (limit 100 ps).
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 92db9bf |
 | turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above |
-| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane whole run at 92db9bf; top whole run of the fifth pass (revision A, d6853fa) |
-| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level | lane whole run at 92db9bf; top whole run of the fifth pass |
-| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% on the fourth pass; the fifth pass's top runs pass the check, with their figures not yet read out | lane whole run at 92db9bf; top whole runs of the fourth and fifth pass |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 on the fourth pass (revision B's top run of the fifth pass passes the check) | lane whole run at 92db9bf; top whole runs of the fourth and fifth pass |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: hold -2.8 ps at FF (one scan input of a column input store), setup met | lane whole run; top whole run of the fifth pass |
-| flat timing | (own check) | setup +12.0 ps at SS; hold -3.1 ps at SS and -26.8 ps at FF in both modes, from a lane's output queue into the top's latest register group | `make flat-timing` at c340561 |
-| insertion delay | at most 595 ps | flat 481.3 to 576.7 ps at SS, 294.4 to 391.7 ps at FF | `make flat-timing` at c340561 |
-| skew | at most 100 ps | flat 95.4 ps at SS, 97.4 ps at FF; lane alone 48.9 ps | `make flat-timing` at c340561; lane whole run |
-| clock slew | at most 60 ps at TT (sign-off) | lane passes; top passes | lane whole run; top whole run of the fifth pass |
+| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
+| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
+| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% (427 of 428 branches) | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup +9.4 ps, hold +3.1 ps at FF | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
+| flat timing | (own check) | setup +10.6 ps at SS; hold +17.7 ps at SS and +1.6 ps at FF in both modes | `make flat-timing` at 8d9505f |
+| insertion delay | at most 595 ps | flat 478.9 to 577.0 ps at SS, 290.9 to 390.9 ps at FF | `make flat-timing` at 8d9505f |
+| skew | at most 100 ps | flat 98.1 ps at SS, 100.0 ps at FF; lane alone 48.9 ps; top port skew 34.4 ps at SS (bar 50.9 ps) | `make flat-timing` at 8d9505f; lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
+| clock slew | at most 60 ps at TT (sign-off) | lane passes; top 52.1 ps | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
 | lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers | lane whole run at 92db9bf |
 | lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells, 60.0% of the core | lane whole run at 92db9bf |
-| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 28,931 placed cells | top whole run of the fifth pass; `make util-top` at c340561 |
-| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off LVS passes at both levels, DRC passes at the lane and passed at the top on the fourth pass | lane whole run; top whole runs of the fourth and fifth pass |
-| SLVT share | at most 28% of cells | lane 0.82%, top 0.28% | `make slvt-lane` at 5c7fffb, `make slvt-top` at c340561 |
-| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each); revision B's lane 2 chains, 9,124 shifts each | `make scan-sim-top` at c340561; `make scan-sim-revb` at af56f63 |
-| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.4% final | `make util-lane` at 5c7fffb, `make util-top` at c340561 |
-| idle power | at most 15% of full load | 1.96% (4.421 against 225.167 mW standard-cell power) on the fourth pass; not measured on the fifth pass nor on revision B | `make -j2 NUM_CORES=4 idle-power` at 5c7fffb; `runs/idle_power.rst` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 0.86% (6.05 mV) on the fourth pass; revision B's top run of the fifth pass passes the check | lane whole run; top whole runs of the fourth and fifth pass |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 29,182 placed cells | top whole run of the sixth pass (`--record`, 8d9505f); `make util-top` at 8d9505f |
+| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at both levels | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
+| SLVT share | at most 28% of cells | lane 0.82%, top 0.28% | `make slvt-lane` at 5c7fffb, `make slvt-top` at 8d9505f |
+| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each); revision B's lane 2 chains, 9,124 shifts each | `make scan-sim-top` at 8d9505f; `make scan-sim-revb` at af56f63 |
+| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.5% final | `make util-lane` at 5c7fffb, `make util-top` at 8d9505f |
+| idle power | at most 15% of full load | revision A 1.93% (4.355 against 225.263 mW standard-cell power); revision B 1.97% (4.430 against 225.371 mW) | `make -j2 NUM_CORES=4 idle-power` and `idle-power-revb` at 8d9505f on the sixth pass; `runs/idle_power.rst` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 1.00% VDD (7.0 mV), 0.91% VSS | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
 | revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | revision A's lane and revision B's lane SIGNOFF PASS; the tops of both revisions miss hold at FF by 2.8 ps on one endpoint (runs stopped for memory before DRC) | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs of the fifth pass |
+| sign-off | SIGNOFF PASS at every level | revision A: lane and top SIGNOFF PASS; revision B: lane SIGNOFF PASS, top not run to the end on this pass (stopped for memory) | lane whole runs with `--record` at 92db9bf and af56f63; top whole run of the sixth pass (`--record`, 8d9505f) |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -92,34 +84,35 @@ unit holds P at a diagonal ceiling of 2^27 (design review R14), which this
 pass's lane layout includes. Any further change needs a reason from a
 report, a review or a failing test.
 
-Open items, each in `signoff/pending` or below:
+Open items, each in `signoff/pending` or below (the pending list is empty:
+nothing that sign-off checks is open at revision A):
 
-- Top hold at FF: one scan input of a column input store, -2.8 ps in func
-  and shift, in the runs of both revisions' tops. The ECO stage (now edits,
-  then routing in sessions of their own) would add its hold buffer, but its
-  routing had not finished after two sessions of 30 and 25 minutes, each
-  reporting hundreds of markers over the whole design for 18 changed nets,
-  and was stopped; why the router finds them was not found.
-- The top's final stage takes the ECO's database since 7cf3b77, so `make
-  final-top` now runs the ECO first; this pass's final database was written
-  from the routed database, before that change.
-- Neither top has a complete whole run on this pass: the kernel stopped
-  revision A's run twice and revision B's once for want of memory (a top
-  run takes about 15 GB; two of them beside another 15 GB job do not fit
-  in the machine's 47 GB). DRC, the frozen check, levels and goals have not
-  reported on this pass, and `--record` waits for a clean run of the top.
-- Flat hold: -3.1 ps at SS and -26.8 ps at FF in both modes, from a lane's
-  output queue into the top's latest register group (the stores of
-  `g_column[1].u_column/g_input[1].u_input`), clocked 141 ps and 95 ps after
-  the lane register. Flat skew is within its limit with less room than
-  before (95.4 ps at SS, 97.4 ps at FF).
+- Revision B's top has no complete sign-off run on this pass (its run was
+  stopped by the kernel for memory, above); on the fifth pass its run
+  reported 27 checks with the same single hold miss as revision A's.
+  Revision B's hand-off (`make handoff-revb`) waits for that run's
+  report.
+- One `make signoff` from a clean checkout has not been
+  run. The figures come from the stages run one by one on this machine
+  (`runs/top_sixth_pass.rst`), and the whole flow's wall time is not yet
+  measured.
+- Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
+  98.1 ps at SS; the latest pins are the stores of the top's column input
+  that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
+  flat hold at FF is +1.6 ps.
+- The lane's ECO stage reads 40 clock nets that are named as cells without
+  parasitics (the renaming that fixes this is set only for the top, so
+  that the lane's signed-off databases stand); its result was signed off on
+  the final extraction, which renames them.
 - `make check-floorplan-top` fails its spine item: 3,915 of the top's cells
   stand in the channel and margin rows, which were meant for port, repeater
   and repair buffers (65 on earlier passes).
 - The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
-  4 to 6 ps by which flat timing can read a block's hold worse.
-- Idle power was not measured on the fifth pass of the top nor on revision
-  B's databases.
+  4 to 6 ps by which flat timing can read a block's hold worse; flat timing
+  of the whole block gives +1.6 ps.
+- The views' earliest arcs take the difference between the latest and the
+  earliest path at the block's SDC load (10 fF) and apply it at every load
+  of the table.
 - The block holds about 830,000 cells (eight lanes and the top), against
   the 232,000 first estimated.
 - `RANKS_PER_CYCLE` = 2 was not synthesised: the RTL issues one rank an
@@ -127,15 +120,9 @@ Open items, each in `signoff/pending` or below:
 - The merge writes its per-chain fault fields at constant indexes, because
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
-- Revision B (`doc/eco.rst`): its lane is signed off; its top
-  (`make final-revb-top`: revision A's top with revision B's lane layout)
-  was built and its run was stopped for memory (above).
-- `make handoff handoff-revb` now lists, for each revision and level, GDS,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database, SDC as
-  written and by mode, and for revision B the ECO script, patch, proof log,
-  cell count and sign-off reports. Only the lane's `func` SDC has been
-  built so far; the complete hand-off has not been run. The release is not
-  done.
+- `make handoff` was run in full on this pass (revision A, each level:
+  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database,
+  SDC as written and by mode). The release is not done.
 
 ## Building and testing
 
