@@ -96,12 +96,12 @@ R13 and R14 came from a second reading of the plan.
        leave ``scan_en`` free, and the sign-off modes hold it by case
        analysis.
      - scan shift simulation through all 18 top chains with the lane's
-       netlist (``make scan-sim-top`` at 5c7fffb on the top's fourth pass),
-       shift-mode hold in the lane's whole sign-off run at 92db9bf (passes)
-       and the top's on its fourth pass (-20.2 ps at SS on the stream
-       inputs, open), and flat shift timing through the gates (``make
-       flat-timing`` at 5c7fffb: the clock pins in shift are within 0.5 ps
-       of func, hold -30.1 ps at SS and -8.4 ps at FF, open)
+       netlist (``make scan-sim-top`` at 8d9505f on the top's sixth pass),
+       shift-mode hold in the lane's whole sign-off run at 92db9bf and the
+       top's whole run of its sixth pass with ``--record`` (both pass; the
+       top's hold +3.1 ps at FF), and flat shift timing through the gates
+       (``make flat-timing`` at 8d9505f: hold +18.0 ps at SS and +1.6 ps at
+       FF in shift; run record "Sixth layout pass of the top")
    * - R8
      - With all lane ports registered, the flops that carry ``scan_en`` are
        on chains themselves and shift data, so the lane's gates and muxes
@@ -109,8 +109,8 @@ R13 and R14 came from a second reading of the plan.
      - moderate
      - ``scan_en`` and the chain ports are buffered at the lane boundary,
        never registered.
-     - scan shift simulation (``make scan-sim-top``, run at 5c7fffb on the
-       final databases of the top's fourth pass with the netlist of the
+     - scan shift simulation (``make scan-sim-top``, run at 8d9505f on the
+       final databases of the top's sixth pass with the netlist of the
        lane's fifth: 18 chains, 15,182 shifts each, 0 errors)
    * - R9
      - ``rst_n`` falls in the middle of a snapshot. With synchronous resets
@@ -132,11 +132,12 @@ R13 and R14 came from a second reading of the plan.
        register tree is built by the tree builder from H-tree taps, with few,
        coarse gates.
      - flat skew and insertion script (``make flat-timing``), run on the
-       final databases of the lane's fifth pass and the top's fourth at
-       5c7fffb: 84.1 ps of skew and 468.5 to 552.6 ps of insertion at SS,
-       92.7 ps of skew at FF, both within their limits; the top's leaves
-       are balanced to the lanes at SS and FF after global routing (run
-       record "Fourth layout pass of the top")
+       final databases of the lane's fifth pass and the top's sixth at
+       8d9505f: 98.1 ps of skew and 478.9 to 577.0 ps of insertion at SS,
+       100.0 ps of skew and 290.9 to 390.9 ps at FF, within their limits
+       with nothing to spare at FF; the top's leaves are balanced to the
+       lanes at SS and FF after global routing (run record "Sixth layout
+       pass of the top")
    * - R11
      - Ascending subbands do not repeat a subband in a lane, so the W' and P'
        forwards do not run in the throughput run. At 277 cycles the block
