@@ -87,11 +87,16 @@ report, a review or a failing test.
 Open items, each in `signoff/pending` or below (the pending list is empty:
 nothing that sign-off checks is open at revision A):
 
-- Revision B's top has no complete sign-off run on this pass (its run was
-  stopped by the kernel for memory, above); on the fifth pass its run
-  reported 27 checks with the same single hold miss as revision A's.
-  Revision B's hand-off (`make handoff-revb`) waits for that run's
-  report.
+- Revision B's top: started again alone at d48c1f0 (`signoff run
+  signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb`), its run
+  gave SIGNOFF FAIL with 28 checks passing (timing, DRC and LVS among
+  them) and three errors: mutants (Yosys stopped while reading revision
+  B's RTL, in the minutes when CI ran beside it; most likely the kernel's
+  memory limit, not yet run again), frozen (its start, revision A's final
+  top, is the same database as revision B's top, which the check refuses;
+  the configuration must name another start) and record (no
+  `--record` row yet). Revision B's hand-off (`make handoff-revb`) waits
+  for a passing run.
 - One `make signoff` from a clean checkout has not been
   run. The figures come from the stages run one by one on this machine
   (`runs/top_sixth_pass.rst`), and the whole flow's wall time is not yet
