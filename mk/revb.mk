@@ -220,11 +220,17 @@ $(REVB_VIEWS)/ahm_lane.gds: $(REVB_FINAL)/ahm_lane.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Revision B's top is revision A's routed top, whole and unchanged, with
-# revision B's lanes: its netlist and database are copies, and its GDS takes
-# revision B's lane layout in place of the abstract.
+# Revision B's top is revision A's routed top with revision B's lanes. The
+# top's ECO stage runs on revision A's final top with revision B's lane views
+# and the same settings as revision A's, so that any miss that revision B's
+# lanes cause at the top is mended there, and the top's final stage writes
+# its database, DEF,
+# netlist and parasitics. The sign-off's frozen check compares the result
+# with revision A's top, wiring included. Its GDS takes revision B's lane
+# layout in place of the abstract.
 .PHONY: final-revb-top
 REVB_TOP := $(REVB_DIR)/ahm_top
+revb_top_views := $(REVB_VIEWS)/ahm_lane.lef $(REVB_VIEWS)/ahm_lane_SS.lib $(REVB_VIEWS)/ahm_lane_FF.lib
 
 final-revb-top: $(REVB_TOP)/synth/1_synth.v $(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.spef \
   $(REVB_TOP)/final/ahm_top.gds
@@ -233,9 +239,27 @@ $(REVB_TOP)/synth/1_synth.v: $(TOP)/synth/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.def $(REVB_TOP)/final/ahm_top.spef: $(REVB_TOP)/final/%: $(TOP)/final/%
-	@mkdir -p $(@D)/logs
+$(REVB_TOP)/route/5_3_eco.odb: $(TOP)/final/ahm_top.odb $(revb_top_views) $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(REVB_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=4 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_RENAME_NETS=1 \
+	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
+
+$(REVB_TOP)/eco/route.odb: $(REVB_TOP)/route/5_3_eco.odb
+	@mkdir -p $(@D)
 	cp $< $@
+
+$(REVB_TOP)/eco/ahm_top.odb: $(REVB_TOP)/eco/route.odb $(call stamp,$(PNR)/eco_route.tcl)
+	@mkdir -p $(@D)/logs
+	@for attempt in 1 2 3 4 5 6; do \
+	  echo "$(PNR)/eco_route.tcl, attempt $$attempt -> $@"; \
+	  LANE_VIEWS=$(REVB_VIEWS) TOP_LAYER=M7 IN_DB=$< OUT_DIR=$(@D) $(OPENROAD) $(PNR)/eco_route.tcl > $(@D)/logs/route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -40 $(@D)/logs/route_$$attempt.log; exit 1; fi; \
+	done; \
+	echo "final-revb-top: pins without access after 6 attempts" >&2; exit 1
+
+$(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.def $(REVB_TOP)/final/ahm_top.spef &: $(REVB_TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(REVB_VIEWS) IN_DB=$< OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/final.tcl)
 
 $(REVB_TOP)/final/ahm_top.gds: $(REVB_VIEWS)/ahm_lane.gds $(REVB_VIEWS)/ahm_lane.lef
 $(REVB_TOP)/final/ahm_top.gds: private GDS_EXTRA_LEFS = $(REVB_VIEWS)/ahm_lane.lef
@@ -261,9 +285,10 @@ signoff-revb:
 
 # Revision B's hand-off: each level's files as revision A's, the ECO script,
 # the patch, the proof's log and match, the ECO's cell count and timing, and
-# revision B's sign-off reports. Revision B's top differs from revision A's
-# only in its GDS, which holds revision B's lane layout; its other files are
-# revision A's top's.
+# revision B's sign-off reports. Revision B's top has revision A's placement
+# and wiring; its GDS holds revision B's lane layout, and its database,
+# parasitics, Liberty and mode constraints are written with revision B's lane
+# abstract and views.
 .PHONY: handoff-revb
 REVB_HANDOFF := $(HANDOFF)/revb
 revb_lane_handoff := $(foreach f,.gds .v .spef .odb .lef _SS.lib _TT.lib _FF.lib .sdc _func.sdc _shift.sdc,$(REVB_HANDOFF)/ahm_lane/ahm_lane$(f))
@@ -282,12 +307,16 @@ $(foreach f,.lef _SS.lib _TT.lib _FF.lib,$(REVB_HANDOFF)/ahm_lane/ahm_lane$(f)):
 $(REVB_HANDOFF)/ahm_lane/ahm_lane_func.sdc $(REVB_HANDOFF)/ahm_lane/ahm_lane_shift.sdc: $(REVB_HANDOFF)/ahm_lane/ahm_lane_%.sdc: \
   $(REVB_FINAL)/ahm_lane.odb $(REVB_FINAL)/ahm_lane.spef $(LANE_SDC) $(call stamp,$(PNR)/mode_sdc.tcl $(PNR)/platform.tcl)
 	$(call pnr_stage,SIGNOFF_MODE=$* IN_DB=$< SPEF=$(REVB_FINAL)/ahm_lane.spef SDC=$(LANE_SDC) OUT_SDC=$@,$(PNR)/mode_sdc.tcl)
-$(REVB_HANDOFF)/ahm_top/ahm_top.gds: $(REVB_TOP)/final/ahm_top.gds
+$(foreach f,gds v spef odb,$(REVB_HANDOFF)/ahm_top/ahm_top.$(f)): $(REVB_HANDOFF)/ahm_top/%: $(REVB_TOP)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(filter-out %.gds,$(revb_top_handoff)): $(REVB_HANDOFF)/ahm_top/%: $(HANDOFF)/ahm_top/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(REVB_HANDOFF)/ahm_top/ahm_top.lef: $(REVB_HANDOFF)/ahm_top/ahm_top_SS.lib
+$(REVB_HANDOFF)/ahm_top/ahm_top_%.lib: $(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.spef $(TOP_SDC) \
+  $(call stamp,$(PNR)/views.tcl $(PNR)/platform.tcl)
+	$(call pnr_stage,CORNER=$* LANE_VIEWS=$(REVB_VIEWS) VIEW_DB=$< SPEF=$(REVB_TOP)/final/ahm_top.spef SDC=$(TOP_SDC) VIEWS_DIR=$(@D),$(PNR)/views.tcl)
+$(REVB_HANDOFF)/ahm_top/ahm_top_func.sdc $(REVB_HANDOFF)/ahm_top/ahm_top_shift.sdc: $(REVB_HANDOFF)/ahm_top/ahm_top_%.sdc: \
+  $(REVB_TOP)/final/ahm_top.odb $(REVB_TOP)/final/ahm_top.spef $(TOP_SDC) $(call stamp,$(PNR)/mode_sdc.tcl $(PNR)/platform.tcl)
+	$(call pnr_stage,SIGNOFF_MODE=$* LANE_VIEWS=$(REVB_VIEWS) IN_DB=$< SPEF=$(REVB_TOP)/final/ahm_top.spef SDC=$(TOP_SDC) OUT_SDC=$@,$(PNR)/mode_sdc.tcl)
 $(REVB_HANDOFF)/eco/eco_revision_b.tcl: $(PNR)/eco_revision_b.tcl
 $(REVB_HANDOFF)/eco/revision_b.patch: $(REVB_PATCH)
 $(REVB_HANDOFF)/eco/proof.log $(REVB_HANDOFF)/eco/match.txt: $(REVB_HANDOFF)/eco/%: $(EQUIV_DIR)/%
