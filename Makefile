@@ -1,7 +1,7 @@
 NUM_CORES ?= 4
 SIGNOFF = signoff run -j $(NUM_CORES)
 
-.PHONY: all test test-top test-lane cases synth-lane synth-top early early-lane early-top ci ci-layout signoff
+.PHONY: all test test-top test-lane cases synth-lane synth-top early early-lane early-top ci ci-layout
 
 all: synth-lane synth-top
 
@@ -9,6 +9,7 @@ all: synth-lane synth-top
 -include mk/checks.mk
 -include mk/power.mk
 -include mk/revb.mk
+-include mk/signoff.mk
 
 # bench
 test: test-top test-lane
@@ -137,19 +138,6 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) xprop
 	$(MAKE) scan-sim-lane slvt-lane util-lane CHECK_LANE_DB=$(CI_LANE_DB)
-
-# every level of both revisions from the committed files, the sign-off
-# command on each, then the project's own checks and the hand-off
-signoff:
-	$(MAKE) synth-lane
-	$(MAKE) final-lane views-lane
-	$(SIGNOFF) signoff/ahm_lane.toml
-	$(MAKE) synth-top
-	$(MAKE) final-top
-	$(SIGNOFF) signoff/ahm_top.toml
-	$(MAKE) signoff-revb
-	$(MAKE) own-checks
-	$(MAKE) handoff handoff-revb
 
 .PHONY: own-checks
 own-checks:

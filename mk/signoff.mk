@@ -1,0 +1,82 @@
+# The whole run: every level of both revisions from the committed files, the
+# sign-off command on each, the project's own checks and the hand-off.
+#
+# Stages that do not depend on each other run side by side (make -j4 over the
+# stage targets below), each at a pinned thread count, ordered so that the
+# large memory peaks do not meet on a 48 GB machine: the lane's detailed
+# routing (about 30 GB) runs alone; revision B's lane ECO, which routes the
+# lane again, follows the lane's sign-off and runs beside the top's layout
+# (detailed routing about 12 GB) and waits for 32 GB free before it routes;
+# the two top sign-off runs (about 25 GB each) run one after the other.
+#
+# Each stage's start and end go to $(WALL_LOG) in seconds since the epoch;
+# flow/wall_times.py turns them into the run's record.
+.PHONY: signoff signoff-stages so-synth so-lane-layout so-lane-signoff so-top-layout so-top-signoff \
+  so-revb-lane so-revb-equiv so-revb-lane-signoff so-revb-views so-revb-top so-revb-top-signoff \
+  so-own so-handoff so-handoff-revb
+
+WALL_LOG := build/wall_times.tsv
+SIGNOFF_RECORD ?= --record
+LANE_LAYOUT_CORES ?= 12
+TOP_LAYOUT_CORES ?= 8
+REVB_ECO_CORES ?= 6
+LANE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 6
+
+# $(1) the stage's name in the record, $(2) its command
+define timed
+	@mkdir -p $(dir $(WALL_LOG))
+	@printf '%s\tstart\t%s\n' '$(1)' "$$(date +%s)" >> $(WALL_LOG)
+	$(2)
+	@printf '%s\tend\t%s\n' '$(1)' "$$(date +%s)" >> $(WALL_LOG)
+endef
+
+signoff:
+	@mkdir -p $(dir $(WALL_LOG))
+	@rm -f $(WALL_LOG)
+	@printf 'commit\t%s\t%s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(nproc)" >> $(WALL_LOG)
+	$(call timed,whole run,$(MAKE) -j4 signoff-stages)
+
+signoff-stages: so-handoff so-handoff-revb so-own
+
+so-synth:
+	$(call timed,synthesis (lane and top side by side),$(MAKE) -j2 NUM_CORES=4 synth-lane synth-top)
+
+so-lane-layout: so-synth
+	$(call timed,lane layout and views,$(MAKE) NUM_CORES=$(LANE_LAYOUT_CORES) final-lane views-lane)
+
+so-lane-signoff: so-lane-layout
+	$(call timed,lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane.toml $(SIGNOFF_RECORD))
+
+so-top-layout: so-lane-layout
+	$(call timed,top layout,$(MAKE) NUM_CORES=$(TOP_LAYOUT_CORES) final-top)
+
+so-top-signoff: so-top-layout
+	$(call timed,top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top.toml $(SIGNOFF_RECORD))
+
+so-revb-lane: so-lane-signoff
+	$(call timed,revision B lane ECO,ROUTE_MEMORY_GB=32 ROUTE_MEMORY_WAIT=120 $(MAKE) NUM_CORES=$(REVB_ECO_CORES) eco-revb eco-revb-cells)
+
+so-revb-equiv: so-revb-lane
+	$(call timed,revision B equivalence,$(MAKE) NUM_CORES=4 equiv-revb)
+
+so-revb-lane-signoff: so-revb-equiv
+	$(call timed,revision B lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane_revb.toml $(SIGNOFF_RECORD) --out build/signoff/lane-revb)
+
+so-revb-views: so-revb-lane
+	$(call timed,revision B scan shift and lane views,$(MAKE) NUM_CORES=4 scan-sim-revb views-revb-lane)
+
+so-revb-top: so-top-layout so-revb-views
+	$(call timed,revision B top,$(MAKE) NUM_CORES=4 final-revb-top)
+
+so-revb-top-signoff: so-revb-top so-top-signoff
+	$(call timed,revision B top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top_revb.toml $(SIGNOFF_RECORD) --out build/signoff/top-revb)
+
+so-own: so-top-layout so-revb-top so-top-signoff
+	$(call timed,own checks,$(MAKE) NUM_CORES=4 own-checks)
+
+so-handoff: so-lane-signoff so-top-signoff
+	$(call timed,hand-off (revision A),$(MAKE) -j3 NUM_CORES=4 handoff)
+
+so-handoff-revb: so-revb-lane-signoff so-revb-top-signoff so-handoff
+	$(call timed,hand-off (revision B),$(MAKE) -j3 NUM_CORES=4 handoff-revb)

@@ -145,8 +145,8 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make eco-revb` | the revision B ECO on revision A's routed lane (`REVA_LANE_DB`): cone, edits, routing of the changed nets, GDS and the count of cells added and moved |
 | `make equiv-revb` | ABC proof of the ECO's netlist against revision B's RTL, registers and macros cut (`make equiv-revb-mutant` shows it failing on a netlist with one gate of the new cone changed) |
 | `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
-| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift, then revision B's lane views, its top (`final-revb-top`: revision A's routed top with revision B's lane layout) and `signoff run` of that top |
-| `make views-revb-lane final-revb-top` | revision B's lane views, and revision B's top from revision A's final top |
+| `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift, then revision B's lane views, its top (`final-revb-top`) and `signoff run` of that top |
+| `make views-revb-lane final-revb-top` | revision B's lane views, and revision B's top: the top's ECO and final stages on revision A's final top with revision B's lane views, and its GDS with revision B's lane layout |
 | `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
@@ -155,7 +155,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's mends hold misses by threshold swaps alone (a cell takes the slower twin of its master, same footprint and pins, so no wire changes and the router is left out), in func mode, on parasitics extracted after the nets named as cells are renamed; its database is the one the top's final stage takes. The lane's final stage takes the routed database |
 | `make views-lane` | the lane's LEF, Liberty (one session a corner, each clocked output with its latest and its earliest clock-to-output arc) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
-| `make signoff` | every level from the committed files, `signoff run` on each, then the own checks |
+| `make signoff` | every level of both revisions from the committed files, `signoff run --record` on each, the own checks and both hand-offs; stages that do not depend on each other run side by side at pinned thread counts, with the memory peaks kept apart (`mk/signoff.mk`), and each stage's start and end go to `build/wall_times.tsv` (`python3 flow/wall_times.py build/wall_times.tsv "make signoff"` writes the table for `runs/`) |
 | `make scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation |
 | `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes |
 | `make check-floorplan` | holds the placed lane to the floorplan and scan targets |
