@@ -17,7 +17,11 @@
 
 WALL_LOG := build/wall_times.tsv
 SIGNOFF_RECORD ?= --record
-LANE_LAYOUT_CORES ?= 12
+# The routers' results depend on their thread count, so each layout stage
+# runs at the count that built the signed-off databases: the lane's global
+# and detailed routing at 10 (its fifth pass), the top at 8 (its sixth pass)
+# and revision B's lane ECO at 6.
+LANE_LAYOUT_CORES ?= 10
 TOP_LAYOUT_CORES ?= 8
 REVB_ECO_CORES ?= 6
 LANE_SIGNOFF_JOBS ?= 4
