@@ -148,8 +148,8 @@ routed databases.
      - ``floor_sampled`` joins existing clock leaves as five new sinks; cells
        added and moved at most 150 (goal ``eco_cells``)
    * - ``ahm_top``
-     - netlist, placement, clock tree, ports, pins, outline, cells and
-       wiring on M1 to M9
+     - netlist, placement, clock tree, ports, pins, pin order, outline,
+       cells and wiring on M1 to M9, against revision A's final DEF
      - none
 
 The lane's standard cells are not frozen in place, because the ECO removes
@@ -377,7 +377,30 @@ the router for want of memory while other jobs ran.
        buffer, and 32 pins over the slew limit (34 in revision A)
      - not run
 
-Revision B's lane is not signed off. The second round's edits close the
-port buffers and, by the edit step's estimate, the hold misses, and its
-netlist is proved equal to revision B's RTL, but it has no routed database
-yet. The top of revision B has not been built.
+The second round's edit step was then run again and routed alone, with
+``make NUM_CORES=6 eco-revb`` at 063990c: 66 cells added, 2 removed, none
+moved, 0 routing violations, and ``make equiv-revb`` passes on the routed
+netlist. ``signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
+build/signoff/lane-revb`` at af56f63 gave SIGNOFF PASS (29 checks; setup
++12.3 ps at SS, hold +2.0 ps at FF). The record of these runs is
+:doc:`../runs/revision_b_eco`.
+
+Revision B's top
+----------------
+
+The top does not change in revision B: the lane keeps its outline, pins and
+abstract (revision B's lane LEF is revision A's byte for byte), and
+``cfg_floor`` was already wired to every lane. ``make final-revb-top`` runs
+the top's ECO stage (``flow/pnr/eco.tcl``, the same settings as revision A's)
+on revision A's final top with revision B's lane views, so that a miss that
+revision B's lanes caused at the top would be mended there, and then the
+top's final stage. The ECO found nothing to mend (setup +10.6 ps, hold
++3.1 ps, as on revision A's top; 0 cells new, changed or moved), and the
+final stage wrote a database, DEF and netlist that are revision A's byte for
+byte. The GDS takes revision B's lane layout in place of the abstract.
+
+The frozen check refuses a start that is the final layout's own file, so
+revision B's top names revision A's final top in the DEF that its final
+stage writes, and keeps the netlist, placement, clock tree, ports, pins, pin
+order, outline, cells and the wiring on M1 to M9. The record of the run is
+:doc:`../runs/revision_b_top`.

@@ -283,7 +283,11 @@ With ``floor`` at its reset value of 0, revision B behaves exactly as revision
 A. Revision B is an engineering change on the routed revision A database. It
 adds or moves at most 150 cells per lane, is proved equivalent to the changed
 RTL, and is signed off with the same limits. Both revisions have the same
-outline and pin positions, so the parent's floorplan serves either.
+outline and pin positions, so the parent's floorplan serves either. The
+top's database, netlist and DEF are the same in both revisions, byte for
+byte (run record "Revision B's top"); revision B's GDS differs in the lanes'
+layout, and its Liberty views in the timing of the lanes' ``cfg_floor``
+inputs, which revision B's lanes read.
 
 Hand-off views
 --------------

@@ -651,3 +651,23 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - revision B's top: the top's ECO and final stages on revision A's final top with revision B's lane views (:doc:`revision_b_top`)
+     - 24718b1, ``make final-revb-top``
+     - top
+     - final; 0 cells changed, database revision A's byte for byte
+     - +10.6 (extracted)
+     - 0.0
+     - +3.1 (FF, extracted)
+     - 
+     - 
+     - 
+   * - sign-off of revision B's top (:doc:`revision_b_top`)
+     - 24718b1, ``signoff run signoff/ahm_top_revb.toml -j 6 --record --out build/signoff/top-revb``
+     - top
+     - SIGNOFF PASS (30 checks), 1 h 56 min
+     - +9.4
+     - 0.0
+     - +3.1
+     - 
+     - 0 (sign-off)
+     - 

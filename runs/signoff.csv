@@ -47,3 +47,20 @@ ahm_top,synth_cells,24479
 ahm_top,timed_endpoints,33438
 ahm_top,turnaround_cycles,21
 ahm_top,wire_length_um,398272
+ahm_top_revb,bench_msnapshots_per_s,28.391
+ahm_top_revb,bench_ranks_per_cycle,1
+ahm_top_revb,bench_snapshot_cycles,277
+ahm_top_revb,cell_area_um2,4684.71
+ahm_top_revb,core_area_um2,265192
+ahm_top_revb,die_area_um2,270128
+ahm_top_revb,excepted_endpoints,1300
+ahm_top_revb,exceptions,19
+ahm_top_revb,hold_slack_ns,0.00307
+ahm_top_revb,max_delays_ns,13.017
+ahm_top_revb,period_ns,1.01725
+ahm_top_revb,power_mw,831.044
+ahm_top_revb,setup_slack_ns,0.00938
+ahm_top_revb,synth_cells,24479
+ahm_top_revb,timed_endpoints,33518
+ahm_top_revb,turnaround_cycles,21
+ahm_top_revb,wire_length_um,398272

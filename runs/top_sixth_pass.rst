@@ -188,8 +188,8 @@ run beside it)::
 Revision B's top (``signoff run signoff/ahm_top_revb.toml -j 4 --out
 build/signoff/top-revb``) was started beside it and stopped by the kernel
 for want of memory seven minutes in (its process had been set to be the
-kernel's first choice, so that revision A's run would go on); it has not
-been run again on this pass.
+kernel's first choice, so that revision A's run would go on). Its later
+runs are in the run record "Revision B's top".
 
 Own checks on this pass: ``make scan-sim-top`` PASS (18 chains, 15,182
 shifts each), ``make slvt-top`` 0.28%, ``make util-top`` 12.1% placed and

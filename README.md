@@ -18,17 +18,18 @@ table of runs in `runs/runs.rst`.
 
 ## Status
 
-Revision A is signed off at both levels: its lane with `--record` on the
-databases built at 92db9bf (`signoff run signoff/ahm_lane.toml -j 4
---record`, SIGNOFF PASS) and its top with `--record` on the databases of the
-top's sixth layout pass (`signoff run signoff/ahm_top.toml -j 4 --record`
-on the scripts of 8d9505f, SIGNOFF PASS, figures in `runs/signoff.csv`).
-Revision B's lane is signed off (`signoff run signoff/ahm_lane_revb.toml -j
-4 --record --out build/signoff/lane-revb` at af56f63 on the ECO built by
-`make eco-revb` at 063990c); revision B's top is not yet: its run on this
-pass was stopped by the kernel for want of memory seven minutes in, beside
-revision A's top run (it had been set to be the first that the kernel
-stops, so that revision A's run would go on).
+Both revisions are signed off at both levels, each level by a whole
+`signoff run` with `--record` (figures in `runs/signoff.csv`): revision A's
+lane on the databases built at 92db9bf (`signoff run signoff/ahm_lane.toml
+-j 4 --record`), revision A's top on the databases of the top's sixth layout
+pass (`signoff run signoff/ahm_top.toml -j 4 --record`, scripts of
+8d9505f), revision B's lane at af56f63 on the ECO built by `make eco-revb` at
+063990c (`signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
+build/signoff/lane-revb`) and revision B's top at 24718b1 (`signoff run
+signoff/ahm_top_revb.toml -j 6 --record --out build/signoff/top-revb`,
+`runs/revision_b_top.rst`). These are four runs on databases built stage by
+stage, not one `make signoff` from a clean checkout: that run has not yet
+been completed (open items below), and the release waits for it.
 Flat figures come from `make flat-timing` on this pass (8d9505f). Layout
 figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty; SRAM arcs are estimates from the kit's typical-only views, and
@@ -75,7 +76,7 @@ wire. Sign-off: setup +9.4 ps at SS, hold +3.1 ps at FF; flat timing: setup
 | static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 1.00% VDD (7.0 mV), 0.91% VSS | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
 | revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | revision A: lane and top SIGNOFF PASS; revision B: lane SIGNOFF PASS, top not run to the end on this pass (stopped for memory) | lane whole runs with `--record` at 92db9bf and af56f63; top whole run of the sixth pass (`--record`, 8d9505f) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions (four whole runs, not one `make signoff`); revision B's top: 30 checks, setup +9.4 ps, hold +3.1 ps, frozen 0 cells changed against revision A's top | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs with `--record` of the sixth pass (8d9505f) and of revision B at 24718b1 (`runs/revision_b_top.rst`) |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -85,22 +86,21 @@ pass's lane layout includes. Any further change needs a reason from a
 report, a review or a failing test.
 
 Open items, each in `signoff/pending` or below (the pending list is empty:
-nothing that sign-off checks is open at revision A):
+nothing that sign-off checks is open at either revision):
 
-- Revision B's top: started again alone at d48c1f0 (`signoff run
-  signoff/ahm_top_revb.toml -j 4 --out build/signoff/top-revb`), its run
-  gave SIGNOFF FAIL with 28 checks passing (timing, DRC and LVS among
-  them) and three errors: mutants (Yosys stopped while reading revision
-  B's RTL, in the minutes when CI ran beside it; most likely the kernel's
-  memory limit, not yet run again), frozen (its start, revision A's final
-  top, is the same database as revision B's top, which the check refuses;
-  the configuration must name another start) and record (no
-  `--record` row yet). Revision B's hand-off (`make handoff-revb`) waits
-  for a passing run.
-- One `make signoff` from a clean checkout has not been
-  run. The figures come from the stages run one by one on this machine
-  (`runs/top_sixth_pass.rst`), and the whole flow's wall time is not yet
-  measured.
+- One `make signoff` from a clean checkout has not been completed, and
+  the bound of about five hours for it on this machine (15 cores, 48 GB)
+  is not met. `make signoff` now runs independent stages side by side at
+  pinned thread counts (`mk/signoff.mk`) and logs each stage's wall time;
+  a run of it from a clean clone of aef9ce9 (`build/` linked to an empty
+  folder) started at 10:09 on 2026-12-27 and had not ended when this was
+  written. Its critical path, from the stage-by-stage runs: synthesis
+  5 min (measured in that run), the lane's layout about 2 h, the top's
+  layout about 1.5 h, the top's
+  sign-off 1 h 56 min at `-j 6` (revision B's, this pass) to 2 h 41 min at
+  `-j 4` (revision A's), twice, since the two top runs peak at 35 to 37 GB
+  each (measured on revision B's run) and cannot overlap in 48 GB. That
+  sums to about 7.5 h or more.
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
@@ -125,9 +125,12 @@ nothing that sign-off checks is open at revision A):
 - The merge writes its per-chain fault fields at constant indexes, because
   Verilator mis-simulates the part-select that Yosys makes of a variable
   index (all chains but 0 were lost in the mutant runs).
-- `make handoff` was run in full on this pass (revision A, each level:
-  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the routed database,
-  SDC as written and by mode). The release is not done.
+- `make handoff` (revision A) and `make handoff-revb` (revision B, with
+  the ECO script, the patch, the proof's log, the ECO's count and both
+  sign-off reports) were run in full (each level: GDS, LEF, Liberty at SS,
+  TT and FF, netlist, SPEF, the routed database, SDC as written and by
+  mode). Release 1.0 is not made: its figures must come from one clean
+  `make signoff` at the release commit.
 
 ## Building and testing
 
