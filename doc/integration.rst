@@ -286,8 +286,8 @@ RTL, and is signed off with the same limits. Both revisions have the same
 outline and pin positions, so the parent's floorplan serves either. The
 top's database, netlist and DEF are the same in both revisions, byte for
 byte (run record "Revision B's top"); revision B's GDS differs in the lanes'
-layout, and its Liberty views in the timing of the lanes' ``cfg_floor``
-inputs, which revision B's lanes read.
+layout, and its Liberty views, written with revision B's lane views, in
+the cell area and in some of the inputs' arcs.
 
 Hand-off views
 --------------
