@@ -52,6 +52,14 @@ wire. Sign-off: setup +9.4 ps at SS, hold +3.1 ps at FF; flat timing: setup
 +10.6 ps, hold +17.7 ps at SS and +1.6 ps at FF, skew 98.1 ps at SS and
 100.0 ps at FF (limit 100 ps).
 
+Revision B's top (`runs/revision_b_top.rst`): the top's ECO and final
+stages, run on revision A's final top with revision B's lane views, change
+nothing, and write revision A's database byte for byte; its whole run gives
+SIGNOFF PASS with revision A's timing (setup +9.4 ps, hold +3.1 ps), the
+frozen check against revision A's final DEF finds 0 cells added, removed,
+resized or moved and 0 nets rerouted, and its mutants are 26 of 30 and
+18 of 20 in control.
+
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 92db9bf |
