@@ -5,8 +5,9 @@
 
 The log has a first line `commit<TAB>HASH<TAB>CORES`, then for each stage a
 `NAME<TAB>start<TAB>EPOCH` line and, if the stage finished, a
-`NAME<TAB>end<TAB>EPOCH` line. A stage with a start and no end did not finish
-(it failed, or the run was stopped) and is listed so. Any other line is an
+`NAME<TAB>end<TAB>EPOCH` line. A stage with a start and no end is listed
+as such: it failed, was stopped, or was still running when the table was
+made. Any other line is an
 error, so that a damaged log is never read as a shorter run.
 """
 import sys
@@ -63,7 +64,7 @@ def main():
         if name in end:
             print("     - %s" % hm(end[name] - start[name]))
         else:
-            print("     - did not finish")
+            print("     - no end in the log")
 
 
 if __name__ == "__main__":

@@ -671,3 +671,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 0 (sign-off)
      - 
+   * - one ``make signoff`` from a clean checkout (:doc:`clean_run`)
+     - aef9ce9, ``make signoff`` in a clean clone, ``build/`` linked to an empty folder
+     - both
+     - running when recorded: synthesis 5 min, lane layout 1 h 33 min (byte-identical final DEF, netlist and views), lane sign-off SIGNOFF PASS in 51 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -99,16 +99,17 @@ nothing that sign-off checks is open at either revision):
 - One `make signoff` from a clean checkout has not been completed, and
   the bound of about five hours for it on this machine (15 cores, 48 GB)
   is not met. `make signoff` now runs independent stages side by side at
-  pinned thread counts (`mk/signoff.mk`) and logs each stage's wall time;
-  a run of it from a clean clone of aef9ce9 (`build/` linked to an empty
-  folder) started at 10:09 on 2026-12-27 and had not ended when this was
-  written. Its critical path, from the stage-by-stage runs: synthesis
-  5 min (measured in that run), the lane's layout about 2 h, the top's
-  layout about 1.5 h, the top's
-  sign-off 1 h 56 min at `-j 6` (revision B's, this pass) to 2 h 41 min at
-  `-j 4` (revision A's), twice, since the two top runs peak at 35 to 37 GB
-  each (measured on revision B's run) and cannot overlap in 48 GB. That
-  sums to about 7.5 h or more.
+  the thread counts that built the signed-off databases (`mk/signoff.mk`)
+  and logs each stage's wall time. A run of it from a clean clone of
+  aef9ce9 (`build/` linked to an empty folder) started at 10:09 on
+  2026-12-27 and was still going when this was written
+  (`runs/clean_run.rst`): synthesis 5 min; the lane's layout 1 h 33 min,
+  with a final DEF, netlist and views byte-identical to the signed-off
+  lane's; the lane's sign-off SIGNOFF PASS in 51 min with the same recorded
+  figures. With the top's layout (1 h 17 min alone on the sixth pass) and
+  the two top sign-off runs one after the other (1 h 56 min at `-j 6`;
+  each peaks at 35 to 37 GB, so they cannot overlap in 48 GB), the whole
+  run takes about seven hours here; DRC is 6,700 s of each top run.
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
