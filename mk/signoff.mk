@@ -3,11 +3,21 @@
 #
 # Stages that do not depend on each other run side by side (make -j4 over the
 # stage targets below), each at a pinned thread count, ordered so that the
-# large memory peaks do not meet on a 48 GB machine: the lane's detailed
-# routing (about 30 GB) runs alone; revision B's lane ECO, which routes the
-# lane again, follows the lane's sign-off and runs beside the top's layout
-# (detailed routing about 12 GB) and waits for 32 GB free before it routes;
-# the two top sign-off runs (about 25 GB each) run one after the other.
+# large memory peaks never meet on a 48 GB machine. Measured peaks: the
+# lane's detailed routing about 30 GB and revision B's lane ECO, which routes
+# the lane again, 29 GB; a top sign-off run 35 to 37 GB in its first half
+# hour and about 20 GB after it; the top's detailed routing 12 GB; a lane
+# sign-off run with the top's layout beside it at most 21 GB together. So:
+# - the lane's layout runs alone;
+# - revision B's lane ECO follows it, beside the top's early layout stages,
+#   and waits for 32 GB free before it routes;
+# - the two lane sign-off runs follow the ECO, side by side, beside the top's
+#   routing;
+# - each top sign-off run starts only when no other sign-off run or router
+#   is left, and the two run one after the other;
+# - the own checks and the hand-offs follow the last top sign-off run.
+# (The first clean run let the top's sign-off start beside revision B's
+# lane ECO, and the kernel stopped the ECO's router at 46 GB in use.)
 #
 # Each stage's start and end go to $(WALL_LOG) in seconds since the epoch;
 # flow/wall_times.py turns them into the run's record.
@@ -49,20 +59,14 @@ so-synth:
 so-lane-layout: so-synth
 	$(call timed,lane layout and views,$(MAKE) NUM_CORES=$(LANE_LAYOUT_CORES) final-lane views-lane)
 
-so-lane-signoff: so-lane-layout
-	$(call timed,lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane.toml $(SIGNOFF_RECORD))
-
-so-top-layout: so-lane-layout
-	$(call timed,top layout,$(MAKE) NUM_CORES=$(TOP_LAYOUT_CORES) final-top)
-
-so-top-signoff: so-top-layout
-	$(call timed,top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top.toml $(SIGNOFF_RECORD))
-
-so-revb-lane: so-lane-signoff
+so-revb-lane: so-lane-layout
 	$(call timed,revision B lane ECO,ROUTE_MEMORY_GB=32 ROUTE_MEMORY_WAIT=120 $(MAKE) NUM_CORES=$(REVB_ECO_CORES) eco-revb eco-revb-cells)
 
 so-revb-equiv: so-revb-lane
 	$(call timed,revision B equivalence,$(MAKE) NUM_CORES=4 equiv-revb)
+
+so-lane-signoff: so-lane-layout so-revb-lane
+	$(call timed,lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane.toml $(SIGNOFF_RECORD))
 
 so-revb-lane-signoff: so-revb-equiv
 	$(call timed,revision B lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane_revb.toml $(SIGNOFF_RECORD) --out build/signoff/lane-revb)
@@ -70,17 +74,23 @@ so-revb-lane-signoff: so-revb-equiv
 so-revb-views: so-revb-lane
 	$(call timed,revision B scan shift and lane views,$(MAKE) NUM_CORES=4 scan-sim-revb views-revb-lane)
 
+so-top-layout: so-lane-layout
+	$(call timed,top layout,$(MAKE) NUM_CORES=$(TOP_LAYOUT_CORES) final-top)
+
+so-top-signoff: so-top-layout so-lane-signoff so-revb-lane-signoff so-revb-views
+	$(call timed,top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top.toml $(SIGNOFF_RECORD))
+
 so-revb-top: so-top-layout so-revb-views
 	$(call timed,revision B top,$(MAKE) NUM_CORES=4 final-revb-top)
 
 so-revb-top-signoff: so-revb-top so-top-signoff
 	$(call timed,revision B top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top_revb.toml $(SIGNOFF_RECORD) --out build/signoff/top-revb)
 
-so-own: so-top-layout so-revb-top so-top-signoff
+so-own: so-revb-top-signoff
 	$(call timed,own checks,$(MAKE) NUM_CORES=4 own-checks)
 
-so-handoff: so-lane-signoff so-top-signoff
-	$(call timed,hand-off (revision A),$(MAKE) -j3 NUM_CORES=4 handoff)
+so-handoff: so-revb-top-signoff
+	$(call timed,hand-off (revision A),$(MAKE) -j2 NUM_CORES=4 handoff)
 
-so-handoff-revb: so-revb-lane-signoff so-revb-top-signoff so-handoff
-	$(call timed,hand-off (revision B),$(MAKE) -j3 NUM_CORES=4 handoff-revb)
+so-handoff-revb: so-revb-top-signoff so-handoff
+	$(call timed,hand-off (revision B),$(MAKE) -j2 NUM_CORES=4 handoff-revb)

@@ -18,8 +18,9 @@ Stage times
 
 .. include:: clean_run_times.rst
 
-"No end in the log" marks a stage that was still running when the table was
-made (the whole run, the top's layout and revision B's lane ECO).
+"No end in the log" marks a stage that had failed or was still running when
+the table was made: revision B's lane ECO failed (below); the top's sign-off
+and the whole run were running.
 
 What the run reproduced
 -----------------------
@@ -37,22 +38,44 @@ What the run reproduced
   51 min, and its ``--record`` wrote rows identical to the committed rows of
   ``ahm_lane`` in ``runs/signoff.csv``.
 
-Memory
-------
+- The top's layout (1 h 36 min here, beside the lane's sign-off and
+  revision B's lane ECO; its detailed routing took 57 min at 8 threads
+  against 46 min alone) wrote a final database, DEF and netlist
+  byte-identical to the signed-off top's. Its GDS differs from the
+  signed-off GDS file.
+
+Memory: the run failed
+----------------------
 
 Revision B's lane ECO waited for free memory and then routed beside the
 top's detailed routing: 29.0 GB and 9.5 GB, 38.9 to 40.3 GB in use on the
-machine at 13:11 to 13:13, the highest of the run so far.
+machine at 13:11 to 13:13. The top's layout then ended, its sign-off run
+started beside the ECO's router, and at 13:24 (46 GB in use) the kernel
+stopped the router::
+
+   Completing 90% with 321 violations.
+   Killed
+   make[2]: *** [mk/revb.mk:99: build/revb/ahm_lane/final/ahm_lane.odb] Error 1
+   make[1]: *** [mk/signoff.mk:62: so-revb-lane] Error 2
+
+``make`` let the top's sign-off run go on and started no other stage, so
+this run ends without revision B, the own checks or the hand-offs. The
+schedule of ``mk/signoff.mk`` was changed after it (commit following
+1afb093): revision B's lane ECO now follows the lane's layout directly,
+beside the top's early layout stages; the two lane sign-off runs follow it,
+side by side; each top sign-off run starts only when no other sign-off run
+or router is left; and the own checks and hand-offs follow the last top
+run. The new schedule has not been run.
 
 The whole run's length
 ----------------------
 
-The rest of the critical path is the top's layout (1 h 17 min from its
-floorplan to detailed routing on the sixth pass, alone), its sign-off and
-revision B's top sign-off, one after the other (1 h 56 min at ``-j 6`` for
+The rest of the critical path is the top's sign-off and revision B's top
+sign-off, one after the other (1 h 56 min at ``-j 6`` for
 revision B's top, this pass; each peaks at 35 to 37 GB, measured on revision
 B's run, so two cannot overlap in 48 GB), and revision B's hand-off. From
-the stages measured here, the whole run takes about seven hours on this
-machine, against the bound of about five. The top's two sign-off runs,
+the stages measured here, the whole run takes seven and a half to eight
+hours on this machine with the new schedule, against the bound of about
+five. The top's two sign-off runs,
 about four of those hours, are the cause: DRC takes 6,700 s of each at
 ``-j 6`` (558 windows), and their memory keeps them apart.

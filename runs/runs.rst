@@ -674,7 +674,7 @@ router's marker count; no sign-off DRC has been run yet.
    * - one ``make signoff`` from a clean checkout (:doc:`clean_run`)
      - aef9ce9, ``make signoff`` in a clean clone, ``build/`` linked to an empty folder
      - both
-     - running when recorded: synthesis 5 min, lane layout 1 h 33 min (byte-identical final DEF, netlist and views), lane sign-off SIGNOFF PASS in 51 min
+     - failed: the kernel stopped revision B's lane ECO router when the top's sign-off started beside it; synthesis 5 min, lane layout 1 h 33 min and top layout 1 h 36 min (final DEF, netlists and views byte-identical to the signed-off ones), lane sign-off SIGNOFF PASS in 51 min
      - 
      - 
      - 

@@ -98,18 +98,21 @@ nothing that sign-off checks is open at either revision):
 
 - One `make signoff` from a clean checkout has not been completed, and
   the bound of about five hours for it on this machine (15 cores, 48 GB)
-  is not met. `make signoff` now runs independent stages side by side at
-  the thread counts that built the signed-off databases (`mk/signoff.mk`)
-  and logs each stage's wall time. A run of it from a clean clone of
-  aef9ce9 (`build/` linked to an empty folder) started at 10:09 on
-  2026-12-27 and was still going when this was written
-  (`runs/clean_run.rst`): synthesis 5 min; the lane's layout 1 h 33 min,
-  with a final DEF, netlist and views byte-identical to the signed-off
-  lane's; the lane's sign-off SIGNOFF PASS in 51 min with the same recorded
-  figures. With the top's layout (1 h 17 min alone on the sixth pass) and
-  the two top sign-off runs one after the other (1 h 56 min at `-j 6`;
-  each peaks at 35 to 37 GB, so they cannot overlap in 48 GB), the whole
-  run takes about seven hours here; DRC is 6,700 s of each top run.
+  is not met. `make signoff` runs independent stages side by side at the
+  thread counts that built the signed-off databases (`mk/signoff.mk`) and
+  logs each stage's wall time. Its first run, from a clean clone of
+  aef9ce9 (`build/` linked to an empty folder, started 10:09 on
+  2026-12-27; `runs/clean_run.rst`), measured synthesis 5 min, the lane's
+  layout 1 h 33 min and the top's 1 h 36 min, with final DEF, netlists and
+  views byte-identical to the signed-off ones at both levels, and the
+  lane's sign-off SIGNOFF PASS in 51 min with the same recorded figures.
+  It then failed: the top's sign-off run started beside revision B's lane
+  ECO, and the kernel stopped the ECO's router for want of memory. The
+  schedule now keeps every router and sign-off run away from a top
+  sign-off run; it has not been run. With the two top sign-off runs one
+  after the other (1 h 56 min each at `-j 6`, peaks of 35 to 37 GB; DRC is
+  6,700 s of each), the whole run takes seven and a half to eight hours
+  here.
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
