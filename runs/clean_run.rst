@@ -60,8 +60,7 @@ stopped the router::
 
 ``make`` let the top's sign-off run go on and started no other stage, so
 this run ends without revision B, the own checks or the hand-offs. The
-schedule of ``mk/signoff.mk`` was changed after it (commit following
-1afb093): revision B's lane ECO now follows the lane's layout directly,
+schedule of ``mk/signoff.mk`` was changed after it (486bbaf): revision B's lane ECO now follows the lane's layout directly,
 beside the top's early layout stages; the two lane sign-off runs follow it,
 side by side; each top sign-off run starts only when no other sign-off run
 or router is left; and the own checks and hand-offs follow the last top
