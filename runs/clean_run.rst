@@ -3,9 +3,10 @@ One make signoff from a clean checkout
 
 ``make signoff`` was started at 10:09 on 2026-12-27 in a clean clone of
 aef9ce9, with ``build/`` linked to an empty folder, on this machine (15
-cores, 48 GB). The run was still going when this record was written; the
-table below is the stage log as it stood then, and the record is to be
-completed from the same log.
+cores, 48 GB). It failed at 13:24 (below); its top sign-off run, which
+``make`` had let go on, was stopped at 13:36, 22 minutes in, to start a
+second run with the new schedule. The table below is the first run's stage
+log.
 
 ``make signoff`` (``mk/signoff.mk``) runs the stages that do not depend on
 each other side by side, at the thread counts that built the signed-off
@@ -18,9 +19,9 @@ Stage times
 
 .. include:: clean_run_times.rst
 
-"No end in the log" marks a stage that had failed or was still running when
-the table was made: revision B's lane ECO failed (below); the top's sign-off
-and the whole run were running.
+"No end in the log" marks a stage that failed or was stopped: revision B's
+lane ECO failed (below), and the top's sign-off and the whole run were
+stopped.
 
 What the run reproduced
 -----------------------
@@ -64,7 +65,8 @@ schedule of ``mk/signoff.mk`` was changed after it (486bbaf): revision B's lane 
 beside the top's early layout stages; the two lane sign-off runs follow it,
 side by side; each top sign-off run starts only when no other sign-off run
 or router is left; and the own checks and hand-offs follow the last top
-run. The new schedule has not been run.
+run. A second run with it, from a clean clone of edf8fe5, was started at
+13:36; at the time of this record it was in its first stages.
 
 The whole run's length
 ----------------------
