@@ -66,7 +66,7 @@ beside the top's early layout stages; the two lane sign-off runs follow it,
 side by side; each top sign-off run starts only when no other sign-off run
 or router is left; and the own checks and hand-offs follow the last top
 run. A second run with it, from a clean clone of edf8fe5, was started at
-13:36; at the time of this record it was in its first stages.
+13:36 (below).
 
 The whole run's length
 ----------------------
@@ -80,3 +80,21 @@ hours on this machine with the new schedule, against the bound of about
 five. The top's two sign-off runs,
 about four of those hours, are the cause: DRC takes 6,700 s of each at
 ``-j 6`` (558 windows), and their memory keeps them apart.
+
+Second run, with the memory-safe schedule
+-----------------------------------------
+
+``make signoff`` in a clean clone of edf8fe5, ``build/`` linked to an empty
+folder, started at 13:36 on 2026-12-27. Its stage log at 15:58, while
+revision B's lane ECO and the top's layout ran side by side:
+
+.. include:: clean_run2_times.rst
+
+With nothing beside it, the lane's layout took 1 h 22 min (1 h 33 min in the
+first run, beside its top sign-off's start and a CI run). Revision B's lane
+ECO routed beside the top's early layout stages: its first routing session
+stopped at the pin without access that revision B's signed-off ECO met too
+(``DRT-1231`` at ``u_wgt2/read_data[28]_reg/D``), and the second session
+was routing at 15:58; the machine held 27 to 28 GB in use throughout, against
+46 GB when the first run failed. The run had not ended when this record was
+written, and the rest of its log is not recorded here.
