@@ -48,12 +48,20 @@ top_synth_inputs = $(wildcard rtl/common/*.sv rtl/top/*.sv) build/ahm_top/synth/
 synth-lane: build/ahm_lane/synth/1_synth.v build/ahm_lane/synth/1_synth.sdc
 synth-top: build/ahm_top/synth/1_synth.v build/ahm_top/synth/1_synth.sdc
 
+# A stamp is written through a file of the writing shell's own and replaced
+# only when its contents change, so that two makes that check the same stamp
+# side by side (the stages of make signoff) neither take each other's file
+# nor touch an unchanged stamp. $(1) prints the stamp.
+define stamp_write
+	@mkdir -p $(@D)
+	@tmp=$@.new.$$$$; { $(1); } > $$tmp || { rm -f $$tmp; exit 1; }; \
+	  if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
+endef
+
 # A stamp is rewritten only when the contents of its inputs change, so that a
 # fresh checkout or a touched file does not redo synthesis.
 define content_stamp
-	@mkdir -p $(@D)
-	@{ yosys -V; echo '$(DONT_USE_CELLS)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call stamp_write,yosys -V; echo '$(DONT_USE_CELLS)'; sha256sum $(1))
 endef
 
 FORCE:

@@ -14,9 +14,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 # Scripts enter a stage by a content stamp, so that a checkout that only
 # touches them does not redo the stage.
 build/stamps/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call stamp_write,sha256sum $<)
 
 stamp = $(patsubst %,build/stamps/%.sha256,$(1))
 

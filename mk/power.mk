@@ -28,9 +28,7 @@ idle-power: $(POWER_DIR)/ahm_lane.power $(POWER_DIR)/ahm_top.power $(power_scrip
 # The stamp changes with an input path or the contents of an input, so that a
 # database given by another path is never taken for the last one.
 $(POWER_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ echo '$(power_inputs) $(POWER_PERIOD_NS)'; sha256sum $(power_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call stamp_write,echo '$(power_inputs) $(POWER_PERIOD_NS)'; sha256sum $(power_inputs))
 
 FORCE:
 

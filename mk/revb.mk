@@ -13,9 +13,7 @@ revb-rtl: $(REVB_DIR)/rtl.stamp
 # the patch or of revision A's RTL, so that another patch is never taken for
 # this one.
 $(REVB_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(REVB_PATCH) $(revision_a_rtl) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call stamp_write,sha256sum $(REVB_PATCH) $(revision_a_rtl))
 
 $(REVB_DIR)/rtl.stamp: $(REVB_DIR)/inputs.sha256
 	@rm -rf $(REVB_DIR)/rtl $@
