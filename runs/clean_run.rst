@@ -65,8 +65,8 @@ schedule of ``mk/signoff.mk`` was changed after it (486bbaf): revision B's lane 
 beside the top's early layout stages; the two lane sign-off runs follow it,
 side by side; each top sign-off run starts only when no other sign-off run
 or router is left; and the own checks and hand-offs follow the last top
-run. A second run with it, from a clean clone of edf8fe5, was started at
-13:36 (below).
+run. A second run with it, from a clean clone of edf8fe5, failed on
+another cause (below).
 
 The whole run's length
 ----------------------
@@ -85,16 +85,25 @@ Second run, with the memory-safe schedule
 -----------------------------------------
 
 ``make signoff`` in a clean clone of edf8fe5, ``build/`` linked to an empty
-folder, started at 13:36 on 2026-12-27. Its stage log at 15:58, while
-revision B's lane ECO and the top's layout ran side by side:
+folder, started at 13:36 on 2026-12-27. Its stage log:
 
 .. include:: clean_run2_times.rst
 
 With nothing beside it, the lane's layout took 1 h 22 min (1 h 33 min in the
-first run, beside its top sign-off's start and a CI run). Revision B's lane
-ECO routed beside the top's early layout stages: its first routing session
-stopped at the pin without access that revision B's signed-off ECO met too
-(``DRT-1231`` at ``u_wgt2/read_data[28]_reg/D``), and the second session
-was routing at 15:58; the machine held 27 to 28 GB in use throughout, against
-46 GB when the first run failed. The run had not ended when this record was
-written, and the rest of its log is not recorded here.
+first run, beside a CI run). The run then failed as its two next stages
+started side by side: both sub-makes checked the lane's synthesis stamp at
+once, and one took the other's new file::
+
+   mv: cannot stat 'build/ahm_lane/synth/inputs.sha256.new': No such file or directory
+   make[2]: *** [Makefile:62: build/ahm_lane/synth/inputs.sha256] Error 1
+   make[1]: *** [mk/signoff.mk:78: so-top-layout] Error 2
+
+so the top's layout never started. Revision B's lane ECO, which ``make``
+let go on, routed beside nothing else at 27 to 28 GB; its first routing
+session stopped at the pin without access that revision B's signed-off ECO
+met too (``DRT-1231`` at ``u_wgt2/read_data[28]_reg/D``), and its second
+session was stopped at 15:58 with the run. Every stamp is now written
+through a file of the writing shell's own and replaced only on a change
+(a6d980a); three makes checking one stamp at once, five times over, and two
+on a changed input left one correct stamp and no stray file. Neither the
+fix nor the schedule has been run in a whole ``make signoff``.

@@ -684,7 +684,7 @@ router's marker count; no sign-off DRC has been run yet.
    * - second ``make signoff`` from a clean checkout, memory-safe schedule (:doc:`clean_run`)
      - edf8fe5, ``make signoff`` in a clean clone, ``build/`` linked to an empty folder
      - both
-     - running when recorded: synthesis 7 min, lane layout 1 h 22 min, revision B's lane ECO and the top's layout side by side at 28 GB
+     - failed: two stages checked the lane's synthesis stamp at once (``mv: cannot stat``), so the top's layout never started; synthesis 7 min, lane layout 1 h 22 min
      - 
      - 
      - 

@@ -109,10 +109,10 @@ nothing that sign-off checks is open at either revision):
   It then failed: the top's sign-off run started beside revision B's lane
   ECO, and the kernel stopped the ECO's router for want of memory. The
   schedule now keeps every router and sign-off run away from a top
-  sign-off run; a second run with it, from a clean clone of edf8fe5,
-  started at 13:36 and, at 15:58, had laid out the lane in 1 h 22 min and
-  was routing revision B's lane ECO beside the top's layout at 28 GB; it
-  had not ended when this was written. With the two top sign-off runs one
+  sign-off run. A second run with it, from a clean clone of edf8fe5, laid
+  out the lane in 1 h 22 min and then failed when two stages checked the
+  same stamp at once; stamps are now written safely side by side
+  (a6d980a), which no whole run has yet exercised. With the two top sign-off runs one
   after the other (1 h 56 min each at `-j 6`, peaks of 35 to 37 GB; DRC is
   6,700 s of each), the whole run takes seven and a half to eight hours
   here.
