@@ -1,6 +1,79 @@
 One make signoff from a clean checkout
 ======================================
 
+``make signoff`` (``mk/signoff.mk``) runs the stages that do not depend on
+each other side by side, at the thread counts that built the signed-off
+databases (lane layout 10, top layout 8, revision B's lane ECO 6), with the
+top's two sign-off runs one after the other (``-j 6`` each) and each level's
+run with ``--record``. Three runs were made from clean clones; the first two
+failed (sections below) and the third gave SIGNOFF PASS at every level of
+both revisions.
+
+Third run: every sign-off passes
+--------------------------------
+
+``make signoff`` was started at 16:44 on 2026-12-27 in a clean clone of
+aca75f0, with ``build/`` linked to an empty folder under ``/var/cache``, on
+this machine (15 cores, 48 GB), with no other job beside it. Its stage log
+(the table is regenerated from the log when the run ends; a stage without an
+end was still running when it was made):
+
+.. include:: clean_run3_times.rst
+
+The four sign-off runs, each with ``--record``, ended with these lines of
+the run's log:
+
+::
+
+   SIGNOFF PASS ahm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ahm_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ahm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ahm_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Each ``--record`` rewrote ``runs/signoff.csv`` in the clone, and ``git
+status`` in the clone shows no change to it afterwards: every figure that
+this run recorded equals the committed row. Among them: revision A's lane
+setup +12.0 ps at SS and hold +1.6 ps at FF, revision B's lane +12.3 ps and
++2.0 ps, and both revisions' top +9.4 ps and +3.1 ps; top mutants 27 of 30
+(revision A) and 26 of 30 (revision B). Revision B's frozen check: 25 of 25
+items. DRC took 4,979 s of revision A's top run and 5,016 s of revision B's.
+
+What the run rebuilt, compared by ``cmp`` with the databases that were
+signed off stage by stage:
+
+- the lane's final DEF and netlist: byte-identical;
+- the top's final database, DEF and netlist: byte-identical;
+- revision B's lane (the ECO): final DEF and netlist byte-identical; its
+  final database differs from the signed-off one in some bytes, as the
+  lane's did in the first run.
+
+Memory, sampled once a minute: at most 40.6 GB in use (18:33, revision B's
+lane ECO routing beside the top's detailed routing), 35.2 GB in revision A's
+top sign-off run (19:36) and 28.8 GB in revision B's (20:49). Nothing was
+stopped.
+
+The four sign-off runs had ended 5 h 25 min after the start. The own checks
+and the two hand-offs follow them; their end and the whole run's wall time
+are not in this record yet. Against the bound of about five hours, the two
+top sign-off runs, one after the other on the critical path, take 2 h 47 min
+of it. In revision B's top run at 24718b1, the DRC cut the die into its 558
+windows in 9 min and then ran one KLayout process a window, one core each,
+within the run's ``-j``; at ``-j 6`` the windows took 88 min, most of it with
+the other checks ended. Each top run has the machine to itself, so a larger
+``-j`` for the two top runs is the next change to try; the first half hour
+of a top run holds 35 to 37 GB, against which a larger ``-j`` has to be
+measured first. It was not tried in this run, which ran the scripts of
+aca75f0 as they are.
+
+The stages that ran in all three runs gave the same results in different
+times: the lane's layout took 1 h 33 min, 1 h 22 min and 1 h 01 min, and the
+top's layout 1 h 36 min in the first run against 58 min here. The first run
+shared the machine with a CI run during the lane's layout; the cause of the
+rest of the spread was not looked into.
+
+First run
+---------
+
 ``make signoff`` was started at 10:09 on 2026-12-27 in a clean clone of
 aef9ce9, with ``build/`` linked to an empty folder, on this machine (15
 cores, 48 GB). It failed at 13:24 (below); its top sign-off run, which
@@ -8,14 +81,8 @@ cores, 48 GB). It failed at 13:24 (below); its top sign-off run, which
 second run with the new schedule. The table below is the first run's stage
 log.
 
-``make signoff`` (``mk/signoff.mk``) runs the stages that do not depend on
-each other side by side, at the thread counts that built the signed-off
-databases (lane layout 10, top layout 8, revision B's lane ECO 6), with the
-top's two sign-off runs one after the other (``-j 6`` each) and each level's
-run with ``--record``.
-
 Stage times
------------
+~~~~~~~~~~~
 
 .. include:: clean_run_times.rst
 
@@ -24,7 +91,7 @@ lane ECO failed (below), and the top's sign-off and the whole run were
 stopped.
 
 What the run reproduced
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - Synthesis: the netlists differ from the signed-off build only in their
   ``src`` attributes, which name the clone's path.
@@ -46,7 +113,7 @@ What the run reproduced
   signed-off GDS file.
 
 Memory: the run failed
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Revision B's lane ECO waited for free memory and then routed beside the
 top's detailed routing: 29.0 GB and 9.5 GB, 38.9 to 40.3 GB in use on the
@@ -68,8 +135,8 @@ or router is left; and the own checks and hand-offs follow the last top
 run. A second run with it, from a clean clone of edf8fe5, failed on
 another cause (below).
 
-The whole run's length
-----------------------
+The whole run's length, as estimated then
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rest of the critical path is the top's sign-off and revision B's top
 sign-off, one after the other (1 h 56 min at ``-j 6`` for
@@ -80,6 +147,8 @@ hours on this machine with the new schedule, against the bound of about
 five. The top's two sign-off runs,
 about four of those hours, are the cause: DRC takes 6,700 s of each at
 ``-j 6`` (558 windows), and their memory keeps them apart.
+The third run (above) took 1 h 23 min and 1 h 24 min for the two top
+sign-off runs, and ended its last sign-off run 5 h 25 min after its start.
 
 Second run, with the memory-safe schedule
 -----------------------------------------

@@ -27,9 +27,12 @@ pass (`signoff run signoff/ahm_top.toml -j 4 --record`, scripts of
 063990c (`signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
 build/signoff/lane-revb`) and revision B's top at 24718b1 (`signoff run
 signoff/ahm_top_revb.toml -j 6 --record --out build/signoff/top-revb`,
-`runs/revision_b_top.rst`). These are four runs on databases built stage by
-stage, not one `make signoff` from a clean checkout: that run has not yet
-been completed (open items below), and the release waits for it.
+`runs/revision_b_top.rst`). These four runs were on databases built stage
+by stage. One `make signoff` from a clean clone of aca75f0 then rebuilt
+every level and gave SIGNOFF PASS at all four, with the same recorded
+figures (`runs/clean_run.rst`); its own checks and hand-offs had not ended
+when this README was written (open items below), and the release waits for
+them.
 Flat figures come from `make flat-timing` on this pass (8d9505f). Layout
 figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty; SRAM arcs are estimates from the kit's typical-only views, and
@@ -84,7 +87,7 @@ resized or moved and 0 nets rerouted, and its mutants are 26 of 30 and
 | static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 1.00% VDD (7.0 mV), 0.91% VSS | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
 | revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
 | revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions (four whole runs, not one `make signoff`); revision B's top: 30 checks, setup +9.4 ps, hold +3.1 ps, frozen 0 cells changed against revision A's top | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs with `--record` of the sixth pass (8d9505f) and of revision B at 24718b1 (`runs/revision_b_top.rst`) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions, stage by stage and again in one `make signoff` from a clean clone of aca75f0 with the same recorded figures; revision B's top: 30 checks, setup +9.4 ps, hold +3.1 ps, frozen 0 cells changed against revision A's top | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs with `--record` of the sixth pass (8d9505f) and of revision B at 24718b1 (`runs/revision_b_top.rst`); `make signoff` at aca75f0 (`runs/clean_run.rst`) |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -96,26 +99,21 @@ report, a review or a failing test.
 Open items, each in `signoff/pending` or below (the pending list is empty:
 nothing that sign-off checks is open at either revision):
 
-- One `make signoff` from a clean checkout has not been completed, and
-  the bound of about five hours for it on this machine (15 cores, 48 GB)
-  is not met. `make signoff` runs independent stages side by side at the
-  thread counts that built the signed-off databases (`mk/signoff.mk`) and
-  logs each stage's wall time. Its first run, from a clean clone of
-  aef9ce9 (`build/` linked to an empty folder, started 10:09 on
-  2026-12-27; `runs/clean_run.rst`), measured synthesis 5 min, the lane's
-  layout 1 h 33 min and the top's 1 h 36 min, with final DEF, netlists and
-  views byte-identical to the signed-off ones at both levels, and the
-  lane's sign-off SIGNOFF PASS in 51 min with the same recorded figures.
-  It then failed: the top's sign-off run started beside revision B's lane
-  ECO, and the kernel stopped the ECO's router for want of memory. The
-  schedule now keeps every router and sign-off run away from a top
-  sign-off run. A second run with it, from a clean clone of edf8fe5, laid
-  out the lane in 1 h 22 min and then failed when two stages checked the
-  same stamp at once; stamps are now written safely side by side
-  (a6d980a), which no whole run has yet exercised. With the two top sign-off runs one
-  after the other (1 h 56 min each at `-j 6`, peaks of 35 to 37 GB; DRC is
-  6,700 s of each), the whole run takes seven and a half to eight hours
-  here.
+- One `make signoff` from a clean checkout: the third run, from a clean
+  clone of aca75f0 (`build/` linked to an empty folder, started 16:44 on
+  2026-12-27; `runs/clean_run.rst`), gave SIGNOFF PASS at both levels of
+  both revisions (28, 29, 29 and 30 checks), with every `--record` figure
+  equal to the committed row and the final DEF and netlists byte-identical
+  to the signed-off ones. Its last sign-off run ended 5 h 25 min after the
+  start (synthesis 4 min, lane layout 1 h 01 min, top layout 58 min, lane
+  sign-off runs 31 and 28 min, the two top sign-off runs 1 h 23 min and
+  1 h 24 min); its own checks and hand-offs were still running when this
+  was written, so the whole run's wall time and the own checks' results of
+  that run are not recorded, and the bound of about five hours is not met
+  by the sign-off runs alone. The two earlier runs failed: the first on
+  memory (the kernel stopped revision B's lane ECO router beside a top
+  sign-off run), the second on a race between two stages writing one stamp;
+  both causes were fixed before the third run (486bbaf, a6d980a).
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
@@ -144,8 +142,9 @@ nothing that sign-off checks is open at either revision):
   the ECO script, the patch, the proof's log, the ECO's count and both
   sign-off reports) were run in full (each level: GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF, the routed database, SDC as written and by
-  mode). Release 1.0 is not made: its figures must come from one clean
-  `make signoff` at the release commit.
+  mode); the run of aca75f0 builds both again. Release 1.0 is not made:
+  its figures must come from one whole clean `make signoff`, own checks and
+  hand-offs included, whose end is not yet recorded.
 
 ## Building and testing
 
