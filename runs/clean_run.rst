@@ -14,9 +14,8 @@ Third run: every sign-off passes
 
 ``make signoff`` was started at 16:44 on 2026-12-27 in a clean clone of
 aca75f0, with ``build/`` linked to an empty folder under ``/var/cache``, on
-this machine (15 cores, 48 GB), with no other job beside it. Its stage log
-(the table is regenerated from the log when the run ends; a stage without an
-end was still running when it was made):
+this machine (15 cores, 48 GB), with no other job beside it, and ended with
+every stage done at 22:59, 6 h 14 min after its start. Its stage log:
 
 .. include:: clean_run3_times.rst
 
@@ -52,9 +51,35 @@ lane ECO routing beside the top's detailed routing), 35.2 GB in revision A's
 top sign-off run (19:36) and 28.8 GB in revision B's (20:49). Nothing was
 stopped.
 
-The four sign-off runs had ended 5 h 25 min after the start. The own checks
-and the two hand-offs follow them; their end and the whole run's wall time
-are not in this record yet. Against the bound of about five hours, the two
+The four sign-off runs had ended 5 h 25 min after the start. Then the own
+checks (``make own-checks``, 49 min) all passed, with these lines of the
+log:
+
+::
+
+   scan shift: PASS, 2 chains, 9114 shifts each        (lane)
+   scan shift: PASS, 18 chains, 15182 shifts each      (top, with the lane's netlist)
+   scan shift: PASS, 2 chains, 9124 shifts each        (revision B's lane, in its stage)
+   xprop: PASS, control outputs known at 3290 clk and 335 pclk edges after reset
+   sram check: PASS
+   slvt share: 0.82% of cells, limit 28%               (lane)
+   slvt share: 0.28% of cells, limit 28%               (top)
+   utilisation: 52.3% / 56.1% of the free rows (lane, placed / final); 12.1% / 13.5% (top)
+   idle standard-cell power 4.355 mW, workload 225.263 mW, ratio 1.93% (limit 15%)   (revision A)
+   idle standard-cell power 4.430 mW, workload 225.371 mW, ratio 1.97% (limit 15%)   (revision B)
+
+(the parenthesised words are added here; the utilisation line joins four
+lines of the log). ``make flat-timing`` wrote its four reports (SS and FF,
+``func`` and ``shift``) byte-identical to those of the sixth pass: setup
++10.6 ps, hold +17.7 ps at SS and +1.6 ps at FF, skew 98.1 ps at SS and
+100.0 ps at FF. Revision B's ECO count (``eco cells: PASS, 66 added and
+moved of at most 150``) and its proof (``equiv-revb: PASS``) ran in their
+stages. The two hand-offs (3 min and 2 min) wrote, for each revision and
+level, the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, routed
+database and SDC as written and by mode, and for revision B the ECO script,
+patch, proof log and both sign-off reports.
+
+The whole run took 6 h 14 min against the bound of about five hours. The two
 top sign-off runs, one after the other on the critical path, take 2 h 47 min
 of it. In revision B's top run at 24718b1, the DRC cut the die into its 558
 windows in 9 min and then ran one KLayout process a window, one core each,

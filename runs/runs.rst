@@ -694,7 +694,7 @@ router's marker count; no sign-off DRC has been run yet.
    * - third ``make signoff`` from a clean checkout (:doc:`clean_run`)
      - aca75f0, ``make signoff`` in a clean clone, ``build/`` linked to an empty folder
      - both
-     - SIGNOFF PASS at both levels of both revisions (28, 29, 29 and 30 checks), every ``--record`` row equal to the committed one, final DEF and netlists byte-identical to the signed-off ones; last sign-off run ended 5 h 25 min after the start (top runs 1 h 23 min and 1 h 24 min); own checks and hand-offs not yet recorded
+     - SIGNOFF PASS at both levels of both revisions (28, 29, 29 and 30 checks), every ``--record`` row equal to the committed one, final DEF and netlists byte-identical to the signed-off ones; whole run 6 h 14 min (top sign-off runs 1 h 23 min and 1 h 24 min), own checks all pass, both hand-offs built; the release run
      - +9.4
      - 0.0
      - +3.1

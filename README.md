@@ -16,78 +16,72 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status
+## Status: Release 1.0
 
-Both revisions are signed off at both levels, each level by a whole
-`signoff run` with `--record` (figures in `runs/signoff.csv`): revision A's
-lane on the databases built at 92db9bf (`signoff run signoff/ahm_lane.toml
--j 4 --record`), revision A's top on the databases of the top's sixth layout
-pass (`signoff run signoff/ahm_top.toml -j 4 --record`, scripts of
-8d9505f), revision B's lane at af56f63 on the ECO built by `make eco-revb` at
-063990c (`signoff run signoff/ahm_lane_revb.toml -j 4 --record --out
-build/signoff/lane-revb`) and revision B's top at 24718b1 (`signoff run
-signoff/ahm_top_revb.toml -j 6 --record --out build/signoff/top-revb`,
-`runs/revision_b_top.rst`). These four runs were on databases built stage
-by stage. One `make signoff` from a clean clone of aca75f0 then rebuilt
-every level and gave SIGNOFF PASS at all four, with the same recorded
-figures (`runs/clean_run.rst`); its own checks and hand-offs had not ended
-when this README was written (open items below), and the release waits for
-them.
-Flat figures come from `make flat-timing` on this pass (8d9505f). Layout
-figures are at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty; SRAM arcs are estimates from the kit's typical-only views, and
-the top is timed with the lane's Liberty views.
+Release 1.0 is this commit. Every figure in the table below comes from one
+`make signoff` in a clean clone of aca75f0, with `build/` linked to an empty
+folder, on this machine (15 cores, 48 GB), started 16:44 on 2026-12-27 and
+ended, every stage done, 6 h 14 min later (`runs/clean_run.rst`, stage
+times in `runs/clean_run3_times.rst`). This commit differs from aca75f0 only
+in this README and in records under `runs/` that no stage reads; the run's
+`--record` left `runs/signoff.csv` unchanged. The run rebuilt every level of
+both revisions from the committed files and gave SIGNOFF PASS at all four
+(`ahm_lane` 28 checks, `ahm_lane_revb` 29, `ahm_top` 29, `ahm_top_revb`
+30), with final DEF and netlists byte-identical to those that had been
+signed off stage by stage (lane at 92db9bf, top on its sixth pass at
+8d9505f, revision B's lane at af56f63 and top at 24718b1). Its own checks
+all passed and both hand-offs were built. Layout figures are at SS (0.63 V,
+100 C) with 5% derates and 30 ps setup uncertainty; SRAM arcs are estimates
+from the kit's typical-only views, and the top is timed with the lane's
+Liberty views. `signoff run --release` was not run (it cannot take
+`--record`, and it leaves the extra benches out of the mutant runs).
 
-Lane: every check passes at both revisions. Setup +12.0 ps at SS, hold
-+1.6 ps at FF, 98,526 placed cells, clock skew 48.9 ps
-(`runs/lane_fifth_pass.rst`). Revision B adds 66 cells and removes 2 (none
-moved, bound 150), routes with 0 violations and signs off with setup
-+12.3 ps and hold +2.0 ps; `make equiv-revb` proves its routed netlist equal
-to revision B's RTL and fails on a one-gate mutant (`runs/revision_b_eco.rst`).
+Lane: setup +12.0 ps at SS, hold +1.6 ps at FF, 98,526 placed cells, clock
+skew 48.9 ps (`runs/lane_fifth_pass.rst`). Revision B adds 66 cells and
+removes 2 (none moved, bound 150), routes with 0 violations and signs off
+with setup +12.3 ps and hold +2.0 ps; `make equiv-revb` proves its routed
+netlist equal to revision B's RTL, and fails on a one-gate mutant
+(`make equiv-revb-mutant` at 063990c, not part of `make signoff`;
+`runs/revision_b_eco.rst`).
 
-Top (`runs/top_sixth_pass.rst`): the lane's Liberty views gave each output
-only its latest clock-to-output arc, so the top's hold repair and sign-off
-read the lanes' outputs up to 216 ps late at FF, and flat timing alone saw
-hold at -26.8 ps. The views now carry the earliest arc beside it, the top was
-laid out again from its floorplan on them, and the ECO stage mends the last
-hold miss (a scan input, -5.4 ps at FF) by a threshold swap that changes no
-wire. Sign-off: setup +9.4 ps at SS, hold +3.1 ps at FF; flat timing: setup
-+10.6 ps, hold +17.7 ps at SS and +1.6 ps at FF, skew 98.1 ps at SS and
-100.0 ps at FF (limit 100 ps).
+Top (`runs/top_sixth_pass.rst`): the lane's Liberty views carry the earliest
+clock-to-output arc beside the latest, the top was laid out on them, and the
+ECO stage mends the last hold miss (a scan input, -5.4 ps at FF) by a
+threshold swap that changes no wire. Sign-off: setup +9.4 ps at SS, hold
++3.1 ps at FF; flat timing: setup +10.6 ps, hold +17.7 ps at SS and +1.6 ps
+at FF, skew 98.1 ps at SS and 100.0 ps at FF (limit 100 ps).
 
-Revision B's top (`runs/revision_b_top.rst`): the top's ECO and final
-stages, run on revision A's final top with revision B's lane views, change
-nothing, and write revision A's database byte for byte; its whole run gives
-SIGNOFF PASS with revision A's timing (setup +9.4 ps, hold +3.1 ps), the
-frozen check against revision A's final DEF finds 0 cells added, removed,
-resized or moved and 0 nets rerouted, and its mutants are 26 of 30 and
-18 of 20 in control.
+Revision B's top (`runs/revision_b_top.rst`) is revision A's top database
+with revision B's lane views: the top's ECO and final stages change nothing,
+the frozen check against revision A's final DEF finds 0 cells added,
+removed, resized or moved and 0 nets rerouted, and its timing is revision
+A's.
 
-| target | required | measured | run |
+| target | required | measured (revision A; revision B where it differs) | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s | bench `workload`, lane whole run at 92db9bf |
-| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | bench `workload`, as above |
-| testbench | every run passes | lane 15 of 15 items, top 16 of 16 | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
-| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
-| coverage | 90% of lines and branches | lane 100% / 99.6%; top 100% / 99.8% (427 of 428 branches) | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20; top 27 of 30, control 18 of 20 | lane whole run at 92db9bf; top whole run of the sixth pass (`--record`, 8d9505f) |
-| clock | 983.04 MHz (1017.25 ps) at SS | lane: setup +12.0 ps, hold +1.6 ps; top: setup +9.4 ps, hold +3.1 ps at FF | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
-| flat timing | (own check) | setup +10.6 ps at SS; hold +17.7 ps at SS and +1.6 ps at FF in both modes | `make flat-timing` at 8d9505f |
-| insertion delay | at most 595 ps | flat 478.9 to 577.0 ps at SS, 290.9 to 390.9 ps at FF | `make flat-timing` at 8d9505f |
-| skew | at most 100 ps | flat 98.1 ps at SS, 100.0 ps at FF; lane alone 48.9 ps; top port skew 34.4 ps at SS (bar 50.9 ps) | `make flat-timing` at 8d9505f; lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
-| clock slew | at most 60 ps at TT (sign-off) | lane passes; top 52.1 ps | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
-| lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers | lane whole run at 92db9bf |
-| lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells, 60.0% of the core | lane whole run at 92db9bf |
-| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 29,182 placed cells | top whole run of the sixth pass (`--record`, 8d9505f); `make util-top` at 8d9505f |
-| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at both levels | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
-| SLVT share | at most 28% of cells | lane 0.82%, top 0.28% | `make slvt-lane` at 5c7fffb, `make slvt-top` at 8d9505f |
-| scan chains | two a lane, 18 at the top | all 18 chains of the top with the lane's netlist shift clean (15,182 shifts each); revision B's lane 2 chains, 9,124 shifts each | `make scan-sim-top` at 8d9505f; `make scan-sim-revb` at af56f63 |
-| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.5% final | `make util-lane` at 5c7fffb, `make util-top` at 8d9505f |
-| idle power | at most 15% of full load | revision A 1.93% (4.355 against 225.263 mW standard-cell power); revision B 1.97% (4.430 against 225.371 mW) | `make -j2 NUM_CORES=4 idle-power` and `idle-power-revb` at 8d9505f on the sixth pass; `runs/idle_power.rst` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.55% (3.86 mV); top 1.00% VDD (7.0 mV), 0.91% VSS | lane whole run; top whole run of the sixth pass (`--record`, 8d9505f) |
-| revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; setup +12.3 ps, hold +2.0 ps; proof passes on the routed netlist and fails on a netlist with one gate of the cone changed | `make eco-revb` at 063990c, `make equiv-revb` and `make equiv-revb-mutant` at 063990c, revision B's lane run with `--record` at af56f63 (`runs/revision_b_eco.rst`) |
-| revision B on RTL | bench, coverage and mutants as revision A | lane 12 of 12 runs, 100% / 99.6%, 29 of 30 and 19 of 20; top 12 of 12, 100% / 99.8%, 26 of 30 and 18 of 20 | `make test-revb-lane` at 1d2dc7c, `make test-revb-top` at 5a31f39 |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions, stage by stage and again in one `make signoff` from a clean clone of aca75f0 with the same recorded figures; revision B's top: 30 checks, setup +9.4 ps, hold +3.1 ps, frozen 0 cells changed against revision A's top | lane whole runs with `--record` at 92db9bf and af56f63; top whole runs with `--record` of the sixth pass (8d9505f) and of revision B at 24718b1 (`runs/revision_b_top.rst`); `make signoff` at aca75f0 (`runs/clean_run.rst`) |
+| throughput | 28.3 M snapshots/s | 28.391 M snapshots/s at both levels and revisions | bench `workload` in the four sign-off runs of `make signoff` at aca75f0 |
+| turnaround | at most 21 cycles | 21 (277 cycles a snapshot in both phases) | top sign-off runs of `make signoff` at aca75f0 |
+| testbench | every run passes | lane 15 of 15 items, top 16 of 16, both revisions | sign-off runs of `make signoff` at aca75f0 |
+| gate-level runs | every run from three random starts and from all ones | 24 of 24 at each level, both revisions | sign-off runs of `make signoff` at aca75f0 |
+| coverage | 90% of lines and branches | lane 100% / 99.6% (both); top 100% / 99.8% (427 of 428 branches; B 429 of 430) | sign-off runs of `make signoff` at aca75f0 |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 of 30, control 19 of 20 (both); top 27 of 30, control 18 of 20 (B 26 of 30, 18 of 20) | sign-off runs of `make signoff` at aca75f0 |
+| clock | 983.04 MHz (1017.25 ps) at SS | lane setup +12.0 ps, hold +1.6 ps at FF (B +12.3, +2.0); top setup +9.4 ps, hold +3.1 ps (both) | sign-off runs of `make signoff` at aca75f0 |
+| flat timing | (own check) | setup +10.6 ps at SS; hold +17.7 ps at SS and +1.6 ps at FF in both modes | `make flat-timing` in `make signoff` at aca75f0 |
+| insertion delay | at most 595 ps | flat 478.9 to 577.0 ps at SS, 290.9 to 390.9 ps at FF | `make flat-timing` in `make signoff` at aca75f0 |
+| skew | at most 100 ps | flat 98.1 ps at SS, 100.0 ps at FF; lane alone 48.9 ps (B 49.4); top port skew 34.4 ps at SS (bar 50.9 ps) | `make flat-timing` and sign-off runs of `make signoff` at aca75f0 |
+| clock slew | at most 60 ps at TT (sign-off) | lane 45.9 ps, top 52.1 ps | sign-off runs of `make signoff` at aca75f0 |
+| lane size | bar 81,000 logic cells | 79,987 logic cells, 8,826 registers (B 80,447, 8,831) | lane sign-off runs of `make signoff` at aca75f0 |
+| lane outline | 193.104 x 146.070 um | 193.104 x 146.070 um; 98,526 placed cells (B 98,590), 60.0% of the core | lane sign-off runs of `make signoff` at aca75f0 |
+| top outline | 816.048 x 331.020 um | 816.048 x 331.020 um; 29,182 placed cells | top sign-off runs and `make util-top` in `make signoff` at aca75f0 |
+| routing | no overflow, no violation | 0 overflow and 0 router markers at both levels; sign-off DRC and LVS pass at every level | global-route logs of the layouts and sign-off runs of `make signoff` at aca75f0 |
+| SLVT share | at most 28% of cells | lane 0.82%, top 0.28% | `make slvt-lane slvt-top` in `make signoff` at aca75f0 |
+| scan chains | two a lane, 18 at the top | lane 2 chains, 9,114 shifts each (B 9,124); all 18 chains of the top with the lane's netlist, 15,182 shifts each | `make scan-sim-lane scan-sim-top scan-sim-revb` in `make signoff` at aca75f0 |
+| utilisation | (own check) | lane 52.3% of the free rows placed, 56.1% final; top 12.1% placed, 13.5% final | `make util-lane util-top` in `make signoff` at aca75f0 |
+| idle power | at most 15% of full load | A 1.93% (4.355 against 225.263 mW standard-cell power); B 1.97% (4.430 against 225.371 mW) | `make idle-power idle-power-revb` in `make signoff` at aca75f0; `runs/idle_power.rst` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.55% VDD (3.86 mV), 0.54% VSS; top 1.00% VDD (7.0 mV), 0.91% VSS (both) | sign-off runs of `make signoff` at aca75f0 |
+| revision B ECO | at most 150 lane cells added or moved | 66 added, 2 removed, 0 moved; routed with 0 violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` and the revision B lane sign-off run in `make signoff` at aca75f0; the proof's failure on a one-gate mutant: `make equiv-revb-mutant` at 063990c |
+| revision B on RTL | bench, coverage and mutants as revision A | lane 15 of 15 items, 100% / 99.6%, 29 of 30 and 19 of 20; top 16 of 16, 100% / 99.8%, 26 of 30 and 18 of 20 | revision B's sign-off runs of `make signoff` at aca75f0 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions in one run | `make signoff` at aca75f0 (`runs/clean_run.rst`) |
 
 RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
@@ -99,21 +93,20 @@ report, a review or a failing test.
 Open items, each in `signoff/pending` or below (the pending list is empty:
 nothing that sign-off checks is open at either revision):
 
-- One `make signoff` from a clean checkout: the third run, from a clean
-  clone of aca75f0 (`build/` linked to an empty folder, started 16:44 on
-  2026-12-27; `runs/clean_run.rst`), gave SIGNOFF PASS at both levels of
-  both revisions (28, 29, 29 and 30 checks), with every `--record` figure
-  equal to the committed row and the final DEF and netlists byte-identical
-  to the signed-off ones. Its last sign-off run ended 5 h 25 min after the
-  start (synthesis 4 min, lane layout 1 h 01 min, top layout 58 min, lane
-  sign-off runs 31 and 28 min, the two top sign-off runs 1 h 23 min and
-  1 h 24 min); its own checks and hand-offs were still running when this
-  was written, so the whole run's wall time and the own checks' results of
-  that run are not recorded, and the bound of about five hours is not met
-  by the sign-off runs alone. The two earlier runs failed: the first on
-  memory (the kernel stopped revision B's lane ECO router beside a top
-  sign-off run), the second on a race between two stages writing one stamp;
-  both causes were fixed before the third run (486bbaf, a6d980a).
+- The bound of about five hours for one `make signoff` on this machine (15
+  cores, 48 GB) is not met: the release run took 6 h 14 min (synthesis
+  4 min, lane layout 1 h 01 min, top layout 58 min beside revision B's lane
+  ECO, lane sign-off runs 31 and 28 min, the two top sign-off runs 1 h 23 min
+  and 1 h 24 min one after the other, own checks 49 min). Tried: stages side
+  by side at pinned thread counts, the top runs at `-j 6` instead of `-j 4`
+  (2 h 41 min to 1 h 56 min for one top run, measured then), and a schedule
+  that keeps the memory peaks apart (the two earlier clean runs failed, one
+  on memory and one on a stamp race, both fixed: 486bbaf, a6d980a). The top
+  runs are the critical path: each holds 35 to 37 GB in its first half hour,
+  so they cannot overlap, and the DRC runs one KLayout process a window
+  (558 windows) within `-j`. The next change to try is a larger `-j` for the
+  two top runs, which have the machine to themselves, measured first
+  against that memory (`runs/clean_run.rst`).
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
@@ -122,7 +115,8 @@ nothing that sign-off checks is open at either revision):
   parasitics (the renaming that fixes this is set only for the top, so
   that the lane's signed-off databases stand); its result was signed off on
   the final extraction, which renames them.
-- `make check-floorplan-top` fails its spine item: 3,915 of the top's cells
+- `make check-floorplan-top` fails its spine item (on the sixth pass's top,
+  which the release run rebuilt byte for byte): 3,915 of the top's cells
   stand in the channel and margin rows, which were meant for port, repeater
   and repair buffers (65 on earlier passes).
 - The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
@@ -142,9 +136,9 @@ nothing that sign-off checks is open at either revision):
   the ECO script, the patch, the proof's log, the ECO's count and both
   sign-off reports) were run in full (each level: GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF, the routed database, SDC as written and by
-  mode); the run of aca75f0 builds both again. Release 1.0 is not made:
-  its figures must come from one whole clean `make signoff`, own checks and
-  hand-offs included, whose end is not yet recorded.
+  mode) by the release run at aca75f0.
+- `make check-floorplan-top` is not part of `make own-checks` and was not
+  run in the release run; its spine item fails as above.
 
 ## Building and testing
 
