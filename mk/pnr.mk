@@ -146,7 +146,7 @@ $(TOP)/place/2_pdn.odb: $(TOP)/place/1_floorplan.odb $(call stamp,$(PNR)/top_pdn
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D),$(PNR)/top_pdn.tcl)
 
 $(TOP)/place/3_place.odb: $(TOP)/place/2_pdn.odb $(TOP)/synth/1_synth.sdc $(call stamp,$(PNR)/place.tcl)
-	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1,$(PNR)/place.tcl)
+	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1 PLACE_SPINE_ONLY=1,$(PNR)/place.tcl)
 
 stitch-top: $(TOP)/place/3_scan.odb
 

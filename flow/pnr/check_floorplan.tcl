@@ -310,18 +310,33 @@ if {$level eq "lane"} {
   result [expr {[llength $misses] == 0}] "lane placement" \
     [expr {[llength $misses] ? [join $misses {, }] : "south R0, north MX, channels [join $channels {, }] um"}]
 
-  # every top cell in the spine, none in a channel or over a lane
+  # Every unit's cell in the spine, none in a channel or a margin: the
+  # architecture's floorplan gives the channels to routing, power and
+  # buffers. A buffer or inverter that the flow inserted (port buffers at
+  # their pins, wire repeaters, repair, hold and clock buffers: a name whose
+  # last part synthesis did not give, which names its cells _N_ and its
+  # flops *_reg) may stand outside the spine; every other cell outside it
+  # is a miss, and so is any cell over a lane.
   set intruders {}
+  set buffers 0
   if {[dict size $lanes] == 8} {
     foreach cell $cells {
       lassign [box_um [$cell getBBox]] x0 y0 x1 y1
-      if {$y0 < $spine_y0 - 1e-6 || $y1 > $spine_y1 + 1e-6} {
-        lappend intruders [$cell getName]
+      if {$y0 >= $spine_y0 - 1e-6 && $y1 <= $spine_y1 + 1e-6} {
+        continue
+      }
+      set name [$cell getName]
+      set leaf [lindex [split $name /] end]
+      set inserted [expr {![string match {_*} $leaf] && ![string match {*_reg} $leaf]}]
+      if {$inserted && [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        incr buffers
+      } else {
+        lappend intruders $name
       }
     }
   }
   result [expr {[dict size $lanes] == 8 && [llength $intruders] == 0}] "spine" \
-    [expr {[llength $intruders] ? "[llength $intruders] cells outside the spine: [lrange $intruders 0 4]" : "every cell in the spine"}]
+    [expr {[llength $intruders] ? "[llength $intruders] unit cells outside the spine: [lrange $intruders 0 4]" : "every unit cell in the spine; $buffers inserted buffers in the channels and margins"}]
 }
 
 # pins

@@ -7,7 +7,68 @@ set_dont_use $dont_use_cells
 
 # global placement
 buffer_ports
+
+# At the top the spine holds every unit's logic; the channels between the
+# lanes and the margins about them carry routing, power and buffers only
+# (the architecture's floorplan). Global placement, left to itself, pulled
+# the ingress into the south central channel and the APB slave, registers,
+# report arbiter and part of the merge into the north one, next to their
+# pins (2,960 unit cells outside the spine on the sixth pass). With
+# PLACE_SPINE_ONLY, two placement blockages cover the core below and above
+# the spine band while global placement runs, and are removed before the
+# port buffers go to their pins and repair buffers the wires to them, so that
+# port, repeater and repair buffers may still stand in the channels.
+set spine_blockages {}
+if {[info exists ::env(PLACE_SPINE_ONLY)]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set spine_y0 [$core yMin]
+  set spine_y1 [$core yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+    } else {
+      set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+    }
+  }
+  if {$spine_y1 <= $spine_y0} {
+    utl::error FLW 91 "no spine band between the lane rows"
+  }
+  lappend spine_blockages [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $spine_y0]
+  lappend spine_blockages [odb::dbBlockage_create $block [$core xMin] $spine_y1 [$core xMax] [$core yMax]]
+  utl::info FLW 92 [format "placement blockages outside the spine band %.3f to %.3f um" \
+    [expr {$spine_y0 / 1000.0}] [expr {$spine_y1 / 1000.0}]]
+}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {[llength $spine_blockages]} {
+  # Global placement lets cells overlap a blockage within its overflow, so a
+  # few that their pins pull hard (the APB slave's address flops, the APB
+  # reset synchroniser and its tie cells) stay in the channels; they move to
+  # the nearest row of the spine in the same column, and legalisation, with
+  # the blockages still in place, finds their sites in the spine.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set top [expr {$spine_y1 - [$master getHeight]}]
+    if {$y < $spine_y0 || $y > $top} {
+      $inst setLocation $x [expr {min(max($y, $spine_y0), $top)}]
+      incr moved
+    }
+  }
+  utl::info FLW 93 "$moved cells moved from the channels and margins into the spine"
+  detailed_placement
+}
+foreach blockage $spine_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # At the top, global placement left stream input buffers up to 129 um from
 # their pins in the central channel, where the port's own driver saw the
