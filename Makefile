@@ -149,4 +149,4 @@ ci-layout:
 
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top flat-timing idle-power idle-power-revb
+	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final flat-timing idle-power idle-power-revb

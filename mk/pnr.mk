@@ -145,8 +145,13 @@ $(TOP)/place/1_floorplan.odb: $(TOP)/synth/1_synth.v $(call stamp,$(TOP_VIEWS)) 
 $(TOP)/place/2_pdn.odb: $(TOP)/place/1_floorplan.odb $(call stamp,$(PNR)/top_pdn.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D),$(PNR)/top_pdn.tcl)
 
+# TOP_PLACE_SPINE=1 keeps every unit's cell in the spine during placement
+# (flow/pnr/place.tcl, PLACE_SPINE_ONLY); its first attempt did not close at
+# global routing (run record "Spine placement of the top, first attempt"),
+# so the flow places without it.
+TOP_PLACE_SPINE ?=
 $(TOP)/place/3_place.odb: $(TOP)/place/2_pdn.odb $(TOP)/synth/1_synth.sdc $(call stamp,$(PNR)/place.tcl)
-	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1 PLACE_SPINE_ONLY=1,$(PNR)/place.tcl)
+	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1 $(if $(TOP_PLACE_SPINE),PLACE_SPINE_ONLY=1),$(PNR)/place.tcl)
 
 stitch-top: $(TOP)/place/3_scan.odb
 
@@ -235,6 +240,16 @@ check-floorplan-lane: $(LANE_CHECK_DB)
 
 check-floorplan-top: $(TOP_CHECK_DB)
 	LEVEL=top FLOORPLAN_DB=$(TOP)/place/1_floorplan.odb PLACE_DB=$(TOP_CHECK_DB) \
+	  openroad -no_init -exit $(PNR)/check_floorplan.tcl
+
+# the same check on the final databases of both levels, for the own checks:
+# no step after placement (clock trees, repair, legalisation, the ECOs) may
+# move a unit's cell out of the top's spine
+.PHONY: check-floorplan-final
+check-floorplan-final: $(LANE)/final/ahm_lane.odb $(TOP)/final/ahm_top.odb
+	LEVEL=lane FLOORPLAN_DB=$(LANE)/place/1_floorplan.odb PLACE_DB=$(LANE)/final/ahm_lane.odb \
+	  openroad -no_init -exit $(PNR)/check_floorplan.tcl
+	LEVEL=top FLOORPLAN_DB=$(TOP)/place/1_floorplan.odb PLACE_DB=$(TOP)/final/ahm_top.odb \
 	  openroad -no_init -exit $(PNR)/check_floorplan.tcl
 
 # layout pictures for runs/
