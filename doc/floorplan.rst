@@ -219,6 +219,22 @@ pin before repair, which then buffers the wire on the far side, and
 legalisation puts it in the rows nearest the pin (run record "Fifth layout
 pass of the top").
 
+The spine is meant to hold every unit, but the released top does not: global
+placement pulled the ingress into the south central channel and the APB
+slave, registers, report arbiter and part of the merge into the north one,
+beside their pins, and ``make check-floorplan-final`` (part of ``make
+own-checks``) finds 3,322 of the top's unit cells outside the spine on the
+released top. The check lets a buffer or inverter that the flow inserted
+stand in a channel or margin (port buffers at their pins, repeaters, repair,
+hold and clock buffers), and fails on any other cell there. A placement that
+keeps every unit in the spine (``make TOP_PLACE_SPINE=1``: blockages below
+and above the spine during global placement) passes the check at placement,
+but packs the units over the spine's full height for about 275 um about the
+centre, where the crossing nets run; its clock-leaf stage and global routing
+did not close (setup -205.5 ps after the global-route stage's repair; run
+record "Spine placement of the top, first attempt"), so the flow keeps the
+earlier placement and this item stays open.
+
 .. list-table::
    :header-rows: 1
 

@@ -5,9 +5,9 @@
 
 The log has a first line `commit<TAB>HASH<TAB>CORES`, then for each stage a
 `NAME<TAB>start<TAB>EPOCH` line and, if the stage finished, a
-`NAME<TAB>end<TAB>EPOCH` line. A stage with a start and no end is listed
-as such: it failed, was stopped, or was still running when the table was
-made. Any other line is an
+`NAME<TAB>end<TAB>EPOCH` line, or `NAME<TAB>failed<TAB>EPOCH` if its
+command failed. A stage with a start and neither is listed as such: it was
+stopped, or was still running when the table was made. Any other line is an
 error, so that a damaged log is never read as a shorter run.
 """
 import sys
@@ -24,7 +24,7 @@ def main():
     path, command = sys.argv[1], sys.argv[2]
     commit, cores = None, None
     stages = []
-    start, end = {}, {}
+    start, end, failed = {}, {}, set()
     with open(path) as log:
         for number, line in enumerate(log, 1):
             fields = line.rstrip("\n").split("\t")
@@ -33,7 +33,7 @@ def main():
                     sys.exit("%s:1: the first line must be commit, hash and cores" % path)
                 commit, cores = fields[1], fields[2]
                 continue
-            if len(fields) != 3 or fields[1] not in ("start", "end") or not fields[2].isdigit():
+            if len(fields) != 3 or fields[1] not in ("start", "end", "failed") or not fields[2].isdigit():
                 sys.exit("%s:%d: cannot read %r" % (path, number, line))
             name, what, when = fields[0], fields[1], int(fields[2])
             if what == "start":
@@ -45,6 +45,8 @@ def main():
                 if name not in start or name in end:
                     sys.exit("%s:%d: %s ends without a start" % (path, number, name))
                 end[name] = when
+                if what == "failed":
+                    failed.add(name)
     if commit is None or not stages:
         sys.exit("%s: no stage in the log" % path)
     origin = min(start.values())
@@ -61,7 +63,9 @@ def main():
     for name in stages:
         print("   * - %s" % name)
         print("     - %s" % hm(start[name] - origin))
-        if name in end:
+        if name in failed:
+            print("     - failed after %s" % hm(end[name] - start[name]))
+        elif name in end:
             print("     - %s" % hm(end[name] - start[name]))
         else:
             print("     - no end in the log")

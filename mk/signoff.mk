@@ -37,11 +37,12 @@ REVB_ECO_CORES ?= 6
 LANE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 6
 
-# $(1) the stage's name in the record, $(2) its command
+# $(1) the stage's name in the record, $(2) its command; a stage that fails
+# logs when it failed, so that the record keeps its time
 define timed
 	@mkdir -p $(dir $(WALL_LOG))
 	@printf '%s\tstart\t%s\n' '$(1)' "$$(date +%s)" >> $(WALL_LOG)
-	$(2)
+	$(2) || { printf '%s\tfailed\t%s\n' '$(1)' "$$(date +%s)" >> $(WALL_LOG); exit 1; }
 	@printf '%s\tend\t%s\n' '$(1)' "$$(date +%s)" >> $(WALL_LOG)
 endef
 
