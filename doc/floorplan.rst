@@ -231,9 +231,11 @@ keeps every unit in the spine (``make TOP_PLACE_SPINE=1``: blockages below
 and above the spine during global placement) passes the check at placement,
 but packs the units over the spine's full height for about 275 um about the
 centre, where the crossing nets run; its clock-leaf stage and global routing
-did not close (setup -205.5 ps after the global-route stage's repair; run
-record "Spine placement of the top, first attempt"), so the flow keeps the
-earlier placement and this item stays open.
+did not close (setup -205.5 ps after the global-route stage's repair). At a
+lower placement density the units spread along the spine and the top's
+register tree grew past the insertion limit (latest leaves 619.5 ps at SS;
+setup -80.8 ps). So the flow keeps the earlier placement and this item
+stays open (run record "Spine placement of the top, first attempt").
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,10 @@
 # large memory peaks never meet on a 48 GB machine. Measured peaks: the
 # lane's detailed routing about 30 GB and revision B's lane ECO, which routes
 # the lane again, 29 GB; a top sign-off run 35 to 37 GB in its first half
-# hour and about 20 GB after it; the top's detailed routing 12 GB; a lane
-# sign-off run with the top's layout beside it at most 21 GB together. So:
+# hour and about 20 GB after it, at -j 6 and at -j 12 alike (36.5 GB in
+# its third minute at -j 12, sampled every 20 s); the top's detailed routing
+# 12 GB; a lane sign-off run with the top's layout beside it at most 21 GB
+# together. So:
 # - the lane's layout runs alone;
 # - revision B's lane ECO follows it, beside the top's early layout stages,
 #   and waits for 32 GB free before it routes;
@@ -16,6 +18,10 @@
 # - each top sign-off run starts only when no other sign-off run or router
 #   is left, and the two run one after the other;
 # - the own checks and the hand-offs follow the last top sign-off run.
+# A top sign-off run has the machine to itself, so it takes 12 cores: its
+# DRC runs one KLayout process a window (558 windows) within -j, and took
+# 83 min at -j 6 and 50 min at -j 12, the whole run 1 h 23 min and 50 min
+# (run record "One make signoff from a clean checkout").
 # (The first clean run let the top's sign-off start beside revision B's
 # lane ECO, and the kernel stopped the ECO's router at 46 GB in use.)
 #
@@ -35,7 +41,7 @@ LANE_LAYOUT_CORES ?= 10
 TOP_LAYOUT_CORES ?= 8
 REVB_ECO_CORES ?= 6
 LANE_SIGNOFF_JOBS ?= 4
-TOP_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 12
 
 # $(1) the stage's name in the record, $(2) its command; a stage that fails
 # logs when it failed, so that the record keeps its time

@@ -4,7 +4,8 @@ One make signoff from a clean checkout
 ``make signoff`` (``mk/signoff.mk``) runs the stages that do not depend on
 each other side by side, at the thread counts that built the signed-off
 databases (lane layout 10, top layout 8, revision B's lane ECO 6), with the
-top's two sign-off runs one after the other (``-j 6`` each) and each level's
+top's two sign-off runs one after the other (``-j 6`` each in the three
+runs below, ``-j 12`` since: section "Toward five hours") and each level's
 run with ``--record``. Three runs were made from clean clones; the first two
 failed (sections below) and the third gave SIGNOFF PASS at every level of
 both revisions.
@@ -95,6 +96,68 @@ times: the lane's layout took 1 h 33 min, 1 h 22 min and 1 h 01 min, and the
 top's layout 1 h 36 min in the first run against 58 min here. The first run
 shared the machine with a CI run during the lane's layout; the cause of the
 rest of the spread was not looked into.
+
+Toward five hours: measured changes for the next run
+----------------------------------------------------
+
+Two changes were measured on the databases of the release run's stages
+(the stage-by-stage build, whose final databases the release run rebuilt
+byte for byte), each with memory sampled every 20 s. No whole ``make
+signoff`` has run with them yet.
+
+The top's sign-off run at ``-j 12``: ``signoff run -j 12
+signoff/ahm_top.toml --out build/signoff/top-j12`` at 5ff33b0 (no
+``--record``), on the released top. For its last 27 minutes a 3-thread
+layout job ran beside it (the second spine try, run record "Spine placement
+of the top, first attempt"), and in its second minute a job of about a
+minute that wrote a placed top's DEF and picture; nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``-j 6`` (release run, revision A)
+     - ``-j 12``
+   * - whole run
+     - 1 h 23 min
+     - 50 min (3,024 s)
+   * - DRC (558 windows, one KLayout process each within ``-j``)
+     - 4,979 s
+     - 3,012 s
+   * - mutants; routing; RTL comparison
+     - 2,416 s; 1,591 s; 1,302 s
+     - 1,848 s; 1,497 s; 1,230 s
+   * - peak memory in use
+     - 35.2 GB (sampled once a minute)
+     - 36.5 GB, in the run's third minute; at most 23 GB after its 30th
+   * - verdict
+     - SIGNOFF PASS, 29 checks (with ``--record``)
+     - SIGNOFF PASS, 30 checks; the ``record`` check finds every figure
+       equal to the committed row
+
+``make signoff`` now runs both top sign-off runs at ``-j 12``
+(``TOP_SIGNOFF_JOBS``). With the release run's other stage times, that
+gives about 5 h 07 min for the whole run (6 h 14 min less 33 and 34 min); a
+whole run at this setting has not been made.
+
+The own checks at ``-j 8``: ``make -k -j8 NUM_CORES=4`` over the own checks
+of ``make own-checks`` at 5ff33b0, with their outputs moved aside so that
+all ran again. Memory reached 48.1 GB in use within six minutes: flat
+timing ran three of its corner and mode sessions side by side (``sta``, 6.7
+to 9.6 GB each, later up to 10.5 GB) while revision A's and revision B's
+power models were compiled (Verilator 6.2 and 7.3 GB, later 10.7 GB), and
+the kernel stopped one ``sta`` session and revision B's Verilator. The run
+was stopped and the earlier outputs put back. The own checks therefore keep
+the four job slots that ``make signoff`` shares among them and the
+hand-offs (49 min in the release run); a larger count would need flat
+timing's sessions and the power models kept apart.
+
+A stage of ``make signoff`` whose command fails now logs a ``failed`` line
+with its time, and ``flow/wall_times.py`` lists it as failed after that
+time (at this commit the own checks fail on the floorplan check's spine
+item, README). The script was run on a hand-written log with a failed stage
+and a failed whole run (listed so) and on one with a misspelt word and one
+with a stage that ends twice (both rejected, exit 1).
 
 First run
 ---------

@@ -701,3 +701,43 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 0 (sign-off)
      - 
+   * - spine placement of the top, first try (:doc:`top_spine_first`)
+     - 95fb22c, ``make NUM_CORES=8 final-top`` on the release's lane, stopped in detailed routing
+     - top
+     - placement: spine item PASS; clock leaves 612 delay buffers on 527 leaves; global routing 51 extra iterations
+     - -205.5 (global route, after repair)
+     - 
+     - -300.5
+     - 0
+     - 
+     - 
+   * - spine placement of the top, second try at density 0.35 (:doc:`top_spine_first`)
+     - e3983b1, ``make NUM_CORES=3 TOP_PLACE_SPINE=1 PLACE_DENSITY=0.35`` up to the global-route stage
+     - top
+     - global route; latest leaves 619.5 ps at SS (limit 595)
+     - -80.8 (global route, after repair)
+     - 
+     - +11.8
+     - 0
+     - 
+     - 
+   * - the top's sign-off run at ``-j 12`` on the released top (:doc:`clean_run`)
+     - 5ff33b0, ``signoff run -j 12 signoff/ahm_top.toml --out build/signoff/top-j12``
+     - top
+     - SIGNOFF PASS, 30 checks, 50 min (1 h 23 min at ``-j 6``), peak 36.5 GB
+     - +9.4
+     - 0.0
+     - +3.1
+     - 
+     - 0 (sign-off)
+     - 
+   * - the own checks at ``-j 8`` (:doc:`clean_run`)
+     - 5ff33b0, ``make -k -j8 NUM_CORES=4`` over the own checks
+     - both
+     - stopped: 48.1 GB in use, the kernel stopped a flat-timing session and a power model's compile
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -134,18 +134,65 @@ and the stage's own repair started from -762 ps over 521 endpoints. With the
 units in the channels, the centre of the spine carried the crossing nets
 and the column units only.
 
-A lower placement density, to spread the central block along the spine
-(``PLACE_DENSITY=0.35`` for the top), was tried at placement: setup +1.4 ps
-on placement parasitics but -34.0 ps on the global-route probe at the
-output ports ``m_axis_tdata[3]`` and others, whose flops moved away from the
-north channel.
+Second try: a lower placement density
+-------------------------------------
+
+To spread the central block along the spine, the same placement ran at
+``PLACE_DENSITY=0.35`` for the top (commit e3983b1, ``make NUM_CORES=3
+TOP_PLACE_SPINE=1 PLACE_DENSITY=0.35`` up to the global-route stage, with
+the lane's databases of the release; it ran beside a sign-off run of the
+released top). Placement: setup +1.4 ps, hold +43.2 ps; the global-route
+probe on the same placement gave -34.0 ps at the output ports
+(``m_axis_tdata[3]`` and others), whose flops moved away from the north
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first try (density 0.60)
+     - second try (density 0.35)
+   * - tree stage: the top's flops against the target of 456.9 ps at SS
+     - 467.7 ps
+     - 571.3 ps
+   * - clock leaves: delay buffers; leaves at SS after balancing
+     - 612 on 527 leaves; 471.0 to 616.7 ps
+     - 32 on 28 leaves (two passes); 475.2 to 619.5 ps
+   * - global routing: extra iterations to remove overflow
+     - 51
+     - 28
+   * - global-route stage: setup, hold after repair
+     - -205.5, -300.5 ps
+     - -80.8 ps (two endpoints, worst the ingress clock gate's enable),
+       +11.8 ps
+
+Spread along the spine, the units took less of the routing, but the top's
+register tree grew longer: its flops reached 571.3 ps against the tree
+stage's target, and the latest leaves 619.5 ps at SS, over the 595 ps
+insertion limit, which the leaf stage cannot mend by adding delay. The run
+was stopped after the global-route stage.
 
 Open
 ----
 
-The spine item stays failed on the released top. Directions from this
-attempt: balance the top's register groups on global-route estimates in the
-tree stage so that the leaf stage adds few buffers, and spread those it adds
-instead of stacking them at the driver; keep the central block below the
-spine's full height, leaving rows for the crossing nets (a placement density
-region over the central block rather than one density for the whole top).
+The spine item stays failed on the released top. Directions from these
+two tries: the top's register tree needs taps inside the spine's central
+block (its groups and taps were tuned on the released placement), and its
+groups balanced on global-route estimates, so that the
+leaf stage adds few buffers and spreads those it adds instead of stacking
+them at the driver; and the central block should stay below the spine's
+full height, leaving rows for the crossing nets (a density limit over the
+block rather than one density for the whole top).
+
+The flow without the option
+---------------------------
+
+``flow/pnr/place.tcl`` takes its new steps only with ``PLACE_SPINE_ONLY``.
+At e3983b1, ``make NUM_CORES=8 build/ahm_top/place/3_place.odb`` without
+``TOP_PLACE_SPINE`` (on the release's floorplan and power grid) gave the
+release run's placement: its report (``3_place.rpt``) is identical, every
+cell stands where it stood, and 8 cells differ in orientation only (DEF
+written by ``flow/pnr/write_def.tcl`` and compared by ``diff``), as many as
+between the release run's placed database and the one signed off stage by
+stage, whose final databases are byte-identical.
+

@@ -16,14 +16,15 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: Release 1.0
+## Status: Release 1.0, with later changes not yet run whole
 
-Release 1.0 is this commit. Every figure in the table below comes from one
+Release 1.0 is 5ff33b0 (tag `release-1.0`). Every figure in the table below
+comes from one
 `make signoff` in a clean clone of aca75f0, with `build/` linked to an empty
 folder, on this machine (15 cores, 48 GB), started 16:44 on 2026-12-27 and
 ended, every stage done, 6 h 14 min later (`runs/clean_run.rst`, stage
-times in `runs/clean_run3_times.rst`). This commit differs from aca75f0 only
-in this README and in records under `runs/` that no stage reads; the run's
+times in `runs/clean_run3_times.rst`). 5ff33b0 differs from aca75f0 only
+in the README and in records under `runs/` that no stage reads; the run's
 `--record` left `runs/signoff.csv` unchanged. The run rebuilt every level of
 both revisions from the committed files and gave SIGNOFF PASS at all four
 (`ahm_lane` 28 checks, `ahm_lane_revb` 29, `ahm_top` 29, `ahm_top_revb`
@@ -35,6 +36,33 @@ all passed and both hand-offs were built. Layout figures are at SS (0.63 V,
 from the kit's typical-only views, and the top is timed with the lane's
 Liberty views. `signoff run --release` was not run (it cannot take
 `--record`, and it leaves the extra benches out of the mutant runs).
+
+Since the release (this commit; no whole `make signoff` has run at it):
+
+- The floorplan check's spine item follows the architecture's wording: a
+  buffer or inverter that the flow inserted may stand in a channel or
+  margin, any other cell there is a miss. It now also runs on the final
+  databases of both levels as part of `make own-checks`
+  (`make check-floorplan-final`), where the released top fails it with
+  3,322 unit cells outside the spine (the lane passes all 15 items); so
+  `make own-checks`, and with it `make signoff`, will end failed at this
+  commit on that item while the released top stands, the other own checks
+  being unchanged. At aca75f0 the check was not part of the own checks.
+- A placement that keeps every unit in the spine (`TOP_PLACE_SPINE=1`, off
+  by default) passes the item at placement but did not close at the
+  clock-leaf and global-route stages in two tries (setup -205.5 and
+  -80.8 ps after the global-route stage's repair;
+  `runs/top_spine_first.rst`), so the flow keeps the released placement
+  and its databases.
+- The two top sign-off runs of `make signoff` take `-j 12` (was 6): the
+  released top's run took 50 min at `-j 12` against 1 h 23 min at `-j 6`,
+  SIGNOFF PASS with every figure equal to the recorded row, peak memory
+  36.5 GB as at `-j 6` (`runs/clean_run.rst`, "Toward five hours").
+- The own checks were tried at `-j 8` and ran out of memory (48.1 GB:
+  flat timing's sessions beside both power models' compiles), so they keep
+  their share of `make signoff`'s four job slots.
+- A stage of `make signoff` that fails logs when it failed, and
+  `flow/wall_times.py` lists it as failed after its time.
 
 Lane: setup +12.0 ps at SS, hold +1.6 ps at FF, 98,526 placed cells, clock
 skew 48.9 ps (`runs/lane_fifth_pass.rst`). Revision B adds 66 cells and
@@ -94,19 +122,20 @@ Open items, each in `signoff/pending` or below (the pending list is empty:
 nothing that sign-off checks is open at either revision):
 
 - The bound of about five hours for one `make signoff` on this machine (15
-  cores, 48 GB) is not met: the release run took 6 h 14 min (synthesis
+  cores, 48 GB) is not shown: the release run took 6 h 14 min (synthesis
   4 min, lane layout 1 h 01 min, top layout 58 min beside revision B's lane
   ECO, lane sign-off runs 31 and 28 min, the two top sign-off runs 1 h 23 min
   and 1 h 24 min one after the other, own checks 49 min). Tried: stages side
   by side at pinned thread counts, the top runs at `-j 6` instead of `-j 4`
-  (2 h 41 min to 1 h 56 min for one top run, measured then), and a schedule
+  (2 h 41 min to 1 h 56 min for one top run, measured then), a schedule
   that keeps the memory peaks apart (the two earlier clean runs failed, one
-  on memory and one on a stamp race, both fixed: 486bbaf, a6d980a). The top
-  runs are the critical path: each holds 35 to 37 GB in its first half hour,
-  so they cannot overlap, and the DRC runs one KLayout process a window
-  (558 windows) within `-j`. The next change to try is a larger `-j` for the
-  two top runs, which have the machine to themselves, measured first
-  against that memory (`runs/clean_run.rst`).
+  on memory and one on a stamp race, both fixed: 486bbaf, a6d980a), and now
+  the top runs at `-j 12`, which took the released top's run from 1 h 23 min
+  to 50 min at the same peak memory. With the release run's other stage
+  times that gives about 5 h 07 min; no whole run has been made at this
+  setting, and the own checks could not be given more job slots (above).
+  The next step is a whole clean `make signoff` at this commit
+  (`runs/clean_run.rst`, "Toward five hours").
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
@@ -115,10 +144,18 @@ nothing that sign-off checks is open at either revision):
   parasitics (the renaming that fixes this is set only for the top, so
   that the lane's signed-off databases stand); its result was signed off on
   the final extraction, which renames them.
-- `make check-floorplan-top` fails its spine item (on the sixth pass's top,
-  which the release run rebuilt byte for byte): 3,915 of the top's cells
-  stand in the channel and margin rows, which were meant for port, repeater
-  and repair buffers (65 on earlier passes).
+- The spine item of the floorplan check fails on the released top (the
+  sixth pass's, which the release run rebuilt byte for byte): 3,322 of the
+  top's unit cells stand in the channel and margin rows on its final
+  database (3,256 at placement): the ingress in the south central channel,
+  the APB slave, registers, report arbiter and part of the merge in the
+  north one. Two placements that keep them in the spine did not close
+  (above; `runs/top_spine_first.rst`): packed over the spine's full height
+  about its centre, the clock-leaf stage stacked 612 delay buffers there and
+  global routing detoured (setup -205.5 ps); spread along the spine, the
+  top's register tree reached 619.5 ps at SS, over the 595 ps limit
+  (setup -80.8 ps). The next step is a register tree with taps inside the
+  spine's central block, balanced on global-route estimates.
 - The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
   4 to 6 ps by which flat timing can read a block's hold worse; flat timing
   of the whole block gives +1.6 ps.
@@ -137,8 +174,9 @@ nothing that sign-off checks is open at either revision):
   sign-off reports) were run in full (each level: GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF, the routed database, SDC as written and by
   mode) by the release run at aca75f0.
-- `make check-floorplan-top` is not part of `make own-checks` and was not
-  run in the release run; its spine item fails as above.
+- `make own-checks` at this commit includes the floorplan check on both
+  final databases (`make check-floorplan-final`), and fails on the spine
+  item as above; the release run's own checks did not include it.
 
 ## Building and testing
 
@@ -166,10 +204,10 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's mends hold misses by threshold swaps alone (a cell takes the slower twin of its master, same footprint and pins, so no wire changes and the router is left out), in func mode, on parasitics extracted after the nets named as cells are renamed; its database is the one the top's final stage takes. The lane's final stage takes the routed database |
 | `make views-lane` | the lane's LEF, Liberty (one session a corner, each clocked output with its latest and its earliest clock-to-output arc) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
-| `make signoff` | every level of both revisions from the committed files, `signoff run --record` on each, the own checks and both hand-offs; stages that do not depend on each other run side by side at pinned thread counts, with the memory peaks kept apart (`mk/signoff.mk`), and each stage's start and end go to `build/wall_times.tsv` (`python3 flow/wall_times.py build/wall_times.tsv "make signoff"` writes the table for `runs/`) |
-| `make scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top` | own checks: scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation |
+| `make signoff` | every level of both revisions from the committed files, `signoff run --record` on each, the own checks and both hand-offs; stages that do not depend on each other run side by side at pinned thread counts, with the memory peaks kept apart (`mk/signoff.mk`), and each stage's start and end (or failure) go to `build/wall_times.tsv` (`python3 flow/wall_times.py build/wall_times.tsv "make signoff"` writes the table for `runs/`) |
+| `make own-checks` | the own checks: `scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final flat-timing idle-power idle-power-revb` (scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation, the floorplan check on both final databases, flat timing, idle power of both revisions) |
 | `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes |
-| `make check-floorplan` | holds the placed lane to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed lane to the floorplan and scan targets (`check-floorplan-top` the placed top; `TOP_PLACE_SPINE=1` places the top's units in the spine, an attempt that does not close yet) |
 | `make early` | `signoff run --early` on each level |
 | `make ci` | what CI runs (`.ci/run`) |
 | `make images` | the layout pictures in `runs/` |
