@@ -146,9 +146,10 @@ $(TOP)/place/2_pdn.odb: $(TOP)/place/1_floorplan.odb $(call stamp,$(PNR)/top_pdn
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D),$(PNR)/top_pdn.tcl)
 
 # TOP_PLACE_SPINE=1 keeps every unit's cell in the spine during placement
-# (flow/pnr/place.tcl, PLACE_SPINE_ONLY); its first attempt did not close at
-# global routing (run record "Spine placement of the top, first attempt"),
-# so the flow places without it.
+# (flow/pnr/place.tcl, PLACE_SPINE_ONLY) and gives the top's plain flops
+# register taps at the lane columns (flow/pnr/top_cts.tcl, SPINE_TAPS); none
+# of its three tries closed at global routing (run record "Spine placement
+# of the top, first attempt"), so the flow places without it.
 TOP_PLACE_SPINE ?=
 $(TOP)/place/3_place.odb: $(TOP)/place/2_pdn.odb $(TOP)/synth/1_synth.sdc $(call stamp,$(PNR)/place.tcl)
 	$(call pnr_stage,LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(@D) SDC=$(TOP)/synth/1_synth.sdc PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFERS_AT_PINS=1 $(if $(TOP_PLACE_SPINE),PLACE_SPINE_ONLY=1),$(PNR)/place.tcl)
@@ -166,7 +167,7 @@ LANE_LATENCY_FF_FILE := $(LANE_VIEWS)/ahm_lane_latency_FF_ps.txt
 cts-top: $(TOP)/cts/4_cts.odb
 
 $(TOP)/cts/4_cts.odb: $(TOP)/place/3_scan.odb $(TOP_SDC) $(call stamp,$(TOP_ALL_VIEWS) $(LANE_LATENCY_FILE)) $(call stamp,$(PNR)/top_cts.tcl $(PNR)/clock_balance.tcl $(PNR)/platform.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/top_cts.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) LANE_LATENCY=$$(cat $(LANE_LATENCY_FILE)) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC) $(if $(TOP_PLACE_SPINE),SPINE_TAPS=1),$(PNR)/top_cts.tcl)
 
 route-top: $(TOP)/route/5_2_route.odb
 

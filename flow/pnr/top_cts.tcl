@@ -168,40 +168,87 @@ foreach side {west east} first {0 2} {
   }
 }
 
-# taps beside the root: one for each clock gate and one for the flops
-set tap_x [expr {[lindex [$root getLocation] 0] + [[$root getMaster] getWidth] + 2 * $dbu}]
-set tap_nets {}
-foreach iterm $top_sinks {
-  set inst [$iterm getInst]
-  set name [expr {[string match ICG* [[$inst getMaster] getName]] ? "clk_tap_[llength $tap_nets]" : "clk_tap_flops"}]
-  set tap [$block findInst $name]
-  if {$tap eq "NULL"} {
-    set tap [place_tree_buffer $name BUFx12f_ASAP7_75t_L $tap_x]
-    set tap_x [expr {$tap_x + [[$tap getMaster] getWidth] + $dbu}]
-    lappend tap_nets [connect_driver $tap $root_net]
-  }
-  $iterm connect [[$tap findITerm Y] getNet]
-}
-
 # The clk reset synchroniser is a port register of rst_n, but global
 # placement puts it by its pin at the south edge, 150 um from the taps,
 # where its leaf came 100 ps after the other port registers. It moves
 # beside the taps, and the reset wire from the pin takes repeaters.
-set sync_x [expr {$tap_x + 4 * $dbu}]
-set sync_y [[lindex $centre_row 0] getBBox]
-set sync_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_reset_sync/* [$inst getName]]} {
-    $inst setLocation $sync_x [$sync_y yMin]
-    $inst setPlacementStatus PLACED
-    set sync_x [expr {$sync_x + [[$inst getMaster] getWidth]}]
-    incr sync_count
+proc move_reset_sync {sync_x} {
+  global block centre_row
+  set sync_y [[lindex $centre_row 0] getBBox]
+  set sync_count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_reset_sync/* [$inst getName]]} {
+      $inst setLocation $sync_x [$sync_y yMin]
+      $inst setPlacementStatus PLACED
+      set sync_x [expr {$sync_x + [[$inst getMaster] getWidth]}]
+      incr sync_count
+    }
+  }
+  if {!$sync_count} {
+    utl::error FLW 53 "no cell of u_reset_sync"
+  }
+  utl::info FLW 54 "$sync_count cells of u_reset_sync beside the taps"
+}
+
+if {![info exists ::env(SPINE_TAPS)]} {
+  # taps beside the root: one for each clock gate and one for the flops
+  set tap_x [expr {[lindex [$root getLocation] 0] + [[$root getMaster] getWidth] + 2 * $dbu}]
+  set tap_nets {}
+  foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    set name [expr {[string match ICG* [[$inst getMaster] getName]] ? "clk_tap_[llength $tap_nets]" : "clk_tap_flops"}]
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} {
+      set tap [place_tree_buffer $name BUFx12f_ASAP7_75t_L $tap_x]
+      set tap_x [expr {$tap_x + [[$tap getMaster] getWidth] + $dbu}]
+      lappend tap_nets [connect_driver $tap $root_net]
+    }
+    $iterm connect [[$tap findITerm Y] getNet]
+  }
+  move_reset_sync [expr {$tap_x + 4 * $dbu}]
+} else {
+  # With the spine placement the top's units spread along the spine, and
+  # from taps beside the root the flops at its ends were 400 um away and
+  # arrived 114 ps after the tree stage's target. The plain flops take a
+  # tap beside the column buffer nearest them instead, on that column's
+  # net. Clock gates keep their taps beside the root: the column nets come
+  # about 100 ps after the root net, and a gate's tree spans its unit along
+  # the spine (from column taps the gated groups arrived at 500 to 550 ps
+  # against a goal of 437.5 ps). The reset synchroniser moves first, beside
+  # the root on its west side (the taps stand on its east side), so that
+  # its flops take the tap nearest their new place.
+  move_reset_sync [expr {[lindex [$root getLocation] 0] - 30 * $dbu}]
+  set tap_nets {}
+  set tap_next [dict create]
+  foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set k 0
+    for {set c 1} {$c < 4} {incr c} {
+      if {abs([lindex $column_x $c] - $x) < abs([lindex $column_x $k] - $x)} {
+        set k $c
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set k root
+      set driver $root
+      set name clk_tap_[llength $tap_nets]
+    } else {
+      set driver [$block findInst clk_column$k]
+      set name clk_tap_flops_$k
+    }
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} {
+      if {![dict exists $tap_next $k]} {
+        dict set tap_next $k [expr {[lindex [$driver getLocation] 0] + [[$driver getMaster] getWidth] + 2 * $dbu}]
+      }
+      set tap [place_tree_buffer $name BUFx12f_ASAP7_75t_L [dict get $tap_next $k]]
+      dict set tap_next $k [expr {[dict get $tap_next $k] + [[$tap getMaster] getWidth] + $dbu}]
+      lappend tap_nets [connect_driver $tap [[$driver findITerm Y] getNet]]
+    }
+    $iterm connect [[$tap findITerm Y] getNet]
   }
 }
-if {!$sync_count} {
-  utl::error FLW 53 "no cell of u_reset_sync"
-}
-utl::info FLW 54 "$sync_count cells of u_reset_sync beside the taps"
 
 # Trunk and H-tree get double spacing at the default width, because the
 # kit's width table allows no M6 or M7 width between 0.032 and 0.16 um.
@@ -318,21 +365,8 @@ foreach lane $lanes {
 set goal [expr {$lane_mean + $::env(LANE_LATENCY) - 30}]
 utl::info FLW 46 [format "lane clock pins at %.1f ps, the top's flops go to %.1f ps" $lane_mean $goal]
 
-# The groups of the top's flops are first balanced to the latest of them.
-# The rest of the way to the goal is one chain of delay buffers between the
-# root and the taps, which every flop of the top shares: the derates then
-# act only on the short unshared branches, and hold repair between the
-# top's own flops stays small.
-balance $root_net clk 0
-set chain_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_regs_root]
-lassign [$root getLocation] root_x root_y
-$chain_driver setLocation $root_x $root_y
-$chain_driver setPlacementStatus PLACED
-set regs_net [odb::dbNet_create $block clk_regs_root]
-$regs_net setSigType CLOCK
-# Everything on the root net but the H-tree moves behind the chain. The
-# H-tree is found by what it drives, since repair may have put a buffer
-# ahead of its pair buffers.
+# the H-tree is found by what it drives, since repair may have put a
+# buffer ahead of its pair buffers
 proc drives_lane {inst} {
   if {[[$inst getMaster] isBlock]} {
     return 1
@@ -348,25 +382,100 @@ proc drives_lane {inst} {
   }
   return 0
 }
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && ![drives_lane [$iterm getInst]]} {
-    $iterm disconnect
-    $iterm connect $regs_net
+
+if {[info exists ::env(SPINE_TAPS)]} {
+  # With taps at the columns no chain is shared: every group of the top's
+  # flops, gated or plain, is delayed at its own tap or behind its gate to
+  # the goal, or to the latest group if that is later. The groups are the
+  # root net's own (its gates' taps, found as the balancing finds them) and
+  # the plain-flop tap of each column; the H-tree takes no delay. The first
+  # pass puts in at most two buffers a group and measures the step, since
+  # the step carried over from the gated nets was 18.8 ps where the groups
+  # took 23 ps, which left the earliest groups 57 ps past the target.
+  foreach gate [gates_below $root_net] {
+    balance [[[$gate getInst] findITerm GCLK] getNet] clk 0
   }
-}
-[$chain_driver findITerm A] connect $root_net
-[$chain_driver findITerm Y] connect $regs_net
-for {set pass 0} {$pass < 3} {incr pass} {
-  set latest [tcl::mathfunc::max {*}[group_means [delay_points $root_net] clk]]
-  set count [expr {max(0, int(($goal - $latest) / $delay_step + 0.3))}]
-  utl::info FLW 47 [format "top flops at %.1f ps, shared chain of %d more delay buffers of %.1f ps towards %.1f ps" \
-    $latest $count $delay_step $goal]
-  if {!$count} {
-    break
+  set points {}
+  foreach load [$root_net getITerms] {
+    if {![$load isInputSignal] || [drives_lane [$load getInst]]} {
+      continue
+    }
+    set output [[$load getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [gates_below [$output getNet]]]} {
+      lappend points {*}[delay_points [$output getNet]]
+    } elseif {[llength [flops_below $load]]} {
+      lappend points $load
+    }
   }
-  insert_delay [$chain_driver findITerm A] $count
-  set after [tcl::mathfunc::max {*}[group_means [delay_points $root_net] clk]]
-  set delay_step [expr {max(5.0, ($after - $latest) / $count)}]
+  for {set k 0} {$k < 4} {incr k} {
+    set tap [$block findInst clk_tap_flops_$k]
+    if {$tap ne "NULL"} {
+      lappend points [$tap findITerm A]
+    }
+  }
+  set means [group_means $points clk]
+  set target [tcl::mathfunc::max $goal {*}$means]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set counts [lmap mean $means {expr {max(0, int(($target - $mean) / $delay_step + 0.3))}}]
+    if {$pass == 0} {
+      set counts [lmap count $counts {expr {min($count, 2)}}]
+    }
+    set inserted [tcl::mathop::+ {*}$counts]
+    utl::info FLW 49 [format "top flops: %d groups from %.1f to %.1f ps, target %.1f ps, %d delay buffers of %.1f ps" \
+      [llength $points] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $inserted $delay_step]
+    if {!$inserted} {
+      break
+    }
+    foreach point $points count $counts {
+      set inst [$point getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        insert_delay_behind $inst $count
+      } else {
+        insert_delay $point $count
+      }
+    }
+    set before $means
+    set means [group_means $points clk]
+    set added 0.0
+    foreach old $before new $means count $counts {
+      set added [expr {$added + ($count ? $new - $old : 0.0)}]
+    }
+    set delay_step [expr {max(5.0, $added / $inserted)}]
+  }
+} else {
+  # The groups of the top's flops are first balanced to the latest of them.
+  # The rest of the way to the goal is one chain of delay buffers between the
+  # root and the taps, which every flop of the top shares: the derates then
+  # act only on the short unshared branches, and hold repair between the
+  # top's own flops stays small.
+  balance $root_net clk 0
+  set chain_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_regs_root]
+  lassign [$root getLocation] root_x root_y
+  $chain_driver setLocation $root_x $root_y
+  $chain_driver setPlacementStatus PLACED
+  set regs_net [odb::dbNet_create $block clk_regs_root]
+  $regs_net setSigType CLOCK
+  # Everything on the root net but the H-tree moves behind the chain.
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![drives_lane [$iterm getInst]]} {
+      $iterm disconnect
+      $iterm connect $regs_net
+    }
+  }
+  [$chain_driver findITerm A] connect $root_net
+  [$chain_driver findITerm Y] connect $regs_net
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set latest [tcl::mathfunc::max {*}[group_means [delay_points $root_net] clk]]
+    set count [expr {max(0, int(($goal - $latest) / $delay_step + 0.3))}]
+    utl::info FLW 47 [format "top flops at %.1f ps, shared chain of %d more delay buffers of %.1f ps towards %.1f ps" \
+      $latest $count $delay_step $goal]
+    if {!$count} {
+      break
+    }
+    insert_delay [$chain_driver findITerm A] $count
+    set after [tcl::mathfunc::max {*}[group_means [delay_points $root_net] clk]]
+    set delay_step [expr {max(5.0, ($after - $latest) / $count)}]
+  }
 }
 balance $pclk_net pclk 0
 
