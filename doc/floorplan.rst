@@ -234,8 +234,12 @@ centre, where the crossing nets run; its clock-leaf stage and global routing
 did not close (setup -205.5 ps after the global-route stage's repair). At a
 lower placement density the units spread along the spine and the top's
 register tree grew past the insertion limit (latest leaves 619.5 ps at SS;
-setup -80.8 ps). So the flow keeps the earlier placement and this item
-stays open (run record "Spine placement of the top, first attempt").
+setup -80.8 ps). A third try gave the plain flops register taps at the
+lane columns: the leaves then met the limit (latest 549.7 ps at SS), but
+the ingress, spread over 500 um of the spine, left its clock gate's enable
+from the stream ports 56.3 ps short after the global-route stage. So the
+flow keeps the earlier placement and this item stays open (run record
+"Spine placement of the top, first attempt").
 
 .. list-table::
    :header-rows: 1

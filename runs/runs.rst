@@ -721,6 +721,16 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - 
      - 
+   * - spine placement of the top, third try: register taps at the lane columns (:doc:`top_spine_first`)
+     - f5dc78c, the top's stages from placement to global route with ``TOP_PLACE_SPINE=1 PLACE_DENSITY=0.35`` at 4 threads
+     - top
+     - global route; latest leaves 549.7 ps at SS (limit 595)
+     - -56.3 (global route, after repair)
+     - 
+     - +12.0
+     - 0
+     - 
+     - 
    * - the top's sign-off run at ``-j 12`` on the released top (:doc:`clean_run`)
      - 5ff33b0, ``signoff run -j 12 signoff/ahm_top.toml --out build/signoff/top-j12``
      - top

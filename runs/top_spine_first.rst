@@ -172,17 +172,96 @@ stage's target, and the latest leaves 619.5 ps at SS, over the 595 ps
 insertion limit, which the leaf stage cannot mend by adding delay. The run
 was stopped after the global-route stage.
 
+Third try: register taps at the lane columns
+--------------------------------------------
+
+Commit f5dc78c. The second try's placement (the same stage at density 0.35,
+which gave the same placement report: setup +1.4 ps, hold +43.2 ps), then
+the tree stage with ``SPINE_TAPS`` (set by the top's clock-tree rule with
+``TOP_PLACE_SPINE=1``), the clock-leaf stage and the global-route stage:
+each stage's script run with its make rule's settings, at 4 threads and at
+the lowest CPU priority in a memory group of 10 GB, beside a whole ``make
+signoff`` of a166cd4, with the lane's views of the release.
+
+Cause addressed. On the spread placement the units' flops stand up to 400 um
+from the root, where the taps of the top's register trees stood. With
+``SPINE_TAPS`` the plain flops take one tap beside each lane column's H-tree
+buffer, chosen by the flop's x, so that no plain flop is more than about
+100 um from its tap; the groups are balanced to the goal (the lanes'
+register arrival less 30 ps) each at its own tap or behind its gate, with no
+shared chain. Two drafts were dropped on the tree stage's own lines:
+
+- with the clock gates' taps at the columns too, the gated groups arrived
+  at 503.7 to 551.0 ps against a goal of 437.5 ps, since the column nets
+  come about 100 ps after the root net and a gate's tree spans its unit
+  along the spine; the gates keep their taps at the root;
+- the balancing of the root net counted the H-tree as one group (its plain
+  taps now hang below it) and put five delay buffers ahead of the west pair
+  (lane clock pins at 527 ps); the H-tree is now left out of the groups, and
+  the first pass puts in at most two buffers a group, because the step
+  carried over from the gated nets (18.8 ps) was short of the 23 to 24 ps
+  that the groups took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release top
+     - third try
+   * - tree stage: lane clock pins at SS
+     - 233.5 to 234.8 ps
+     - 250.7 to 268.2 ps
+   * - tree stage: the ingress's gated groups before balancing
+     - 310.3 to 358.0 ps
+     - 414.2 to 461.6 ps
+   * - tree stage: the top's clk flops at SS, min, mean, max
+     - 449.4, 463.4, 505.8 ps
+     - 459.7, 482.1, 528.0 ps
+   * - tree stage: setup, hold (placement parasitics)
+     - +2.3, +12.0 ps
+     - -69.1 ps (the ingress clock gate's enable), +11.9 ps
+   * - clock leaves: delay buffers; leaves at SS, FF after balancing
+     - 119 on 119 leaves; 470.6 to 521.0 ps at SS
+     - 29 on 29 leaves; 496.1 to 549.7 ps, 311.9 to 359.0 ps (lane
+       registers at 506.6, 349.0 ps)
+   * - global routing: extra iterations to remove overflow (``GRT-0102`` lines)
+     - 14 (the stage-by-stage build)
+     - 27
+   * - global-route stage: setup, hold after repair
+     - +8.2, +6.2 ps
+     - -56.3 ps (one endpoint, the ingress clock gate's enable), +12.0 ps
+   * - global-route stage: max slew
+     - met
+     - one clock pin, 349.2 ps against 320 ps (a 17-flop leaf of the
+       merge's gated clock spanning 206 um along the spine)
+
+.. image:: ahm_top_spine3_grt.png
+   :alt: top after the third try's global-route stage: the units fill the spine from about x = 160 to x = 680 um over its full height
+
+The register tree now meets the insertion limit with margin (latest leaf
+549.7 ps at SS against 595 ps), and the one setup miss left is the ingress
+clock gate's enable, which comes straight from the stream ports
+(``s_axis_tvalid`` through four gates). The ingress's 2,277 cells span x =
+201 to 700 um along the spine (its pins are at x = 402 to 409 um), so its
+gated tree is about 250 to 300 ps deep and its gate is clocked at about
+230 ps, while the port's budget counts from the top flops' mean arrival
+(558.9 ps); the path then crosses 230 um of wire from the pin (99.6 ps in
+one repeater stage). The clock-leaf stage moved both of the gate's delay
+buffers ahead of it (-110.4 to -87.6 ps on its estimates) and had none
+left to move. The run was stopped after the global-route stage.
+
 Open
 ----
 
-The spine item stays failed on the released top. Directions from these
-two tries: the top's register tree needs taps inside the spine's central
-block (its groups and taps were tuned on the released placement), and its
-groups balanced on global-route estimates, so that the
-leaf stage adds few buffers and spreads those it adds instead of stacking
-them at the driver; and the central block should stay below the spine's
-full height, leaving rows for the crossing nets (a density limit over the
-block rather than one density for the whole top).
+The spine item stays failed on the released top after these three tries.
+What limits it: with every unit in a spine 30.24 um high, a placement
+compact enough for the top's clock (the first try) leaves no room for the
+crossing nets, and one spread along the spine (the second and third) puts
+the ingress's flops hundreds of micrometres from its stream pins and its
+clock gate, whose enable comes from those pins. Directions not yet tried:
+a placement region that holds the ingress within about 100 um of its pins'
+x (the placer's region support was not tried here), or an ingress clock gate
+cloned per group of its flops, with the enable logic at the pins.
 
 The flow without the option
 ---------------------------

@@ -50,10 +50,12 @@ Since the release (this commit; no whole `make signoff` has run at it):
   being unchanged. At aca75f0 the check was not part of the own checks.
 - A placement that keeps every unit in the spine (`TOP_PLACE_SPINE=1`, off
   by default) passes the item at placement but did not close at the
-  clock-leaf and global-route stages in two tries (setup -205.5 and
-  -80.8 ps after the global-route stage's repair;
+  clock-leaf and global-route stages in three tries (setup -205.5, -80.8
+  and -56.3 ps after the global-route stage's repair;
   `runs/top_spine_first.rst`), so the flow keeps the released placement
-  and its databases.
+  and its databases. The third try (f5dc78c) adds register taps at the
+  lane columns for the top's plain flops (`flow/pnr/top_cts.tcl`, taken
+  only with the option).
 - The two top sign-off runs of `make signoff` take `-j 12` (was 6): the
   released top's run took 50 min at `-j 12` against 1 h 23 min at `-j 6`,
   SIGNOFF PASS with every figure equal to the recorded row, peak memory
@@ -149,13 +151,18 @@ nothing that sign-off checks is open at either revision):
   top's unit cells stand in the channel and margin rows on its final
   database (3,256 at placement): the ingress in the south central channel,
   the APB slave, registers, report arbiter and part of the merge in the
-  north one. Two placements that keep them in the spine did not close
+  north one. Three placements that keep them in the spine did not close
   (above; `runs/top_spine_first.rst`): packed over the spine's full height
   about its centre, the clock-leaf stage stacked 612 delay buffers there and
   global routing detoured (setup -205.5 ps); spread along the spine, the
   top's register tree reached 619.5 ps at SS, over the 595 ps limit
-  (setup -80.8 ps). The next step is a register tree with taps inside the
-  spine's central block, balanced on global-route estimates.
+  (setup -80.8 ps); spread, with register taps at the lane columns, the
+  leaves met the limit (549.7 ps) but the ingress clock gate's enable, which
+  comes from the stream ports, missed setup by 56.3 ps, the ingress's flops
+  spanning 500 um of the spine. What limits it: a spine 30.24 um high holds
+  the units either too densely for the crossing nets or too spread for the
+  ingress's port-to-gate path. Not tried: a placement region holding the
+  ingress near its pins, or its clock gate cloned per group of flops.
 - The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
   4 to 6 ps by which flat timing can read a block's hold worse; flat timing
   of the whole block gives +1.6 ps.
