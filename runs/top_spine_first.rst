@@ -258,10 +258,15 @@ What limits it: with every unit in a spine 30.24 um high, a placement
 compact enough for the top's clock (the first try) leaves no room for the
 crossing nets, and one spread along the spine (the second and third) puts
 the ingress's flops hundreds of micrometres from its stream pins and its
-clock gate, whose enable comes from those pins. Directions not yet tried:
-a placement region that holds the ingress within about 100 um of its pins'
-x (the placer's region support was not tried here), or an ingress clock gate
-cloned per group of its flops, with the enable logic at the pins.
+clock gate, whose enable comes from those pins. A placement region that
+holds the ingress within 100 um of its pins' x was probed on the same
+placement stage (a development script, not committed: an odb region and
+group over the spine from x = 305.7 to 505.7 um holding the ingress's 2,102
+cells): global placement stopped at its first iteration with ``[ERROR
+GPL-0304] RePlAce diverged at initial iteration``, also with
+``-init_density_penalty 0.00001``, and without the group it ignored the
+region. Not tried: an ingress clock gate cloned per group of its flops,
+with the enable logic at the pins.
 
 The flow without the option
 ---------------------------

@@ -161,8 +161,9 @@ nothing that sign-off checks is open at either revision):
   comes from the stream ports, missed setup by 56.3 ps, the ingress's flops
   spanning 500 um of the spine. What limits it: a spine 30.24 um high holds
   the units either too densely for the crossing nets or too spread for the
-  ingress's port-to-gate path. Not tried: a placement region holding the
-  ingress near its pins, or its clock gate cloned per group of flops.
+  ingress's port-to-gate path. A placement region holding the ingress near
+  its pins made global placement diverge at its first iteration (GPL-0304);
+  not tried: its clock gate cloned per group of flops.
 - The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
   4 to 6 ps by which flat timing can read a block's hold worse; flat timing
   of the whole block gives +1.6 ps.
