@@ -280,3 +280,10 @@ written by ``flow/pnr/write_def.tcl`` and compared by ``diff``), as many as
 between the release run's placed database and the one signed off stage by
 stage, whose final databases are byte-identical.
 
+
+``flow/pnr/top_cts.tcl`` takes its new steps only with ``SPINE_TAPS``. Its
+script at f5dc78c, run without the option on the placed and stitched top of
+the whole ``make signoff`` of a166cd4 (its ``3_scan.odb``, views and
+constraints, copied; 8 threads, as that run's top layout), wrote a
+``4_cts.odb`` and ``4_cts.rpt`` byte-identical to that run's (``cmp``,
+``diff``).
