@@ -6,9 +6,74 @@ each other side by side, at the thread counts that built the signed-off
 databases (lane layout 10, top layout 8, revision B's lane ECO 6), with the
 top's two sign-off runs one after the other (``-j 6`` each in the three
 runs below, ``-j 12`` since: section "Toward five hours") and each level's
-run with ``--record``. Three runs were made from clean clones; the first two
-failed (sections below) and the third gave SIGNOFF PASS at every level of
-both revisions.
+run with ``--record``. Four runs were made from clean clones; the first two
+failed (sections below), the third gave SIGNOFF PASS at every level of
+both revisions, and the fourth, with ``-j 12`` for the top's runs, gave
+SIGNOFF PASS at every level in 5 h 09 min but failed its own checks on the
+floorplan check's spine item (next section).
+
+Fourth run: five hours, own checks fail on the spine item
+----------------------------------------------------------
+
+``make signoff`` was started at 03:29 on 2026-12-28 in a clean clone of
+a166cd4, with ``build/`` linked to an empty folder under ``/var/cache``, on
+this machine (15 cores, 48 GB). Beside it ran only jobs of at most 4
+threads at the lowest CPU priority in a 10 GB memory group (the third spine
+try and a check of its clock-tree script, run record "Spine placement of
+the top, first attempt"; at most 3.8 GB together). The run ended at 08:38,
+5 h 09 min after its start, with every stage done and the own checks
+failed; its stage log:
+
+.. include:: clean_run4_times.rst
+
+The four sign-off runs, each with ``--record``, ended with these lines:
+
+::
+
+   SIGNOFF PASS ahm_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ahm_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ahm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS ahm_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``git status`` in the clone afterwards shows no change to
+``runs/signoff.csv``: every recorded figure equals the committed row. Top
+mutants 27 of 30 (revision A) and 26 of 30 (revision B), as before. DRC took
+2,991 s of revision A's top run and 3,139 s of revision B's (4,979 s and
+5,016 s at ``-j 6`` in the third run); the two top runs took 50 and 53 min
+against 1 h 23 min and 1 h 24 min.
+
+The own checks ran in full (``make -k``) and all passed but one:
+
+::
+
+   FAIL  spine                  3322 unit cells outside the spine: _08_ _09_ {u_apb_slave/hold_address\[0\]_reg} u_apb_reset_sync/_4_ u_apb_reset_sync/_5_
+   floorplan check: 14 items, 1 failed        (top; the lane: 15 items, 0 failed)
+
+This is the item that a166cd4 added to the own checks (README), on the
+released top, which the run rebuilt. The other own checks gave the third
+run's lines (scan shift of both levels and of revision B's lane, xprop, the
+SRAM check, SLVT share, utilisation, idle power of both revisions), and
+``make flat-timing`` wrote its four reports byte-identical to those of the
+stage-by-stage build (skew 98.1 ps at SS and 100.0 ps at FF, hold +1.6 ps at
+FF). Both hand-offs were built (3 and 2 min).
+
+What the run rebuilt, compared with the stage-by-stage build by ``cmp``: the
+final DEF and netlist of the lane and the top, and the bodies of their SPEF
+files (all but the ``*DATE`` line), are byte-identical; the GDS files have the
+same size and differ in their time stamps only, as far as ``cmp -l`` shows
+(1,680 bytes in the lane's, 2,024 in the top's, the first at byte 16, the
+header's date); the lane's database differs in 791 bytes, and the top's
+database is 360 bytes shorter, its first difference lying in a list of
+internal object indexes (the third run's top database was byte-identical;
+this was not looked into further).
+
+Memory, sampled every 20 s: at most 40.6 GB in use (05:29, revision B's lane
+ECO routing at 28.7 GB beside the top's detailed routing at 11.2 GB), as in
+the third run. Nothing was stopped.
+
+So the whole run fits in about five hours (5 h 09 min), and the sign-off of
+all four levels passes in it; the run as a whole stays failed while the
+spine item fails.
 
 Third run: every sign-off passes
 --------------------------------
@@ -102,8 +167,8 @@ Toward five hours: measured changes for the next run
 
 Two changes were measured on the databases of the release run's stages
 (the stage-by-stage build, whose final databases the release run rebuilt
-byte for byte), each with memory sampled every 20 s. No whole ``make
-signoff`` has run with them yet.
+byte for byte), each with memory sampled every 20 s. The fourth run
+(above) is the first whole ``make signoff`` with the first of them.
 
 The top's sign-off run at ``-j 12``: ``signoff run -j 12
 signoff/ahm_top.toml --out build/signoff/top-j12`` at 5ff33b0 (no
@@ -137,8 +202,8 @@ minute that wrote a placed top's DEF and picture; nothing else.
 
 ``make signoff`` now runs both top sign-off runs at ``-j 12``
 (``TOP_SIGNOFF_JOBS``). With the release run's other stage times, that
-gives about 5 h 07 min for the whole run (6 h 14 min less 33 and 34 min); a
-whole run at this setting has not been made.
+gives about 5 h 07 min for the whole run (6 h 14 min less 33 and 34 min);
+the fourth run (above) took 5 h 09 min.
 
 The own checks at ``-j 8``: ``make -k -j8 NUM_CORES=4`` over the own checks
 of ``make own-checks`` at 5ff33b0, with their outputs moved aside so that

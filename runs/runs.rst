@@ -751,3 +751,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 
      - 
+   * - fourth ``make signoff`` from a clean checkout, top runs at ``-j 12`` (:doc:`clean_run`)
+     - a166cd4, ``make signoff`` in a clean clone
+     - both
+     - SIGNOFF PASS at all four levels in 5 h 09 min; own checks fail on the spine item (3,322 unit cells)
+     - +9.4
+     - 0.0
+     - +3.1
+     - 
+     - 0 (sign-off)
+     - 

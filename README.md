@@ -16,7 +16,7 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: Release 1.0, with later changes not yet run whole
+## Status: Release 1.0; a whole run of later changes fails the spine item
 
 Release 1.0 is 5ff33b0 (tag `release-1.0`). Every figure in the table below
 comes from one
@@ -37,7 +37,20 @@ from the kit's typical-only views, and the top is timed with the lane's
 Liberty views. `signoff run --release` was not run (it cannot take
 `--record`, and it leaves the extra benches out of the mutant runs).
 
-Since the release (this commit; no whole `make signoff` has run at it):
+A later whole `make signoff`, in a clean clone of a166cd4 started 03:29 on
+2026-12-28 (`runs/clean_run.rst`, "Fourth run"; stage times in
+`runs/clean_run4_times.rst`), took 5 h 09 min with the top's sign-off runs
+at `-j 12`. It gave SIGNOFF PASS at all four levels with every recorded
+figure equal to the table's (its `--record` left `runs/signoff.csv`
+unchanged), byte-identical final DEF and netlists, and both hand-offs, but
+its own checks failed on one item, the floorplan check's spine item on the
+top (3,322 unit cells outside the spine; below), so that run as a whole is
+failed. This commit differs from a166cd4 in the spine option of the top's
+clock-tree script (`flow/pnr/top_cts.tcl`, taken only with
+`TOP_PLACE_SPINE=1`; without it the script wrote a byte-identical clock-tree
+database on that run's placed top) and in documents and records.
+
+Since the release (a whole `make signoff` ran at a166cd4, above):
 
 - The floorplan check's spine item follows the architecture's wording: a
   buffer or inverter that the flow inserted may stand in a channel or
@@ -45,9 +58,9 @@ Since the release (this commit; no whole `make signoff` has run at it):
   databases of both levels as part of `make own-checks`
   (`make check-floorplan-final`), where the released top fails it with
   3,322 unit cells outside the spine (the lane passes all 15 items); so
-  `make own-checks`, and with it `make signoff`, will end failed at this
-  commit on that item while the released top stands, the other own checks
-  being unchanged. At aca75f0 the check was not part of the own checks.
+  `make own-checks`, and with it `make signoff`, ends failed on that item
+  while the released top stands (the whole run at a166cd4 did), the other
+  own checks passing. At aca75f0 the check was not part of the own checks.
 - A placement that keeps every unit in the spine (`TOP_PLACE_SPINE=1`, off
   by default) passes the item at placement but did not close at the
   clock-leaf and global-route stages in three tries (setup -205.5, -80.8
@@ -124,20 +137,14 @@ Open items, each in `signoff/pending` or below (the pending list is empty:
 nothing that sign-off checks is open at either revision):
 
 - The bound of about five hours for one `make signoff` on this machine (15
-  cores, 48 GB) is not shown: the release run took 6 h 14 min (synthesis
-  4 min, lane layout 1 h 01 min, top layout 58 min beside revision B's lane
-  ECO, lane sign-off runs 31 and 28 min, the two top sign-off runs 1 h 23 min
-  and 1 h 24 min one after the other, own checks 49 min). Tried: stages side
-  by side at pinned thread counts, the top runs at `-j 6` instead of `-j 4`
-  (2 h 41 min to 1 h 56 min for one top run, measured then), a schedule
-  that keeps the memory peaks apart (the two earlier clean runs failed, one
-  on memory and one on a stamp race, both fixed: 486bbaf, a6d980a), and now
-  the top runs at `-j 12`, which took the released top's run from 1 h 23 min
-  to 50 min at the same peak memory. With the release run's other stage
-  times that gives about 5 h 07 min; no whole run has been made at this
-  setting, and the own checks could not be given more job slots (above).
-  The next step is a whole clean `make signoff` at this commit
-  (`runs/clean_run.rst`, "Toward five hours").
+  cores, 48 GB): the whole run at a166cd4 took 5 h 09 min (synthesis 4 min,
+  lane layout 1 h 00 min, top layout 1 h 01 min beside revision B's lane
+  ECO, lane sign-off runs 31 and 29 min, the two top sign-off runs at
+  `-j 12` 50 and 53 min one after the other, own checks 49 min), against
+  6 h 14 min for the release run; the sign-off of all four levels passed in
+  it, but that run is failed on its own checks' spine item (next item), so
+  no whole run is both passed and within the bound yet
+  (`runs/clean_run.rst`, "Fourth run").
 - Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
   98.1 ps at SS; the latest pins are the stores of the top's column input
   that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
