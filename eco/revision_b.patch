@@ -8,15 +8,15 @@
  
    output logic        matrix_read_enable,
    output logic [5:0]  matrix_read_address,
-@@ -563,7 +564,7 @@
-     if (!rst_n) begin
+@@ -588,7 +589,7 @@
        update <= 1'b0;
+       overflow_restart <= 1'b0;
      end else if (gain_step[2] && gain_rank[2] == 2'd0) begin
--      update <= adapt_sampled;
-+      update <= adapt_sampled && exponent >= floor;
+-      update <= adapt_sampled && !gain_overflow;
++      update <= adapt_sampled && !gain_overflow && exponent >= floor;
+       overflow_restart <= adapt_sampled && gain_overflow;
      end
    end
- 
 --- a/rtl/lane/ahm_lane.sv
 +++ b/rtl/lane/ahm_lane.sv
 @@ -16,10 +16,7 @@
@@ -30,7 +30,7 @@
    input  logic         cfg_init_valid,
    input  logic         cfg_init_all,
    input  logic [2:0]   cfg_init_subband,
-@@ -233,6 +230,16 @@
+@@ -235,6 +232,16 @@
      .residual_energy(residual_energy)
    );
  
@@ -47,7 +47,7 @@
    // gain unit
    logic        matrix_read_enable;
    logic [5:0]  matrix_read_address;
-@@ -259,6 +266,7 @@
+@@ -261,6 +268,7 @@
      .beta(beta_captured),
      .inv_beta(inv_beta_captured),
      .adapt(adapt_captured),

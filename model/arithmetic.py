@@ -11,6 +11,8 @@ SEED = [((1 << 23) // (129 + 2 * k) + 1) // 2 for k in range(64)]
 # P is scaled by inv_beta only while every diagonal part lies in [0, 2^27)
 P_CEILING = 1 << 27
 UNIT_INV_BETA = 1 << 14
+# a snapshot with d of 2.0 or more on a held P restarts it
+RETURN_EXPONENT = 25
 
 
 def rnd(value, shift):
@@ -75,12 +77,13 @@ class Matrix:
 
 
 class Gain:
-    def __init__(self, h, g, exponent, update, inv_beta):
+    def __init__(self, h, g, exponent, update, inv_beta, restart=False):
         self.h = h
         self.g = g
         self.exponent = exponent
         self.update = update
         self.inv_beta = inv_beta
+        self.restart = restart
 
 
 def split_beats(beats):
@@ -114,6 +117,10 @@ def reciprocal(d):
     return q, exponent
 
 
+def held(matrix):
+    return not all(0 <= p < P_CEILING for p in matrix.diagonal)
+
+
 def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
     y_real, y_imag = y
     h_real = []
@@ -125,25 +132,36 @@ def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
             p_real, p_imag = matrix.entry(r, c)
             sum_real += p_real * y_real[c] - p_imag * y_imag[c]
             sum_imag += p_real * y_imag[c] + p_imag * y_real[c]
-        h_real.append(sat(rnd(sum_real, 12), 32))
-        h_imag.append(sat(rnd(sum_imag, 12), 32))
+        h_real.append(rnd(sum_real, 12))
+        h_imag.append(rnd(sum_imag, 12))
+    overflow = any(sat(part, 32) != part for part in h_real + h_imag)
+    h_real = [sat(part, 32) for part in h_real]
+    h_imag = [sat(part, 32) for part in h_imag]
 
     energy = sum(y_real[r] * h_real[r] + y_imag[r] * h_imag[r] for r in range(RANKS))
-    d = usat(beta * (1 << 9) + rnd(energy, 12), 32)
+    total = beta * (1 << 9) + rnd(energy, 12)
+    overflow = overflow or total >= 1 << 32
+    d = usat(total, 32)
     if d == 0:
         d = 1
     q, exponent = reciprocal(d)
 
-    update = bool(adapt)
+    g_real = [rnd(h_real[r] * q, exponent) for r in range(RANKS)]
+    g_imag = [rnd(h_imag[r] * q, exponent) for r in range(RANKS)]
+    clipped = any(sat(part, 16) != part for part in g_real + g_imag)
+
+    overflow = overflow or held(matrix) and exponent >= RETURN_EXPONENT
+    update = bool(adapt) and not overflow
     if revision_b:
         update = update and exponent >= floor
+    restart = bool(adapt) and overflow or update and clipped
     if update:
-        g_real = [sat(rnd(h_real[r] * q, exponent), 16) for r in range(RANKS)]
-        g_imag = [sat(rnd(h_imag[r] * q, exponent), 16) for r in range(RANKS)]
+        g_real = [sat(part, 16) for part in g_real]
+        g_imag = [sat(part, 16) for part in g_imag]
     else:
         g_real = [0] * RANKS
         g_imag = [0] * RANKS
-    return Gain((h_real, h_imag), (g_real, g_imag), exponent, update, inv_beta)
+    return Gain((h_real, h_imag), (g_real, g_imag), exponent, update, inv_beta, restart)
 
 
 def update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain):
@@ -166,8 +184,14 @@ def update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain):
         sat_array(weights.imag + rnd_array(delta_imag, 15), 16),
     )
 
+    # a gain out of range restarts W and P, a clipped gain part P alone
+    if snapshot_gain.restart and not snapshot_gain.update:
+        new_weights = Weights.initial()
+
     # inverse correlation
-    if snapshot_gain.update:
+    if snapshot_gain.restart:
+        new_matrix = Matrix.initial()
+    elif snapshot_gain.update:
         new_matrix = update_matrix(matrix, snapshot_gain)
     else:
         new_matrix = matrix.copy()
@@ -182,7 +206,7 @@ def update_matrix(matrix, snapshot_gain):
     h_real, h_imag = snapshot_gain.h
     g_real, g_imag = snapshot_gain.g
     inv_beta = snapshot_gain.inv_beta
-    if not all(0 <= p < P_CEILING for p in matrix.diagonal):
+    if held(matrix):
         inv_beta = UNIT_INV_BETA
     diagonal = []
     for r in range(RANKS):

@@ -29,6 +29,7 @@ module ahm_gain_unit (
 
   output logic [31:0] gain [4],
   output logic        update,
+  output logic        weight_restart,
   output logic [4:0]  denominator_exponent
 );
 
@@ -218,9 +219,12 @@ module ahm_gain_unit (
 
   // stage 3: h
   logic [39:0] h_total [8];
+  logic [7:0]  h_clipped;
+  logic        h_overflow;
 
   for (genvar t = 0; t < 8; t++) begin : g_h_total
     assign h_total[t] = h_high[t][0] + h_high[t][1] + 40'(h_carry[t]);
+    assign h_clipped[t] = !(&h_total[t][39:31] || !(|h_total[t][39:31]));
   end
 
   always_ff @(posedge clk) begin
@@ -229,6 +233,7 @@ module ahm_gain_unit (
         h_real[r] <= saturate32(64'($signed(h_total[2*r])));
         h_imag[r] <= saturate32(64'($signed(h_total[2*r+1])));
       end
+      h_overflow <= |h_clipped;
     end
   end
 
@@ -244,6 +249,7 @@ module ahm_gain_unit (
   logic        denominator_sum_valid;
   logic        denominator_valid;
   logic [31:0] denominator;
+  logic        denominator_overflow;
 
   always_ff @(posedge clk) begin
     if (sample) begin
@@ -292,6 +298,7 @@ module ahm_gain_unit (
 
   always_ff @(posedge clk) begin
     if (denominator_sum_valid) begin
+      denominator_overflow <= !denominator_scaled[39] && denominator_scaled[38:32] != 7'd0;
       if (denominator_scaled[39]) begin
         denominator <= 32'd1;
       end else if (denominator_scaled[38:32] != 7'd0) begin
@@ -334,6 +341,7 @@ module ahm_gain_unit (
   logic [51:0] tree_sum [2][2];
 
   logic        matrix_update;
+  logic        restart;
   logic [3:0]  matrix_index;
   logic [2:0]  matrix_step;
   logic        matrix_load;
@@ -462,7 +470,7 @@ module ahm_gain_unit (
       matrix_update <= 1'b0;
       matrix_index <= '0;
       matrix_step <= '0;
-    end else if (pass_active && pass_update && update && pass_count == 9'(PU_START)) begin
+    end else if (pass_active && pass_update && (update || restart) && pass_count == 9'(PU_START)) begin
       matrix_update <= 1'b1;
       matrix_index <= '0;
       matrix_step <= '0;
@@ -512,11 +520,11 @@ module ahm_gain_unit (
     scaled_product <= scaled_total[51:14];
     if (matrix_update && matrix_step == 3'd6) begin
       if (matrix_diagonal) begin
-        diagonal[matrix_index[1:0]] <= saturate32(64'($signed(scaled_product)));
+        diagonal[matrix_index[1:0]] <= restart ? 32'h0100_0000 : saturate32(64'($signed(scaled_product)));
       end else if (matrix_imag) begin
-        off_imag[matrix_entry] <= saturate32(64'($signed(scaled_product)));
+        off_imag[matrix_entry] <= restart ? 32'd0 : saturate32(64'($signed(scaled_product)));
       end else begin
-        off_real[matrix_entry] <= saturate32(64'($signed(scaled_product)));
+        off_real[matrix_entry] <= restart ? 32'd0 : saturate32(64'($signed(scaled_product)));
       end
     end else if (matrix_load) begin
       case (matrix_load_word)
@@ -549,30 +557,51 @@ module ahm_gain_unit (
   assign gain_sum[0] = tree_sum[0][0] + tree_sum[0][1];
   assign gain_sum[1] = tree_sum[1][0] + tree_sum[1][1];
 
+  logic [51:0] gain_shifted [2];
+  logic        gain_clipped;
+  logic        gain_overflow;
+  logic        clipped;
+  logic        overflow_restart;
+
+  assign gain_shifted[0] = $signed(gain_total[0]) >>> exponent[2:0];
+  assign gain_shifted[1] = $signed(gain_total[1]) >>> exponent[2:0];
+  assign gain_clipped = !(&gain_shifted[0][51:15] || !(|gain_shifted[0][51:15]))
+                        || !(&gain_shifted[1][51:15] || !(|gain_shifted[1][51:15]));
+
   always_ff @(posedge clk) begin
     // the shift by E is split: multiples of 8 here, the rest in stage 3
     gain_total[0] <= $signed(gain_sum[0]) >>> {exponent[4:3], 3'b000};
     gain_total[1] <= $signed(gain_sum[1]) >>> {exponent[4:3], 3'b000};
     if (gain_step[2]) begin
-      gain[gain_rank[2]] <= {saturate16(64'($signed(gain_total[1]) >>> exponent[2:0])),
-                             saturate16(64'($signed(gain_total[0]) >>> exponent[2:0]))};
+      gain[gain_rank[2]] <= {saturate16(64'($signed(gain_shifted[1]))), saturate16(64'($signed(gain_shifted[0])))};
+      clipped <= gain_clipped || (gain_rank[2] != 2'd0 && clipped);
     end
   end
+
+  // h or d out of range, or a loud snapshot on P held at its ceiling: the gain
+  // is not taken, and W and P restart at their initial values so that P stays
+  // positive definite. A clipped gain part restarts P alone.
+  assign gain_overflow = h_overflow || denominator_overflow || (matrix_hold && exponent >= 5'd25);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update <= 1'b0;
+      overflow_restart <= 1'b0;
     end else if (gain_step[2] && gain_rank[2] == 2'd0) begin
-      update <= adapt_sampled;
+      update <= adapt_sampled && !gain_overflow;
+      overflow_restart <= adapt_sampled && gain_overflow;
     end
   end
+
+  assign restart = overflow_restart || (update && clipped);
+  assign weight_restart = overflow_restart;
 
   // matrix write-back and load of the next subband
   assign write_word = 3'(pass_count - 9'(WRITE_START));
   assign read_word = 3'(pass_count - 9'(READ_START));
   assign matrix_load_word = 3'(pass_count - 9'(READ_DONE));
 
-  assign matrix_write_enable = pass_active && pass_update && update
+  assign matrix_write_enable = pass_active && pass_update && (update || restart)
                                && pass_count >= 9'(WRITE_START) && pass_count < 9'(WRITE_START + 8);
   assign matrix_write_address = {current_subband, write_word};
 

@@ -107,6 +107,7 @@ module ahm_lane
   logic [7:0]   issue_row;
   logic         sample;
   logic         update;
+  logic         weight_restart;
   logic [4:0]   denominator_exponent;
   logic [31:0]  residual_energy;
   logic [7:0]   init_weight_enable;
@@ -210,6 +211,7 @@ module ahm_lane
     .next_slot(next_slot),
     .same_subband(same_subband),
     .update(update),
+    .restart(weight_restart),
     .gain(gain),
     .weight_read_enable(weight_read_enable),
     .weight_read_address(weight_read_address),
@@ -267,6 +269,7 @@ module ahm_lane
     .matrix_write_data(pass_matrix_write_data),
     .gain(gain),
     .update(update),
+    .weight_restart(weight_restart),
     .denominator_exponent(denominator_exponent)
   );
 

@@ -11,6 +11,7 @@ module ahm_weight_array (
   input  logic [1:0]          next_slot,
   input  logic                same_subband,
   input  logic                update,
+  input  logic                restart,
   input  logic [31:0]         gain [4],
 
   output logic [7:0]          weight_read_enable,
@@ -368,8 +369,12 @@ module ahm_weight_array (
 
   assign updated_total_i = updated_i[0] + updated_i[1] + 19'(updated_carry_i);
   assign updated_total_q = updated_q[0] + updated_q[1] + 19'(updated_carry_q);
-  assign saturated_i = saturate16(64'($signed(updated_total_i)));
-  assign saturated_q = saturate16(64'($signed(updated_total_q)));
+  // a restarted subband writes the initial Walsh columns instead of W'
+  logic walsh_negative;
+
+  assign walsh_negative = ^(row_index[11][3:2] & row_index[11][1:0]);
+  assign saturated_i = restart ? (walsh_negative ? 16'hf000 : 16'h1000) : saturate16(64'($signed(updated_total_i)));
+  assign saturated_q = restart ? 16'h0000 : saturate16(64'($signed(updated_total_q)));
 
   for (genvar c = 0; c < 2; c++) begin : g_weight_encode
     logic [7:0] one;
@@ -400,7 +405,7 @@ module ahm_weight_array (
   end
 
   // stage 13: write-back of the word after its second rank
-  assign weight_write_enable = row_update[12] && row_index[12][0] && update;
+  assign weight_write_enable = row_update[12] && row_index[12][0] && (update || restart);
   assign weight_write_address = row_index[12][7:1];
   assign weight_write_data = {new_weight_q, new_weight_i, held_weight};
 
