@@ -24,9 +24,12 @@ cases:
 	python3 model/gen_cases.py
 
 # the model's tracking against the true subspace, in steady state and after
-# a subband has been quiet long enough for its P to saturate
+# a subband has been quiet long enough for its P to reach its ceiling
 .PHONY: tracking
 QUIET_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800
+# scenes after a quiet stretch, from reset, after noise alone and after another scene
+RETURN_FROM_RESET := --quiet-after 0 --quiet 1000 --snapshots 1400
+RETURN_NEW_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800 --new-scene
 tracking:
 	python3 model/tracking.py
 	for seed in 11 12 13 14 15; do \
@@ -34,6 +37,14 @@ tracking:
 	  python3 model/tracking.py $(QUIET_SCENE) --seed $$seed || exit 1; \
 	done
 	python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB $(QUIET_SCENE) --quiet-noise 0.01
+	for seed in 11 12 13 14 15; do for amplitude in 0.03 0.3 0.4 0.5; do \
+	  for beta in "--beta 0x7C29 --inv-beta 0x41FB" "--beta 0x7EB8 --inv-beta 0x40A5"; do \
+	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_FROM_RESET) || exit 1; \
+	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_FROM_RESET) \
+	      --quiet-noise 0.01 || exit 1; \
+	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_NEW_SCENE) || exit 1; \
+	  done; \
+	done; done
 
 # synthesis
 # Synthesis maps to LVT and RVT only. SLVT is left to timing repair after
@@ -149,4 +160,5 @@ ci-layout:
 
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final flat-timing idle-power idle-power-revb
+	$(MAKE) -k scan-sim-lane scan-sim-top xprop xprop-revb sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final \
+	  flat-timing flat-timing-revb idle-power idle-power-revb

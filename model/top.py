@@ -29,6 +29,7 @@ class Stimulus:
         self.last_edge = 0
         self.workload = 0
         self.phases = (0, 0, 0, 0)
+        self.phase_symbols = (0, 0)
 
     def add_snapshot(self, earliest, subband, symbol, beats, tlast=None):
         tuser = ((symbol & 0x3FF) << 6) | (subband & 0x3F)

@@ -63,9 +63,14 @@ def main():
     parser.add_argument("--quiet", type=int, default=0, help="zero snapshots in the quiet stretch")
     parser.add_argument("--quiet-noise", type=float, default=0.0,
                         help="noise alone in the quiet stretch instead of zero snapshots")
+    parser.add_argument("--new-scene", action="store_true",
+                        help="another scene after the quiet stretch, against which the run is judged")
     args = parser.parse_args()
 
     scene = Scene(np.random.default_rng(args.seed), amplitude=args.amplitude, noise=args.noise)
+    first_scene = scene
+    if args.new_scene:
+        first_scene = Scene(np.random.default_rng([args.seed, 2]), amplitude=args.amplitude, noise=args.noise)
     weights = arithmetic.Weights.initial()
     matrix = arithmetic.Matrix.initial()
     reference = Reference(args.beta)
@@ -82,6 +87,7 @@ def main():
 
     checkpoints = {}
     exponents = []
+    restarts = 0
     lowest = np.inf
     highest = -np.inf
     largest_diagonal = 0
@@ -91,11 +97,14 @@ def main():
             x_real, x_imag = quantise(args.quiet_noise * (parts[0] + 1j * parts[1]) / np.sqrt(2))
         elif args.quiet_after < n <= quiet_end:
             x_real, x_imag = zero, zero
+        elif n <= args.quiet_after:
+            x_real, x_imag = first_scene.snapshot()
         else:
             x_real, x_imag = scene.snapshot()
         y = arithmetic.project(weights, x_real, x_imag)
         snapshot_gain = arithmetic.gain(matrix, y, args.beta, args.inv_beta, args.adapt, 0)
         exponents.append(snapshot_gain.exponent)
+        restarts += snapshot_gain.restart
         weights, matrix, _, _ = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
         reference.step(x_real, x_imag)
         spectrum = eigenvalues(matrix)
@@ -111,12 +120,15 @@ def main():
     if args.quiet:
         kind = f"noise {args.quiet_noise} alone" if args.quiet_noise else "zero snapshots"
         print(f"{kind} {args.quiet_after + 1} to {quiet_end}")
+    if args.new_scene:
+        print(f"another scene ahead of the stretch, sources {np.degrees(first_scene.angles).round(1).tolist()} deg")
     print(f"{'snapshots':>10} {'largest sin':>12} {'projector':>10} {'reference':>10}")
     print(f"{0:>10} {start[0]:>12.4f} {start[1]:>10.4f} {start[0]:>10.4f}")
     for n, (largest, frobenius, floating) in sorted(checkpoints.items()):
         print(f"{n:>10} {largest:>12.4f} {frobenius:>10.4f} {floating:>10.4f}")
     print(f"column norms {column_norms.round(3).tolist()}, exponent range {min(exponents)} to {max(exponents)}")
-    print(f"P over the run: largest diagonal part {largest_diagonal:.3f}, eigenvalues {lowest:.4g} to {highest:.4g}")
+    print(f"P over the run: largest diagonal part {largest_diagonal:.3f}, eigenvalues {lowest:.4g} to {highest:.4g}, "
+          f"{restarts} restarts")
 
     final = checkpoints[args.snapshots][0]
     if lowest <= 0:
