@@ -7,9 +7,9 @@ import numpy as np
 
 import arithmetic
 from stimulus import Scene, pack_beats
-from tracking import subspace_error
+from tracking import eigenvalues, subspace_error
 from timing import CFG, CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
-from top import RESET_APB, RESET_MAIN, Model, Stimulus
+from top import CTRL_RESET, LANES, RESET_APB, RESET_MAIN, Model, Stimulus
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -22,6 +22,11 @@ QUIET_BETA = 0x41FB7C29
 QUIET_SIGNAL = 64
 QUIET_SNAPSHOTS = 1000
 PROBES = 16
+
+RETURN_SUBBAND = 16
+RETURN_SNAPSHOTS = 64
+RETURN_RISE = 68
+RETURN_FOLLOW = 10
 
 ID = 0x000
 CTRL = 0x004
@@ -98,7 +103,7 @@ def case_files(stimulus, model):
     irq = [(value << 32) | edge for edge, value in model.irq_changes]
     params = [len(beats), len(tready), len(apb_in), len(resets), len(m_axis), len(irq),
               stimulus.last_edge, stimulus.rst_release, stimulus.preset_release, stimulus.workload,
-              *stimulus.phases, 0, 0]
+              *stimulus.phases, *stimulus.phase_symbols]
 
     return {
         "params.hex": (params, 8),
@@ -194,41 +199,69 @@ def workload():
     carrier = Carrier(101)
     stimulus = new_stimulus()
     stimulus.workload = 1
-    rounds = 3
-    for k in range(64 * rounds):
-        subband = k % 64
-        carrier.send(stimulus, 0, subband, 1 + k // 64)
-    first_phase = 64 * rounds
-    repeated = [lane + 8 * lane for lane in range(8)]
-    for k in range(64 * rounds):
-        subband = repeated[k % 8]
-        carrier.send(stimulus, 0, subband, 1 + rounds + k // 64)
+    window = CTRL_RESET & 0x3FF
+
+    # The first close at full load moves every lane to its place in the sweep order, which costs
+    # lane k 77 k edges more than any later close. One snapshot a lane in each symbol of the first
+    # window brings that close early, so that both phases see only later ones.
+    for k in range(LANES * window):
+        carrier.send(stimulus, 0, k % 64, 1 + k // LANES)
+
+    # each phase covers the 16 full symbols of one window and the close after them
+    first = window + 1
+    phase_symbols = ((first, first + window), (first + window, first + 2 * window))
+    for k in range(64 * window):
+        carrier.send(stimulus, 0, k % 64, first + k // 64)
+    repeated = [lane + 8 * lane for lane in range(LANES)]
+    for k in range(64 * (window + 1)):
+        carrier.send(stimulus, 0, repeated[k % LANES], first + window + k // 64)
     stimulus.add_access(FIRST_ACCESS, 0, ID)
 
     model = finish(stimulus)
-    phase_edges = {1: [], 2: []}
-    count = {lane: 0 for lane in range(8)}
-    for edge, word in model.m_axis:
-        if word >> 62 != 1:
-            continue
-        lane = (word >> 56) & 7
-        phase = 1 if count[lane] < first_phase // 8 else 2
-        phase_edges[phase].append(edge)
-        count[lane] += 1
-    stimulus.phases = (min(phase_edges[1]), max(phase_edges[1]), min(phase_edges[2]), max(phase_edges[2]))
+    phases = workload_phases(model, phase_symbols, LANES * window)
+    stimulus.phases = tuple(edge for phase in phases for edge in phase)
+    stimulus.phase_symbols = tuple((start << 16) | end for start, end in phase_symbols)
     stimulus.add_access(pclk_after(stimulus.phases[3]) + 10, 0, SNAPSHOTS)
     stimulus.add_access(0, 0, DROPPED)
-    closing_window(carrier, stimulus)
+    closing_window(carrier, stimulus, phase_symbols[1][1])
     return stimulus
 
 
-def closing_window(carrier, stimulus):
+def workload_phases(model, phase_symbols, snapshots):
+    reports = {lane: [] for lane in range(LANES)}
+    for edge, word in model.m_axis:
+        if word >> 62 == 1:
+            reports[(word >> 56) & 7].append((edge, (word >> 46) & 0x3FF))
+    summaries = report_edges(model, 3)
+    phases = []
+    for start, end in phase_symbols:
+        spans = []
+        for lane in range(LANES):
+            symbols = [symbol for _, symbol in reports[lane]]
+            first = symbols.index(start)
+            last = symbols.index(end)
+            first_edge = reports[lane][first][0]
+            last_edge = reports[lane][last][0]
+            sweeps = [edge for edge in lane_events(model, lane, "sweep") if first_edge < edge < last_edge]
+            if last - first != snapshots or len(sweeps) != 1:
+                raise RuntimeError(f"workload phase of symbols {start} to {end}: lane {lane} has "
+                                   f"{last - first} snapshots and {len(sweeps)} sweeps, not {snapshots} and 1")
+            spans.append((first_edge, last_edge))
+        # the bench counts the window summaries after every lane has started the phase
+        latest_start = max(first_edge for first_edge, _ in spans)
+        latest_end = max(last_edge for _, last_edge in spans)
+        if len([edge for edge in summaries if latest_start < edge <= latest_end]) != 1:
+            raise RuntimeError(f"workload phase of symbols {start} to {end} does not hold exactly one window summary")
+        phases.append((min(first_edge for first_edge, _ in spans), latest_end))
+    return phases
+
+
+def closing_window(carrier, stimulus, symbol):
     model = finish(stimulus)
     start = model.stimulus.last_edge
     zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
     # with beta 0 a zero snapshot gives a denominator of 0 and multiplies P by inv_beta until P reaches
-    # its ceiling; the loud snapshots that follow take the denominator past 2^32, which leaves P
-    # indefinite, and then below 0
+    # its ceiling; the first loud snapshot that follows restarts P and takes no gain
     loud = Scene(np.random.default_rng([102, 2]), amplitude=0.5)
     series = [zero] * 4 + [pack_beats(*loud.snapshot()) for _ in range(3)]
     closing = carrier.beats(8)
@@ -244,11 +277,11 @@ def closing_window(carrier, stimulus):
         # another subband of lane 0 is initialised while a snapshot of the series waits projected
         access(pclk_after(start + 700), 1, INIT, 0x00000100 | 16)
         for k, beats in enumerate(series):
-            carrier.send(trial, start + 100 if k == 0 else 0, 0, 6, beats)
+            carrier.send(trial, start + 100 if k == 0 else 0, 0, symbol, beats)
         if close_edge:
             # lane 1 has a snapshot queued ahead of the close token
-            carrier.send(trial, close_edge - 40, 1, 6, ahead)
-            carrier.send(trial, close_edge, 8, 7, closing)
+            carrier.send(trial, close_edge - 40, 1, symbol, ahead)
+            carrier.send(trial, close_edge, 8, symbol + 1, closing)
         if cfg_setup:
             access(cfg_setup, 1, LANE_CFG, 0x00000000)
         return trial
@@ -259,7 +292,7 @@ def closing_window(carrier, stimulus):
     last_update = lane_decisions(model, 0, start)[-1]
     close_edge = last_update + 100
     model = finish(build(0, close_edge))
-    dead_thresh = boundary_threshold(model.windows_log[0]["leverage"])
+    dead_thresh = boundary_threshold(model.windows_log[-1]["leverage"])
 
     # adapt is cleared one edge too late for the sample of the closing snapshot
     projection = next(edge for edge, event, _ in model.lanes[0].events if event == "project" and edge > close_edge)
@@ -275,9 +308,14 @@ def closing_window(carrier, stimulus):
     initialised = [k for k, (_, event, subbands) in enumerate(model.lanes[0].events) if subbands == (2,)]
     following = [event for _, event, _ in model.lanes[0].events[initialised[0] - 1:initialised[0] + 2]]
     events = [(edge, event) for edge, event, _ in model.lanes[0].events if edge >= last_update]
-    closing_report = [word for _, word in model.m_axis if word >> 62 == 1 and (word >> 46) & 0xFFFF == (8 << 10) | 7]
-    exponents = [(word >> 40) & 0x1F for edge, word in model.m_axis if edge > start and (word >> 56) & 0xFF == 0x40]
-    if (model.access_log[-1]["clk_edge"] != target or exponents != [0, 0, 0, 0, exponents[4], 31, 0]
+    closing_report = [word for _, word in model.m_axis
+                      if word >> 62 == 1 and (word >> 46) & 0xFFFF == (8 << 10) | (symbol + 1)]
+    series_reports = [word for edge, word in model.m_axis if edge > start and (word >> 56) & 0xFF == 0x40]
+    exponents = [(word >> 40) & 0x1F for word in series_reports]
+    updates = [(word >> 45) & 1 for word in series_reports]
+    if (model.access_log[-1]["clk_edge"] != target or len(series_reports) != len(series)
+            or exponents[:4] != [0, 0, 0, 0] or exponents[4] < arithmetic.RETURN_EXPONENT
+            or updates != [1, 1, 1, 1, 0, 1, 1]
             or following != ["update", "init", "update"]
             or [event for edge, event, _ in model.lanes[1].events if edge > start] != ["project", "update", "sweep"]
             or events[:3] != [(last_update, "update"), (last_update + PASS, "sweep"), (projection, "project")]
@@ -374,7 +412,7 @@ def malformed():
     return stimulus
 
 
-def adapt():
+def adapt(lane_floor=31):
     carrier = Carrier(505)
     stimulus = new_stimulus()
     stimulus.add_access(FIRST_ACCESS, 1, LANE_CFG, 0x00000000)
@@ -383,12 +421,13 @@ def adapt():
         carrier.send(stimulus, 450 if k == 0 else 0, subband, 1)
     model = finish(stimulus)
 
-    # flip adapt between the samples of a same-subband pair on each lane
+    # Flip adapt between the samples of a same-subband pair on each lane. Lane 1 is given floor 31
+    # with adapt, which revision A ignores. Revision B's copy of this run gives it floor 0.
     samples = {lane: [edge + SAMPLE for edge in lane_events(model, lane, "project")[:1]
                       + lane_events(model, lane, "update")] for lane in (0, 1)}
     timed_access(stimulus, samples[0][2] + 20, 1, LANE_CFG, 0x00000001)
     timed_access(stimulus, samples[1][1] + 20, 1, LANE_CFG + 4, 0x00000000)
-    timed_access(stimulus, samples[1][4] + 20, 1, LANE_CFG + 4, 0x00001F01)
+    timed_access(stimulus, samples[1][4] + 20, 1, LANE_CFG + 4, (lane_floor << 8) | 0x00000001)
     timed_access(stimulus, samples[0][5] + 20, 1, LANE_CFG, 0x00000000)
     model = finish(stimulus)
 
@@ -425,6 +464,7 @@ def adapt():
     stimulus.add_access(edge, 0, LANE_CFG)
     stimulus.add_access(0, 0, LANE_CFG + 4)
     quiet_subband(carrier, stimulus)
+    quiet_returns(carrier, stimulus)
     return stimulus
 
 
@@ -544,16 +584,19 @@ def quiet_subband(carrier, stimulus):
     if not arithmetic.P_CEILING <= diagonal < arithmetic.P_CEILING * inv_beta >> 14:
         raise RuntimeError("P of the quiet subband is not at its ceiling")
 
-    # once signal returns E keeps the range it had before the stretch, the residual energy falls
-    # back to its level before the stretch and the weights track the scene again
+    # the first snapshot of the returning signal meets the held P with d past 2.0, so it takes no
+    # gain and restarts W and P; then E keeps the range it had before the stretch, the residual
+    # energy falls to within twice its level before the stretch and the weights track the scene again
     steering = carrier.scenes[0].steering
     before = subspace_error(held_model.lanes[0].weights[0], steering)[0]
     after = subspace_error(model.lanes[0].weights[0], steering)[0]
     tail = slice(-16, None)
-    if (min(returned) < min(signal) or max(returned) > max(signal) + 1
+    first_return = reports[QUIET_SIGNAL + QUIET_SNAPSHOTS]
+    if ((first_return >> 45) & 1 or (first_return >> 40) & 0x1F < arithmetic.RETURN_EXPONENT
+            or min(returned) < min(signal) or max(returned) > max(signal) + 1
             or any(energies[QUIET_SIGNAL:QUIET_SIGNAL + QUIET_SNAPSHOTS])
-            or np.mean(energies[tail]) > np.mean(energies[:QUIET_SIGNAL][tail])
-            or after > min(before, 0.2)):
+            or np.mean(energies[tail]) > 2 * np.mean(energies[:QUIET_SIGNAL][tail])
+            or after > 0.2):
         raise RuntimeError(f"quiet subband does not recover: E {sorted(set(signal))} then {sorted(set(returned))}, "
                            f"sine {before:.4f} then {after:.4f}")
     probed = [(word >> 40) & 0x3F for edge, word in model.m_axis if word >> 62 == 1 and (word >> 56) & 0x3F == 7]
@@ -561,6 +604,85 @@ def quiet_subband(carrier, stimulus):
     expected = [arithmetic.gain(matrix, y, beta, inv_beta, 0, 0).exponent for y in probes]
     if len(probed) != 2 + PROBES or probed[2:] != expected or probed[0] < 32 or probed[1] < 32:
         raise RuntimeError("probes of lane 7 missed their configuration")
+
+
+RETURN_BETAS = {0x41FB7C29: 80, 0x40A57EB8: 215}
+
+
+def quiet_returns(carrier, stimulus):
+    # Loud scenes after a quiet stretch on subbands that have not run yet, one a lane, at beta 0.97
+    # on subbands 16 to 23 and then at 0.99 on 24 to 28, every lane adapting at floor 0: from the
+    # initial state on lanes 0 to 2, and after a short scene of another array response on lanes 3
+    # to 5. At the return P is held at its ceiling, and before the restart the first passes
+    # clamped d and left P indefinite.
+    zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
+    watched = []
+    for phase, (beta_word, quiet) in enumerate(RETURN_BETAS.items()):
+        start = pclk_after(finish(stimulus).stimulus.last_edge)
+        stimulus.add_access(start, 1, BETA, beta_word)
+        if phase == 0:
+            for lane in range(8):
+                stimulus.add_access(0, 1, LANE_CFG + 4 * lane, 0x00000001)
+        beta, inv_beta = beta_word & 0xFFFF, beta_word >> 16
+        if phase == 0:
+            scenes = [(0.3, 14, 0, 230), (0.4, 2, 0, 230), (0.5, 4, 0, 230),
+                      (0.3, 14, 50, 230), (0.4, 3, 50, 230), (0.5, 2, 50, 230)]
+        else:
+            scenes = [(0.3, 14, 0, quiet), (0.4, 2, 0, quiet), (0.5, 4, 0, quiet),
+                      (0.4, 2, 10, 250), (0.5, 7, 10, 250)]
+        sequences = []
+        for lane, (amplitude, seed, before, stretch) in enumerate(scenes):
+            subband = RETURN_SUBBAND + lane + 8 * phase
+            scene = Scene(np.random.default_rng(seed), amplitude=amplitude)
+            other = Scene(np.random.default_rng([seed, 7]), amplitude=amplitude)
+            stretch = stretch if before else quiet
+            returning = [scene.snapshot() for _ in range(RETURN_SNAPSHOTS)]
+            sequence = [pack_beats(*other.snapshot()) for _ in range(before)] + [zero] * stretch
+            sequence += [pack_beats(*x) for x in returning]
+            sequences.append((subband, sequence))
+            watched.append((lane, subband, returning))
+        if phase == 0:
+            # on P just below its ceiling, a snapshot with d past 2^32 on lane 6 and one with a gain
+            # part past 1.0 on lane 7; the first restarts W and P, the second P alone
+            below = arithmetic.Matrix.initial()
+            for _ in range(RETURN_RISE):
+                below = arithmetic.update_matrix(below, arithmetic.gain(below, ([0] * 4, [0] * 4), beta,
+                                                                        inv_beta, 1, 0))
+            probes = {6: ([32767, 0, 0, 0], [32767, 0, 0, 0]), 7: ([1434, 0, 0, 0], [0, 0, 0, 0])}
+            for lane, y in probes.items():
+                probe = arithmetic.gain(below, y, beta, inv_beta, 1, 0)
+                wanted = (True, lane == 7, 31 if lane == 6 else 24)
+                if arithmetic.held(below) or (probe.restart, probe.update, probe.exponent) != wanted:
+                    raise RuntimeError(f"probe of lane {lane} misses its range")
+                follow = Scene(np.random.default_rng([lane, 9]), amplitude=0.1)
+                sequence = [zero] * RETURN_RISE + [walsh_beats(y)]
+                sequence += [pack_beats(*follow.snapshot()) for _ in range(RETURN_FOLLOW)]
+                sequences.append((RETURN_SUBBAND + lane, sequence))
+        for k in range(max(len(sequence) for _, sequence in sequences)):
+            for subband, sequence in sequences:
+                if k < len(sequence):
+                    carrier.send(stimulus, start + 200 if k == 0 and subband % 8 == 0 else 0, subband, 1,
+                                 sequence[k])
+    model = finish(stimulus)
+
+    # every returning scene ends with a residual energy below 5% of its input energy (a lost subband
+    # stays above it) and P positive definite
+    for lane, subband, returning in watched:
+        reports = [word for _, word in model.m_axis if word >> 62 == 1 and (word >> 56) & 0x3F == subband]
+        tail = reports[-16:]
+        residual = sum(word & 0xFFFFFFFFFF for word in tail)
+        energy = sum(int(((x_real * x_real + x_imag * x_imag) >> 8).sum()) for x_real, x_imag in returning[-16:])
+        lowest = eigenvalues(model.lanes[lane].matrices[subband // 8])[0]
+        print(f"returns: subband {subband} residual {residual / energy:.4f} of its input, smallest eigenvalue {lowest:.4g}", file=sys.stderr)
+        if residual > energy // 20 or lowest <= 0:
+            raise RuntimeError(f"subband {subband} does not recover: residual {residual} of {energy}, "
+                               f"smallest eigenvalue of P {lowest:.4g}")
+    for lane in (6, 7):
+        reports = [word for _, word in model.m_axis
+                   if word >> 62 == 1 and (word >> 56) & 0x3F == RETURN_SUBBAND + lane]
+        probe = reports[RETURN_RISE]
+        if ((probe >> 40) & 0x1F, (probe >> 45) & 1) != ((31, 0) if lane == 6 else (24, 1)):
+            raise RuntimeError(f"probe report of lane {lane} is not the one designed")
 
 
 def init():
@@ -1120,6 +1242,53 @@ def floor():
     return stimulus
 
 
+def shifted(stimulus, period):
+    # the same stimulus a whole number of periods of both clocks later
+    clk_edges = period // (2 * CLK_HALF)
+    pclk_edges = period // (2 * PCLK_HALF)
+    later = copy.deepcopy(stimulus)
+    later.beats = [(earliest + clk_edges if earliest else 0, tlast, tuser, data)
+                   for earliest, tlast, tuser, data in stimulus.beats]
+    later.accesses = [(earliest + pclk_edges if earliest else 0, write, address, data)
+                      for earliest, write, address, data in stimulus.accesses]
+    later.pulses = [(kind, fall + period, rise + period) for kind, fall, rise in stimulus.pulses]
+    return later, clk_edges, pclk_edges
+
+
+def after_reset(first, second):
+    # Both resets fall after first and rise where second's own reset ends, with second shifted by
+    # whole periods of both clocks so that the clocks keep their phases. Each part must then see
+    # exactly what it sees alone.
+    if first.tready or second.tready or first.workload or second.workload:
+        raise RuntimeError("after_reset takes runs with m_axis_tready high and no workload figures")
+    if not second.beats[0][0] or not second.accesses[0][0]:
+        raise RuntimeError("the second run's first beat and access need an earliest edge")
+    alone = [finish(first, True), finish(second, True)]
+    fall = check_time(clk_time(first.last_edge) + CLK_HALF // 2)
+    cycle = np.lcm(2 * CLK_HALF, 2 * PCLK_HALF)
+    period = int(-(-fall // cycle) * cycle)
+    later, clk_edges, pclk_edges = shifted(second, period)
+
+    joined = copy.deepcopy(first)
+    joined.beats += later.beats
+    joined.accesses += later.accesses
+    joined.pulses += [(RESET_MAIN, fall, check_time(period + second.rst_release)),
+                      (RESET_APB, fall, check_time(period + second.preset_release))]
+    joined.pulses += later.pulses
+    model = finish(joined, True)
+
+    def outputs(model, clk_shift=0, pclk_shift=0):
+        return ([(edge + clk_shift, word) for edge, word in model.m_axis],
+                [(edge + clk_shift, value) for edge, value in model.irq_changes],
+                [(entry["complete"] + pclk_shift if "complete" in entry else 0, result)
+                 for entry, result in zip(model.access_log, model.apb_results)])
+
+    expected = [a + b for a, b in zip(outputs(alone[0]), outputs(alone[1], clk_edges, pclk_edges))]
+    if list(outputs(model)) != expected:
+        raise RuntimeError("a run after the reset does not see what it sees alone")
+    return joined
+
+
 RUNS = {
     "workload": workload,
     "wake": wake,
@@ -1136,9 +1305,19 @@ RUNS = {
 }
 
 
+def floor_then_adapt():
+    # A bench takes twelve runs at most, so revision B's floor run carries adapt after a reset.
+    # Lane 1 gets floor 0 there, so revision B expects what revision A does.
+    second = adapt(lane_floor=0)
+    revision_a = case_files(second, finish(copy.deepcopy(second)))
+    if case_files(second, finish(copy.deepcopy(second), True)) != revision_a:
+        raise RuntimeError("adapt with floor 0 expects other outputs from revision B's model")
+    return after_reset(floor(), second)
+
+
 # revision B's own runs, with expectations from the model of revision B
 REVISION_B_RUNS = {
-    "floor": floor,
+    "floor": floor_then_adapt,
 }
 
 # Revision B's benches also take revision A's cases where revision B expects the same, which

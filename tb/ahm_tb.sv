@@ -1,7 +1,7 @@
 module ahm_tb;
 
   localparam int PARAM_WORDS = 16;
-  localparam int AXIS_CAPACITY = 65536;
+  localparam int AXIS_CAPACITY = 131072;
   localparam int READY_CAPACITY = 65536;
   localparam int APB_CAPACITY = 4096;
   localparam int PULSE_CAPACITY = 256;
@@ -175,9 +175,13 @@ module ahm_tb;
   int apb_setup_edge;
 
   // workload measurement
+  int phase_start_symbol [2];
+  int phase_end_symbol [2];
   int phase_first [2][LANES];
   int phase_last [2][LANES];
-  int phase_reports [2][LANES];
+  int phase_spacing [2][LANES][$];
+  bit phase_done [2][LANES];
+  int summary_edges [$];
 
   function automatic void fail(string message);
     if (!failed) begin
@@ -258,6 +262,10 @@ module ahm_tb;
     irq_count = params[5];
     last_edge = params[6];
     workload = params[9][0];
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_start_symbol[phase] = int'(params[14 + phase][31:16]);
+      phase_end_symbol[phase] = int'(params[14 + phase][15:0]);
+    end
 
     check_case_file("axis_in.hex", axis_count, AXIS_CAPACITY);
     check_case_file("tready.hex", ready_count, READY_CAPACITY);
@@ -381,17 +389,34 @@ module ahm_tb;
 
   task automatic record_workload_report(int edge_number, logic [63:0] data);
     int lane;
-    if (!workload || data[63:62] != 2'b01) begin
+    int symbol;
+    if (!workload) begin
+      return;
+    end
+    if (data[63:62] == 2'b11) begin
+      summary_edges.push_back(edge_number);
+      return;
+    end
+    if (data[63:62] != 2'b01) begin
       return;
     end
     lane = int'(data[58:56]);
+    symbol = int'(data[55:46]);
+
+    // a phase runs from a lane's first report of its start symbol to its first report of its end symbol
     for (int phase = 0; phase < 2; phase++) begin
-      if (edge_number >= int'(params[10 + 2 * phase]) && edge_number <= int'(params[11 + 2 * phase])) begin
-        if (phase_reports[phase][lane] == 0) begin
+      if (phase_done[phase][lane]) begin
+        continue;
+      end
+      if (phase_first[phase][lane] == 0) begin
+        if (symbol == phase_start_symbol[phase]) begin
           phase_first[phase][lane] = edge_number;
+          phase_last[phase][lane] = edge_number;
         end
+      end else begin
+        phase_spacing[phase][lane].push_back(edge_number - phase_last[phase][lane]);
         phase_last[phase][lane] = edge_number;
-        phase_reports[phase][lane]++;
+        phase_done[phase][lane] = (symbol == phase_end_symbol[phase]);
       end
     end
   endtask
@@ -638,7 +663,17 @@ module ahm_tb;
   // end of run
   task automatic finish_run();
     real phase_mean [2];
-    real snapshot_cycles;
+    real phase_median [2];
+    real worse_mean;
+    real worse_median;
+    real span;
+    real span_mean;
+    int spacing [$];
+    int count;
+    int snapshots;
+    int latest_start;
+    int latest_end;
+    int closes;
     if (!regfile_check_pkg::armed) begin
       fail("rst_n was never released after the reset had acted, so the register-file check never started");
     end else if (report_index < report_count) begin
@@ -657,25 +692,66 @@ module ahm_tb;
       $display("note: %0d of %0d input beats taken by the last edge", axis_index, axis_count);
     end
 
-    if (workload) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        phase_mean[phase] = 0.0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (phase_reports[phase][lane] < 2) begin
-            fail($sformatf("workload phase %0d: lane %0d has %0d reports, two or more are needed",
-                           phase + 1, lane, phase_reports[phase][lane]));
-            return;
-          end
-          phase_mean[phase] += real'(phase_last[phase][lane] - phase_first[phase][lane]) /
-                               real'(phase_reports[phase][lane] - 1) / real'(LANES);
-        end
-        $display("workload phase %0d: %.3f edges a snapshot", phase + 1, phase_mean[phase]);
-      end
-      snapshot_cycles = (phase_mean[0] > phase_mean[1]) ? phase_mean[0] : phase_mean[1];
-      $display("FIGURE msnapshots_per_s %.3f", 8000.0 / (snapshot_cycles * period_ns));
-      $display("FIGURE snapshot_cycles %.3f", snapshot_cycles);
-      $display("FIGURE ranks_per_cycle %0d", ahm_pkg::RANKS_PER_CYCLE);
+    if (!workload) begin
+      return;
     end
+    for (int phase = 0; phase < 2; phase++) begin
+      phase_mean[phase] = 0.0;
+      phase_median[phase] = 0.0;
+      span_mean = 0.0;
+      snapshots = 0;
+      latest_start = 0;
+      latest_end = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!phase_done[phase][lane]) begin
+          fail($sformatf("workload phase %0d: lane %0d gave no report of symbol %0d after one of symbol %0d",
+                         phase + 1, lane, phase_end_symbol[phase], phase_start_symbol[phase]));
+          return;
+        end
+        if (phase_first[phase][lane] < int'(params[10 + 2 * phase]) ||
+            phase_last[phase][lane] > int'(params[11 + 2 * phase])) begin
+          fail($sformatf("workload phase %0d: lane %0d runs from edge %0d to %0d, outside edges %0d to %0d",
+                         phase + 1, lane, phase_first[phase][lane], phase_last[phase][lane],
+                         params[10 + 2 * phase], params[11 + 2 * phase]));
+          return;
+        end
+        spacing = phase_spacing[phase][lane];
+        spacing.sort();
+        count = spacing.size();
+        snapshots += count;
+        span = real'(phase_last[phase][lane] - phase_first[phase][lane]);
+        span_mean += span / real'(LANES);
+        phase_mean[phase] += span / real'(count) / real'(LANES);
+        phase_median[phase] += real'(spacing[(count - 1) / 2] + spacing[count / 2]) / 2.0 / real'(LANES);
+        latest_start = (phase_first[phase][lane] > latest_start) ? phase_first[phase][lane] : latest_start;
+        latest_end = (phase_last[phase][lane] > latest_end) ? phase_last[phase][lane] : latest_end;
+      end
+
+      // A phase must pay for exactly one window close. Its summary leaves after the last lane has
+      // started the phase, and no later than the last report of the phase.
+      closes = 0;
+      foreach (summary_edges[k]) begin
+        if (summary_edges[k] > latest_start && summary_edges[k] <= latest_end) begin
+          closes++;
+        end
+      end
+      if (closes != 1) begin
+        fail($sformatf("workload phase %0d: %0d window summaries between edges %0d and %0d, one is needed",
+                       phase + 1, closes, latest_start, latest_end));
+        return;
+      end
+      $display("workload phase %0d: symbols %0d to %0d, %0d snapshots, %.1f edges a lane",
+               phase + 1, phase_start_symbol[phase], phase_end_symbol[phase], snapshots, span_mean);
+      $display("workload phase %0d: %.3f edges a snapshot, median spacing %.1f",
+               phase + 1, phase_mean[phase], phase_median[phase]);
+    end
+
+    // throughput over the closes, turnaround from the spacing inside a window
+    worse_mean = (phase_mean[0] > phase_mean[1]) ? phase_mean[0] : phase_mean[1];
+    worse_median = (phase_median[0] > phase_median[1]) ? phase_median[0] : phase_median[1];
+    $display("FIGURE msnapshots_per_s %.3f", 8000.0 / (worse_mean * period_ns));
+    $display("FIGURE snapshot_cycles %.3f", worse_median);
+    $display("FIGURE ranks_per_cycle %0d", ahm_pkg::RANKS_PER_CYCLE);
   endtask
 
   task automatic run_case(longint half_ps);
@@ -819,9 +895,11 @@ module ahm_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         phase_first[phase][lane] = 0;
         phase_last[phase][lane] = 0;
-        phase_reports[phase][lane] = 0;
+        phase_spacing[phase][lane].delete();
+        phase_done[phase][lane] = 1'b0;
       end
     end
+    summary_edges.delete();
 
     // run selection and time base
     run_name = "";
