@@ -272,8 +272,12 @@ runs/ahm_top_place.png: $(TOP)/place/3_place.def $(LANE_VIEWS)/ahm_lane.lef $(ca
 runs/ahm_top_final.png: $(TOP)/final/ahm_top.def $(LANE_VIEWS)/ahm_lane.lef $(call stamp,flow/pnr/layout_image.py)
 	DEF=$< PNG=$@ WIDTH=1600 HEIGHT=700 EXTRA_LEFS=$(abspath $(LANE_VIEWS)/ahm_lane.lef) klayout -zz -r flow/pnr/layout_image.py
 
-# flat timing, insertion delay and skew across both levels, at each corner
-# and mode; a corner fails where insertion or skew is over its limit
+# Flat timing, insertion delay and skew across both levels, at each corner
+# and mode. A corner and mode fails where its worst setup or hold slack is
+# negative or no path is timed, where insertion delay or skew is over its
+# limit and where a clock pin has no arrival. In shift it also fails where a
+# clock pin's arrival differs from func mode. A failing corner and mode
+# leaves its report, with the worst failing paths, as CORNER_MODE.rpt.new.
 .PHONY: flat-timing
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
@@ -289,6 +293,7 @@ flat-timing: $(flat_reports)
 
 $(FLAT_DIR)/%.rpt: $(flat_inputs)
 	@mkdir -p $(@D)
+	@rm -f $@
 	CORNER=$(word 1,$(subst _, ,$*)) SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) TOP_FINAL=$(FLAT_TOP_FINAL) \
 	  LANE_FINAL=$(FLAT_LANE_FINAL) SDC=$(FLAT_SDC) REPORT=$@.new \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/flat/flat_timing.tcl > $(@D)/$*.log 2>&1 \

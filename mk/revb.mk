@@ -272,6 +272,22 @@ idle-power-revb:
 	  POWER_LANE_VIEWS=$(REVB_VIEWS) POWER_TOP_DB=$(REVB_TOP)/final/ahm_top.odb \
 	  POWER_TOP_SPEF=$(REVB_TOP)/final/ahm_top.spef POWER_DIR=$(REVB_DIR)/power
 
+# Revision B's flat timing runs revision A's script, corners and modes on the
+# ECO'd lane under revision B's top, in a folder of its own. It times the
+# floor's five inputs from the top's registers into the new flops of every
+# lane.
+.PHONY: flat-timing-revb
+flat-timing-revb:
+	$(MAKE) flat-timing FLAT_TOP_FINAL=$(REVB_TOP)/final FLAT_LANE_FINAL=$(REVB_FINAL) FLAT_DIR=build/flat-revb
+
+# Revision B's four-state reset check runs on the netlists that revision B
+# hands over, the ECO'd lane's and its top's, because revision B's
+# synthesised lane is never laid out.
+.PHONY: xprop-revb
+xprop-revb:
+	$(MAKE) xprop CHECK_LANE_NETLIST=$(REVB_FINAL)/ahm_lane.v CHECK_TOP_NETLIST=$(REVB_TOP)/final/ahm_top.v \
+	  CHECKS_DIR=$(REVB_DIR)/checks
+
 .PHONY: signoff-revb
 signoff-revb:
 	$(MAKE) eco-revb

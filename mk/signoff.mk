@@ -17,7 +17,10 @@
 #   routing;
 # - each top sign-off run starts only when no other sign-off run or router
 #   is left, and the two run one after the other;
-# - the own checks and the hand-offs follow the last top sign-off run.
+# - the own checks and the hand-offs follow the last top sign-off run, and
+#   share the run's four job slots. The own checks ran out of memory at -j 8,
+#   with three flat timing sessions beside both power models' compiles (up
+#   to 10.7 GB each).
 # A top sign-off run has the machine to itself, so it takes 12 cores: its
 # DRC runs one KLayout process a window (558 windows) within -j, and took
 # 83 min at -j 6 and 50 min at -j 12, the whole run 1 h 23 min and 50 min

@@ -52,10 +52,42 @@ if {$mode eq "shift"} {
 
 set out [open $flat_report w]
 puts $out "corner $corner mode $mode"
+set failures {}
+
 # the slack commands give seconds
-puts $out "worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts $out "worst setup slack [format %.1f [expr {$setup_slack * 1e12}]] ps"
 puts $out "total negative setup slack [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
-puts $out "worst hold slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+puts $out "worst hold slack [format %.1f [expr {$hold_slack * 1e12}]] ps"
+
+# worst path of each group with no slack left, as the timer reports it
+proc failing_paths {min_max} {
+  sta::redirect_string_begin
+  set status [catch {report_checks -path_delay $min_max -slack_max 0 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pins} -digits 1} message]
+  set paths [sta::redirect_string_end]
+  if {$status} {
+    error $message
+  }
+  return $paths
+}
+
+# A negative worst slack fails the corner and mode, in shift at its own
+# period too, because this is the only timing of the lane boundary on both
+# levels' own netlists and parasitics. With no path timed the timer gives
+# 1e30 s, which fails as well.
+set path_reports {}
+foreach {check min_max slack} [list setup max $setup_slack hold min $hold_slack] {
+  if {![string is double -strict $slack] || abs($slack) >= 1.0} {
+    puts $out "FAIL no $check path timed"
+    lappend failures "no $check path timed"
+  } elseif {$slack < 0.0} {
+    puts $out [format "FAIL %s slack %.1f ps" $check [expr {$slack * 1e12}]]
+    lappend failures [format "%s slack %.1f ps" $check [expr {$slack * 1e12}]]
+    append path_reports "failing $check paths\n" [failing_paths $min_max]
+  }
+}
 
 # clock arrival at each register and macro clock pin, late and early
 set sinks [concat [get_pins -quiet [all_registers -clock_pins]] \
@@ -80,11 +112,10 @@ proc clock_arrivals {sinks} {
 }
 set arrivals [clock_arrivals $sinks]
 
-set failed 0
 if {[dict exists $arrivals {}]} {
   set unclocked [dict keys [dict get $arrivals {}]]
   puts $out "[llength $unclocked] register or macro clock pins reached by no clock, such as [lrange $unclocked 0 4]"
-  set failed 1
+  lappend failures "[llength $unclocked] clock pins reached by no clock"
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -102,7 +133,6 @@ foreach clock [all_clocks] {
       if {[incr missing] <= 5} {
         puts $out "clock $name: no arrival at $pin"
       }
-      set failed 1
       continue
     }
     incr count
@@ -119,10 +149,11 @@ foreach clock [all_clocks] {
   }
   if {$missing} {
     puts $out "clock $name: $missing clock pins with no arrival"
+    lappend failures "clock $name: $missing clock pins with no arrival"
   }
   if {$count == 0} {
     puts $out "clock $name: no register or macro clock pin"
-    set failed 1
+    lappend failures "clock $name: no register or macro clock pin"
     continue
   }
 
@@ -134,11 +165,11 @@ foreach clock [all_clocks] {
   puts $out "  earliest $earliest_pin"
   if {$latest > $insertion_limit} {
     puts $out [format "  FAIL insertion %.1f ps over %.1f" $latest $insertion_limit]
-    set failed 1
+    lappend failures [format "clock %s: insertion %.1f ps" $name $latest]
   }
   if {$skew > $skew_limit} {
     puts $out [format "  FAIL skew %.1f ps over %.1f" $skew $skew_limit]
-    set failed 1
+    lappend failures [format "clock %s: skew %.1f ps" $name $skew]
   }
 }
 
@@ -183,16 +214,21 @@ if {$mode eq "shift"} {
       $name [expr {$compared - $differing}] $compared $tolerance $largest]
     if {$differing != 0} {
       puts $out "  FAIL $differing clock pins differ from func mode"
-      set failed 1
+      lappend failures "clock $name: $differing clock pins differ from func mode"
     }
   }
   puts $out "clock gates with SE set to a don't-care: [llength $gate_scan_enables]"
 }
+
+if {$path_reports ne ""} {
+  puts $out ""
+  puts -nonewline $out $path_reports
+}
 close $out
 
 puts [exec cat $flat_report]
-if {$failed} {
-  puts "FLAT CLOCK FAIL"
+if {[llength $failures] != 0} {
+  puts "FLAT TIMING FAIL: [join $failures {, }]"
   exit 1
 }
-puts "FLAT CLOCK PASS"
+puts "FLAT TIMING PASS"
