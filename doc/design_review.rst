@@ -44,7 +44,8 @@ R13 and R14 came from a second reading of the plan.
        and P write enables. In revision A it follows ``adapt``.
      - ``adapt``; in revision B, ``floor`` (same-subband pairs below the
        floor on lane 0, and on lane 1 the largest floor, whose leverage sums
-       must be exactly those of the initial weights)
+       must be exactly those of the initial weights), which then repeats
+       ``adapt``
    * - R3
      - Only subbands 0 to 3 carry traffic. Lanes 4 to 7 never run a pass, so
        a health dump made inside a pass never happens and the merge waits
@@ -194,15 +195,19 @@ R13 and R14 came from a second reading of the plan.
        definite. The gain unit tests the four diagonal parts when the matrix
        update starts and selects the scale ahead of its Booth encoder, off
        the turnaround loop. In the model the five scenes recover to within
-       0.0001 of the double-precision recursion at both ``beta`` = 0.97 and
+       0.002 of the double-precision recursion at both ``beta`` = 0.97 and
        0.99, and so do the five scenes at 0.97 with noise alone (0.01) in
        the quiet stretch. Without a quiet stretch P stays below the ceiling and the
-       figures do not change. A scene louder than amplitude 0.5 that returns
-       after the stretch can still take ``d`` past its range.
+       figures do not change. A loud scene that returns to the held P would
+       still take ``d`` or a gain past its range and leave P indefinite, so
+       such a snapshot, and any pass whose ``h``, ``d`` or gain is out of
+       range, restarts the subband or its P (:doc:`specification`, Bound on
+       P); scenes of 0.03 to 0.5 then recover at both ``beta`` values.
      - ``make tracking`` (five scenes at both ``beta`` values, and one with
-       noise alone); run ``adapt``, whose quiet stretch checks that P is
-       held at the ceiling and that E, the residual energy and the weights
-       return to their levels before the stretch, bit-exact against the
+       noise alone); run ``adapt``, repeated in revision B's ``floor``,
+       whose quiet stretch checks that P is held at the ceiling, that the
+       returning signal restarts the subband and tracks again, and that loud
+       scenes returning to a held P recover, bit-exact against the
        model (``signoff run`` of both levels with ``--only
        design,bench,coverage,mutants``); run record "Quiet subband and the
        bound on P"

@@ -8,14 +8,18 @@ snapshot's residual::
 
    update = adapt & (E >= floor)
 
+where the gain is in range, and 0 where it is not (:doc:`specification`,
+Arithmetic).
+
 ``floor`` is ``LANE_CFG[k][12:8]``, which revision A already holds in the
 top's registers and wires to every lane as ``cfg_floor``. Everything that a
 skipped snapshot must leave alone already follows the lane's ``update``
 register. The gain fan-out is cleared, so ``W' = W`` exactly and the leverage
 sum sees W. The matrix forward and write-back keep P, and the weight and
 matrix write enables stay low. Report bit 45 is ``update`` and is 0 for a
-skipped snapshot. Since ``E`` is never negative, revision B behaves exactly as
-revision A while ``floor`` is 0, its reset value.
+skipped snapshot. A gain out of range restarts the subband as in revision A,
+whatever the floor. Since ``E`` is never negative, revision B behaves exactly
+as revision A while ``floor`` is 0, its reset value.
 
 Revision A's RTL and scripts stay as they are, so that make rebuilds revision
 A's databases. Revision B is kept as a patch of that RTL, and is applied to
@@ -45,8 +49,8 @@ of revision A.
      - ``u_gain``
      - lane clock
      - as in revision A, when the gain of rank 0 is formed
-     - ``adapt_sampled & (E >= floor_sampled)``, with ``E`` the reciprocal's
-       normaliser exponent
+     - ``adapt_sampled & !gain_overflow & (E >= floor_sampled)``, with ``E``
+       the reciprocal's normaliser exponent
 
 ``floor`` is sampled once a snapshot, like ``adapt``, ``beta`` and
 ``inv_beta``: a write in force from edge *W* applies to a snapshot whose
@@ -85,7 +89,18 @@ of its revision (``floor`` with ``Model(stimulus, revision_b=True)``), and
 stops when a revision A case that revision B's designs name expects other
 outputs from revision B's model. ``make cases`` writes both.
 
-``floor`` runs with ``WINDOW`` = 1 and a floor of its own on each lane.
+``floor`` tests the floor of each lane first. Both resets are then asserted
+together, and ``adapt`` runs again from its own reset release, with lane 1's
+floor written as 0 instead of 31. Revision B therefore sees every case of
+``adapt``, including the P ceiling, the same-subband pairs with ``adapt`` =
+0 and the rounding probes of ``hQ_3`` and ``d``. The two parts share one run
+because a bench takes at most twelve runs. The second part is shifted by a
+whole number of periods of both clocks. The generator stops unless each
+part reports, interrupts and completes its APB accesses exactly as it does
+alone, and unless the second part expects the same outputs from the models
+of both revisions.
+
+The floor part runs with ``WINDOW`` = 1 and a floor of its own on each lane.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +313,7 @@ passes only when the proof fails at ``update`` or ``floor_sampled``.
 Results
 -------
 
-``make test-revb-lane`` at 1d2dc7c and ``make test-revb-top`` at 5a31f39,
-both on the RTL and cases as committed at 912bc12:
+``make test-revb`` at 37d0dd3, whose ``floor`` run repeats ``adapt``:
 
 .. list-table::
    :header-rows: 1
@@ -318,13 +332,19 @@ both on the RTL and cases as committed at 912bc12:
      - lines 100% (1,000), branches 99.8% (429 of 430)
    * - ``mutants``
      - 29 of 30, control 19 of 20
-     - 26 of 30, control 18 of 20
+     - 27 of 30, control 18 of 20
 
-The top's draw put one control mutant in the new logic, the load decode of
-``floor_sampled`` stuck at 1, and ``floor`` caught it. Its survivors are in
-the lanes' arithmetic and control and in the ingress's ``lane_wake``, none in
-the floor logic. Run on revision A's RTL, ``floor`` fails at its first
-report, whose ``update`` bit revision A sets.
+The runs take 50 s in all on the lane's configuration and 46 s on the top's,
+over the 40 s that keeps netlist and mutant runs short, and ``floor`` takes
+about 22 s of it. The top's draw put one control mutant in the new logic,
+the load decode of ``floor_sampled`` stuck at 1, and ``floor`` caught it in
+its first part. A bit of the ``hQ_3`` sum tree of lane 7 stuck at 1 is
+caught only by the rounding probes of ``adapt``, in the second part of
+``floor``. Every other run of revision B, and ``floor`` without its second
+part, passes with it. The top's survivors are in the lanes' arithmetic and
+control and in the ingress's ``lane_wake``, none in the floor logic. Run on
+revision A's RTL, ``floor`` fails at its first report, whose ``update`` bit
+revision A sets.
 
 The ECO ran in two rounds (:doc:`../runs/revision_b_eco`). The first round,
 ``make eco-revb`` at 58c8ef0 and 18bcc83 on the final lane of the pass with

@@ -102,6 +102,10 @@ Configuration after reset should follow this order:
 #. Release ``presetn`` and ``rst_n``.
 #. Write ``CTRL`` (``WINDOW`` and the interrupt enable), ``BETA``,
    ``DEAD_THRESH``, ``NOISY_THRESH``, ``FAULT_LIMIT`` and ``LANE_CFG[0..7]``.
+   The first access after reset must have its setup edge at the fourth ``pclk``
+   edge after ``clk`` edge *k* + 2 or later, which is at most 44 ns after
+   ``rst_n`` rises. An earlier access fails with ``pslverr``, because the bridge
+   still sees the ``clk`` domain in reset.
 #. Start the snapshot stream.
 
 ``BETA``, ``adapt`` and ``floor`` are sampled once for each snapshot, so writes

@@ -196,7 +196,7 @@ A health window covers ``WINDOW`` distinct symbols, taken in the order in which
 they first appear on beat 0 (``CTRL[9:0]``, 0 meaning 1024). The ingress keeps
 the last symbol seen and a count of symbol changes. The first beat 0 after reset
 sets the last symbol and issues no close. A later beat 0 whose symbol differs
-from the last one adds one to the count. When the count reaches ``WINDOW``,
+from the last one adds one to the count. When the count is ``WINDOW`` or more,
 that beat closes the window: a close token goes to every lane ahead of the
 snapshot, and the count restarts at zero. The symbol count and last symbol
 change only at an edge where rule 4 or 5 acts.
@@ -204,7 +204,8 @@ change only at an edge where rule 4 or 5 acts.
 Only one window may be open at the merge. A beat 0 that would close the next
 window waits (rule 3) from the edge on which the close token was issued until
 the edge after the one at which the merge takes in the last word of the eighth
-health sweep of the window that token closed.
+health sweep of the window that token closed. It can issue its close token at
+that edge.
 
 Each lane answers every close token with exactly one health sweep of 64 words,
 an empty window included. The merge takes in one sweep at a time. Once it has
@@ -309,20 +310,21 @@ An entry taken at edge *n* can leave at edge *n* + 1 at the earliest.
 
 Column *c* (0 to 3) holds lanes *c* and *c* + 4. Its arbiter moves at most one
 entry an edge from the two lane input queues to the column queue, round-robin:
-the lane not granted last has priority. Once it grants a health word from a
-lane, it grants only that lane until that lane's 64th health word of the sweep
-has passed.
+the lane not granted last has priority, which after reset is lane *c*. Once it
+grants a health word from a lane, it grants only that lane until that lane's
+64th health word of the sweep has passed.
 
 The report arbiter moves at most one entry an edge into the report queue, from
 the heads of the four column queues that are snapshot reports and the head of
 the fault queue, round-robin over the five in the order column 0 to 3, fault:
-the first requester after the one granted last wins.
+the first requester after the one granted last wins. After reset, column 0 has
+priority.
 
 The merge arbiter moves at most one health word an edge from a column head into
 the merge while the merge is collecting. Once it takes the first word of a
 sweep it takes only that column until the sweep's 64th word, and otherwise
-picks round-robin over the four columns. A column whose head waits for one
-arbiter blocks the entries behind it.
+picks round-robin over the four columns, starting from column 0 after reset. A
+column whose head waits for one arbiter blocks the entries behind it.
 
 ``m_axis_tvalid`` is high while the report queue is not empty and
 ``m_axis_tdata`` is its head. A beat, once valid, stays valid and unchanged
@@ -335,16 +337,19 @@ The merge keeps, for each chain *i*, a residual sum and a leverage sum of 32
 bits. Word *j* of a sweep holds ``{residual sum, leverage sum}`` of element *j*
 of its lane, and the merge adds it to chain *j* with ``usat(., 32)``.
 
-After the eighth sweep, chain *j* is checked at one chain an edge, *j* from 0
-to 63, as follows. ``dead`` is ``leverage sum < DEAD_THRESH`` and ``noisy`` is
-``residual sum > NOISY_THRESH`` (unsigned). If either is set, the chain's fault
-counter rises by one and saturates at 15, and a fault report is put in the
-fault queue; the check waits while that queue is full. Otherwise the counter
-returns to 0. If either is set and the new counter is at least ``FAULT_LIMIT``
-(with ``FAULT_LIMIT`` not 0), the chain's bit in ``FAULT_STATUS`` is set. The
-chain's bits in ``DEAD_FLAGS`` and ``NOISY_FLAGS`` take ``dead`` and ``noisy``.
-After chain 63 the window summary is put in the fault queue. At that edge the
-sums are cleared, the window number rises by one and the merge collects again.
+Chain 0 is checked at the edge after the one at which the merge takes in the
+64th word of the eighth sweep, and chains 1 to 63 follow in order at one chain
+an edge. ``dead`` is ``leverage sum < DEAD_THRESH`` and ``noisy`` is
+``residual sum > NOISY_THRESH`` (unsigned). If either is set, the chain is
+flagged. Its fault counter rises by one and saturates at 15, and a fault report
+is put in the fault queue. The check of a flagged chain waits while the fault
+queue is full. A chain that is neither dead nor noisy is checked without
+waiting, and its counter returns to 0. If either is set and the new counter is
+at least ``FAULT_LIMIT`` (with ``FAULT_LIMIT`` not 0), the chain's bit in
+``FAULT_STATUS`` is set. The chain's bits in ``DEAD_FLAGS`` and ``NOISY_FLAGS``
+take ``dead`` and ``noisy``. After chain 63 the window summary is put in the
+fault queue. At that edge the sums are cleared, the window number rises by one
+and the merge collects again.
 
 ``irq`` is a register that loads ``CTRL[16] & (FAULT_STATUS != 0)`` at every
 edge.
@@ -514,8 +519,9 @@ synchronisers. Reset values are in the register table above.
      - what it clears
    * - ``rst_n``
      - 50 ns
-     - every ``clk`` register, the lanes, all queues, credits, windows,
-       counters, fault state and configuration registers
+     - the lanes, all queues, credits, windows, counters, fault state and
+       configuration registers of the ``clk`` domain. The bridge's captured
+       read data and error have no reset and keep their values.
    * - ``presetn``
      - 50 ns
      - the ``pclk`` side of the bridge
@@ -575,7 +581,10 @@ Where requests meet
    * - two close tokens to one lane
      - cannot occur: the next close waits for the previous window (rule 3)
    * - APB access during a ``clk`` reset
-     - completes at once with ``pslverr``
+     - completes at once with ``pslverr``, except that a read which the
+       ``clk`` side performed before ``rst_n`` fell completes with its data
+       and without ``pslverr`` when the ``pclk`` side sees the acknowledge
+       before it sees the reset
    * - configuration write during a pass
      - ``adapt``, ``beta``, ``inv_beta`` and ``floor`` are sampled once for
        each snapshot, at the edge given in the specification, and kept with

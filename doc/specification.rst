@@ -144,8 +144,22 @@ Reciprocal.
    One Newton step follows: ``t = m q0``, ``u = rnd(2^31 - t, 15)``,
    ``q = usat(rnd(q0 u, 15), 16)``.
 
+Range of the gain.
+   The gain is out of range when a part of ``h`` saturates, when the sum that
+   gives ``d`` is 2^32 or more before ``usat``, or when P is held (a diagonal
+   part outside [0, 2^27), see Matrix update) and ``E`` is 25 or more, that is
+   ``d`` is 2.0 or more. The gain is clipped when a part of ``rnd(h_r q, E)``
+   lies outside the 16-bit range.
+
 Update decision.
-   ``update = adapt`` in this revision (revision B: see The late change).
+   ``update = adapt`` when the gain is in range, and 0 otherwise, in this
+   revision (revision B: see The late change).
+
+Restart.
+   A pass with ``adapt`` = 1 and the gain out of range restarts its subband:
+   ``W'`` and ``P'`` are the initial weights and P. A pass with ``update`` = 1
+   and the gain clipped restarts P alone: ``P'`` is the initial P, and ``W'``
+   is given by the weight update.
 
 Gain.
    ``g_r = sat(rnd(h_r q, E), 16)`` in each part, and ``g_r = 0`` when
@@ -154,7 +168,7 @@ Gain.
 Weight update.
    ``W'_ir = sat(W_ir + rnd(e_i conj(g_r), 15), 16)`` in each part, with
    ``e conj(g) = (eI gI + eQ gQ, eQ gI - eI gQ)``. When ``update`` is 0 the gain
-   is 0, so ``W' = W`` exactly.
+   is 0, so ``W' = W`` exactly unless the pass restarts the subband.
 
 Matrix update.
    When ``update`` is 1, for ``r <= c``:
@@ -163,7 +177,7 @@ Matrix update.
    ``inv_beta`` when every diagonal part ``P_rr`` before the update lies in
    [0, 2^27), and 2^14 (1.0) otherwise, which gives ``P' = v``. On the
    diagonal only the real part is computed and the imaginary part stays 0.
-   When ``update`` is 0, ``P' = P``.
+   When ``update`` is 0 and the pass does not restart, ``P' = P``.
 
 Next projection.
    The projection of the next snapshot uses ``W'``.
@@ -211,16 +225,32 @@ by about one LSB a pass, far below the smallest eigenvalue of P in the
 tracking runs (0.0012 or more, about 20,000 LSB, up to amplitude 0.5).
 
 The exact form also needs ``h``, ``d`` and ``g`` inside their ranges. ``d``
-saturates once ``y^H P y`` reaches 256 (2^32 at 2^-24), and a gain part once
-it reaches 1.0, and either can leave P indefinite. The ceiling therefore
-sets how loud a scene can be when it returns after a quiet stretch. In the
-tracking runs (four plane waves, RMS amplitude at each element given as a
-fraction of full scale) scenes of amplitude 0.03 to 0.5 recover at both
-``beta`` = 0.97 and 0.99. A lower ceiling of 2^26 holds P below what the
-scene of amplitude 0.03 needs, and a higher one of 2^28 lets scenes of
-amplitude 0.3 carry ``d`` or a gain past its range. A scene that returns above
-amplitude 0.5 can still leave P indefinite, and an ``INIT`` of the subband
-then restores the initial P.
+saturates once ``y^H P y`` reaches 256 (2^32 at 2^-24), ``h`` once a part
+reaches 128, and a gain part once it reaches 1.0, and each would leave P
+indefinite. A pass whose ``h`` or ``d`` is out of range therefore takes no
+gain and restarts the subband, and a pass whose gain is clipped restarts P
+(Arithmetic, Restart), so ``P'`` is never formed from a clamped value.
+
+A scene that returns after a quiet stretch meets P at its ceiling, about
+eight times the identity. Its first gains are then near 1.0 and would grow the
+weight columns several times over, after which ``e`` and the weights saturate
+and the subband tracks again only after hundreds of snapshots, or not at all.
+A snapshot with ``d`` of 2.0 or more on a held P is therefore out of range as
+well, and the subband restarts from the initial W and P, as after an
+``INIT``. In steady tracking at ``beta`` = 0.97 and 0.99 ``y^H P y`` stays
+well below 1.0, so the restart is rare. At a small ``beta`` the steady
+``y^H P y`` nears ``(1 - beta) / beta`` a rank and P is held by the noise, so
+restarts are frequent (120 of the 968 passes of the model's ``faults`` run,
+at ``beta`` = 0.625).
+
+In the tracking runs (four plane waves, RMS amplitude at each element given
+as a fraction of full scale, seeds 11 to 15) scenes of amplitude 0.03 to 0.5
+recover at both ``beta`` = 0.97 and 0.99 after 1,000 zero snapshots from
+reset, after 1,000 snapshots of noise alone and after 400 snapshots of another
+scene and 1,000 zero snapshots (runs at 0.03, 0.3, 0.4 and 0.5), and a scene
+of amplitude 0.1 returns after 1,000 zero snapshots. P stays positive definite
+in all of them. A lower ceiling of 2^26 holds P below what a scene of amplitude
+0.03 needs.
 
 Lane memories
 -------------
@@ -369,8 +399,9 @@ applies, from the state seen before the edge:
 
 #. An initialisation is pending: initialise the lowest pending local subband,
    or every subband if that was requested (after a reset, the health sums
-   too). Queued snapshots of an initialised subband lose their projected flag.
-   The next decision is ``INIT`` edges later.
+   too). An initialisation of every subband also serves every single-subband
+   request pending at its decision. Queued snapshots of an initialised subband
+   lose their projected flag. The next decision is ``INIT`` edges later.
 #. The close token has no snapshot ahead of it: sweep. The token is removed.
    From the edge after the decision, the sweep reads word *j* (0 to 63, in
    order) at the first edge at which the lane output queue's count plus the
@@ -574,7 +605,8 @@ The late change
 
 Revision B skips the weight and matrix update of a snapshot whose denominator
 is below ``2^floor`` (``d < 2^floor``, that is ``E < floor``), and still
-reports its residual: ``update = adapt & (E >= floor)``. ``floor`` already
-reaches every lane, ``E`` is a named register of the reciprocal, and
-``update`` already steers the gain clear, the matrix forward and write-back,
-and the write enables.
+reports its residual: ``update = adapt & (E >= floor)`` when the gain is in
+range, and 0 otherwise. A restart of a gain out of range does not depend on
+``floor``. ``floor`` already reaches every lane, ``E`` is a named register of
+the reciprocal, and ``update`` already steers the gain clear, the matrix
+forward and write-back, and the write enables.

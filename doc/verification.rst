@@ -43,7 +43,8 @@ first.
        pulses, 4 expected ``m_axis`` beats, 5 expected ``irq`` changes,
        6 last edge of the run, 7 ``rst_n`` first release (ps), 8 ``presetn``
        first release (ps), 9 1 for the workload run, 10 and 11 first and last
-       edge of phase 1, 12 and 13 of phase 2, 14 and 15 zero
+       edge of phase 1, 12 and 13 of phase 2, 14 and 15 the start symbol
+       (``[31:16]``) and end symbol (``[15:0]``) of phase 1 and of phase 2
    * - ``axis_in.hex``
      - 184 bits a beat
      - ``[183:152]`` earliest edge, ``[151:148]`` ``tlast``, ``[147:144]`` 0,
@@ -101,15 +102,19 @@ Runs
    * - run
      - what it exercises
    * - ``workload``
-     - the sustained workload at saturation: phase 1 with ascending subbands
-       (no lane repeats a subband), phase 2 with each lane repeating one
-       subband, no window close inside either; prints ``FIGURE
-       msnapshots_per_s``, ``FIGURE snapshot_cycles`` and ``FIGURE
-       ranks_per_cycle``, and gives the activity for power. After phase 2,
-       lane 0 runs with ``beta`` = 0, where zero snapshots take the
-       denominator to 0 and P to its ceiling, and loud ones take the
-       denominator past 2^32, which leaves P indefinite, and then below 0,
-       while another of its subbands is initialised. The window then closes during its last
+     - the sustained workload at saturation, with ``WINDOW`` at its reset
+       value of 16. Symbols 1 to 16 carry one snapshot to each lane, so that
+       the first window closes at symbol 17. Phase 1 sends symbols 17 to 32
+       with the 64 subbands of each in ascending order, so no lane repeats a
+       subband. Phase 2 sends symbols 33 to 48, and then 49, with each lane
+       taking one subband eight times a symbol. The first snapshots of
+       symbols 33 and 49 close a window, so each phase ends with a close.
+       The run prints ``FIGURE msnapshots_per_s``,
+       ``FIGURE snapshot_cycles`` and ``FIGURE ranks_per_cycle``, and gives
+       the activity for power. After phase 2, lane 0 runs with ``beta`` =
+       0, where zero snapshots take the denominator to 0 and P to its
+       ceiling, and the first loud one restarts the subband, while another of
+       its subbands is initialised. The window then closes during its last
        pass, with the closing snapshot queued behind the close token, and is
        checked with ``NOISY_THRESH`` = 0, so that every chain is reported,
        and ``DEAD_THRESH`` one above the lower of the two closest leverage
@@ -139,16 +144,29 @@ Runs
        ``beta`` = 0.97 (``BETA`` = 0x41FB7C29) through 64 snapshots of signal,
        1,000 zero snapshots and 64 of signal again. In the quiet stretch P
        rises to its ceiling and is held there, and every report has E = 23
-       and no residual. Once signal returns, E stays within the range it had
-       before the stretch and the residual energy of the last 16 reports
-       falls to no more than that of the last 16 before it (in the model the
-       largest principal angle sine goes from 0.076 before the stretch to
-       0.036 at the end). A snapshot of subband 8 after every 100 zero
+       and no residual. The first snapshot of the returning signal restarts
+       the subband (no update, E of 25 or more). E then stays within the
+       range it had before the stretch, one above it at most, the residual
+       energy of the last 16 reports falls to no more than twice that of the
+       last 16 before the stretch, and the largest principal angle sine ends
+       at 0.2 or below. A snapshot of subband 8 after every 100 zero
        snapshots takes P through ``u_pmat`` as well as the forward. Meanwhile
        subband 7 takes two weak snapshots and then, with ``adapt`` = 0,
        16 sums of Walsh columns whose ``hQ_3`` lies less than 32 below a
        rounding step before it is rounded, and whose ``d`` lies so close
-       below a power of two that one more step of ``hQ_3`` would raise ``E``
+       below a power of two that one more step of ``hQ_3`` would raise ``E``.
+       Then every lane adapts at floor 0 on subbands that have not run yet,
+       one a lane. At ``beta`` = 0.97 lanes 0 to 2 take 80 zero snapshots
+       and a scene of amplitude 0.3, 0.4 and 0.5, and lanes 3 to 5 take 50
+       snapshots of another scene, 230 zero snapshots and a new scene of the
+       same amplitudes. Lane 6 takes 68 zero snapshots, which leave P just
+       below its ceiling, and a sum of Walsh columns with ``d`` past 2^32,
+       and lane 7 one with a gain part past 1.0. At ``beta`` = 0.99 lanes 0
+       to 2 repeat the first case with 215 zero snapshots, and lanes 3 and 4
+       take 10 snapshots of another scene, 250 zero snapshots and a new scene
+       of amplitude 0.4 and 0.5. Each returning scene runs 64 snapshots and
+       must end with a residual energy below 5% of its input energy and P
+       positive definite
    * - ``init``
      - initialisation of one subband against a snapshot of it in flight and
        queued, and of every subband
@@ -166,13 +184,33 @@ Runs
      - reset values, read and write, write-one-to-clear, unmapped addresses,
        and an ``INIT`` write with neither request bit
    * - ``floor``
-     - revision B only, in place of ``adapt`` (:doc:`eco`)
+     - revision B only, in place of ``adapt``: the floor of each lane, then
+       both resets and ``adapt`` again with lane 1's floor at 0 (:doc:`eco`)
 
-The workload figures are taken from the design's own reports. For each phase
-and each lane, the mean spacing of the lane's report edges inside the phase is
-taken; ``snapshot_cycles`` is the mean over the lanes of the worse phase, and
-``msnapshots_per_s`` is ``8000 / (snapshot_cycles * period_ns)``.
+The workload figures are taken from the design's own reports. For each lane,
+a phase runs from its first report of the phase's start symbol to its first
+report of the end symbol, 16 symbols later. It therefore spans 128 report
+intervals of the lane and one window close. The mean interval over the phase,
+averaged over the lanes, gives ``T``, and ``msnapshots_per_s`` is
+``8000 / (T * period_ns)`` for the phase with the larger ``T``.
+``snapshot_cycles`` is the median interval, averaged over the lanes of the
+worse phase. The median leaves out the few intervals that a close stretches,
+so it is the pass period that the turnaround goal reads.
 ``ranks_per_cycle`` is ``ahm_pkg::RANKS_PER_CYCLE``.
+
+The run fails when a lane lacks either report of a phase, when a lane's phase
+lies outside the edges that ``params.hex`` gives for it, or unless exactly one
+window summary leaves after the last lane has started the phase and no later
+than the last lane's end of it. The generator checks on the model that each
+lane has 128 intervals and exactly one health sweep inside each phase, and
+that exactly one window summary falls as above.
+
+The first close at full load after reset costs lane *k* 83 + 77\ *k* edges,
+because it moves every lane to its place in the merge's sweep order. Every
+later close costs each lane 83 edges. The phases start after the first close,
+so that they measure the rate that saturated traffic sustains (277.648 edges a
+snapshot in the model, 28.32 M snapshots/s). Over the first window after reset
+the model gives 279.754 edges a snapshot (28.11 M snapshots/s).
 
 Tracking
 --------
