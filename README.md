@@ -16,9 +16,51 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: Release 1.0; a whole run of later changes fails the spine item
+## Status: the lane's RTL changed after Release 1.0; its new layout is not signed off
 
-Release 1.0 is 5ff33b0 (tag `release-1.0`). Every figure in the table below
+This commit changes the lane's RTL after Release 1.0, so nothing at this
+commit is signed off at any level. A gain out of range now restarts its
+subband (specification, Arithmetic and Bound on P; `runs/quiet_return.rst`):
+a pass whose `h` or `d` would saturate, or whose snapshot meets P held at
+its ceiling with `d` of 2.0 or more, takes no gain and leaves the initial W
+and P, and a pass with a clipped gain part leaves the initial P. Before, a
+scene of amplitude 0.3 to 0.5 that returned after a quiet stretch clamped
+`d`, left P indefinite and lost the subband until `INIT`.
+
+No layout of this RTL is committed: the whole `make signoff` that rebuilds
+both levels and both revisions from these files has not finished at this
+commit, so the figures below are those of Release 1.0 and its RTL, and none
+of them stands for this commit.
+
+What else changed since the release, none of it run in a whole `make
+signoff` yet:
+
+- Run `adapt` adds loud scenes returning to a held P on eleven fresh
+  subbands at both `beta` values and two probes of the range (`d` past
+  2^32, a clipped gain part). Revision B's `floor` run now repeats `adapt`
+  after a reset of both domains, because the sign-off command allows a bench
+  at most twelve runs and both revisions have twelve. `make tracking` adds
+  120 runs of scenes returning after a quiet stretch and fails on the model
+  of the release.
+- The workload's two measured phases each hold one window and its close at
+  the reset `WINDOW`: 28.325 M snapshots/s (277.648 edges a snapshot, the
+  pass itself still 277 edges), against 28.391 without closes. The first
+  close after reset costs lane *k* 77 *k* edges more than a later close, so
+  a phase over the first window after reset would give 28.11 M snapshots/s;
+  the workload brings that close ahead of its phases.
+- Flat timing fails a corner and mode on a negative worst setup or hold
+  slack and then reports the failing paths, and `make own-checks` runs flat
+  timing and the four-state reset check on revision B as well
+  (`make flat-timing-revb xprop-revb`). Neither has run on a layout yet.
+- The interface, integration notes and specification state eight outcomes
+  that they left open (start-up access, reset of the bridge's capture,
+  arbiter priority after reset, the first chain check, waiting checks, the
+  close edge, `WINDOW` lowered below the count, and an initialisation of
+  every subband against a single one).
+
+## Release 1.0 and the previous RTL
+
+Release 1.0 is 5ff33b0 (tag `release-1.0`). Every figure in the targets table below, all of them of the RTL before the restart rule,
 comes from one
 `make signoff` in a clean clone of aca75f0, with `build/` linked to an empty
 folder, on this machine (15 cores, 48 GB), started 16:44 on 2026-12-27 and
@@ -45,12 +87,13 @@ figure equal to the table's (its `--record` left `runs/signoff.csv`
 unchanged), byte-identical final DEF and netlists, and both hand-offs, but
 its own checks failed on one item, the floorplan check's spine item on the
 top (3,322 unit cells outside the spine; below), so that run as a whole is
-failed. This commit differs from a166cd4 in the spine option of the top's
+failed. 94674db differs from a166cd4 in the spine option of the top's
 clock-tree script (`flow/pnr/top_cts.tcl`, taken only with
 `TOP_PLACE_SPINE=1`; without it the script wrote a byte-identical clock-tree
 database on that run's placed top) and in documents and records.
 
-Since the release (a whole `make signoff` ran at a166cd4, above):
+Between the release and 94674db (a whole `make signoff` ran at a166cd4,
+above):
 
 - The floorplan check's spine item follows the architecture's wording: a
   buffer or inverter that the flow inserted may stand in a channel or
@@ -126,15 +169,35 @@ A's.
 | revision B on RTL | bench, coverage and mutants as revision A | lane 15 of 15 items, 100% / 99.6%, 29 of 30 and 19 of 20; top 16 of 16, 100% / 99.8%, 26 of 30 and 18 of 20 | revision B's sign-off runs of `make signoff` at aca75f0 |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels of both revisions in one run | `make signoff` at aca75f0 (`runs/clean_run.rst`) |
 
-RTL freeze: the RTL is frozen as it stands at 6fe080c, with two later
+RTL freeze: the RTL is frozen as it stands at 6fe080c, with three later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
 assertion is armed at the first reset) is not read by synthesis. The gain
-unit holds P at a diagonal ceiling of 2^27 (design review R14), which this
-pass's lane layout includes. Any further change needs a reason from a
-report, a review or a failing test.
+unit holds P at a diagonal ceiling of 2^27 (design review R14), which the
+release's lane layout includes. The restart of a gain out of range (97b2a27,
+for the failing returns of `runs/quiet_return.rst`) came after the release
+and is not yet signed off. Any further change needs a reason from a report,
+a review or a failing test.
 
-Open items, each in `signoff/pending` or below (the pending list is empty:
-nothing that sign-off checks is open at either revision):
+Open items, each in `signoff/pending` or below (the pending list is empty):
+
+- Nothing at this commit is signed off: the layout of the restart rule had
+  reached the stage given at the head of this section when this commit was
+  made, and the top, revision B and the own checks have not run on it.
+- No case drives a part of `h` past its range, so that flag is checked by
+  reading alone (`runs/quiet_return.rst`).
+- At a small `beta` the held-P rule restarts often (120 of 968 passes of
+  the model's `faults` run at 0.625), because the steady `y^H P y` is near
+  `(1 - beta) / beta` a rank.
+- A scene of amplitude 0.03 after 400 snapshots of another scene at `beta`
+  = 0.99 ends with a sine of 0.422 in seed 16 (no restart; the release's
+  model gives the same), outside the seeds that `make tracking` runs.
+- The bench's runs now take about 120 s in all on each top (over the 40 s
+  that the sign-off command notes as slowing gate-level runs and mutants),
+  because `adapt` grew to 505,388 edges and revision B's `floor` to 520,388.
+- The revision B results in `doc/eco.rst` (coverage and mutants) come from
+  `make test-revb` at 37d0dd3, before the restart rule.
+- The power figures (idle power, IR drop) come from the release's workload,
+  which had no window close.
 
 - The bound of about five hours for one `make signoff` on this machine (15
   cores, 48 GB): the whole run at a166cd4 took 5 h 09 min (synthesis 4 min,
@@ -211,7 +274,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make scan-sim-revb` | scan shift through every chain of the ECO's lane |
 | `make signoff-revb` | the ECO, its proof, `signoff run` of revision B's lane and its scan shift, then revision B's lane views, its top (`final-revb-top`) and `signoff run` of that top |
 | `make views-revb-lane final-revb-top` | revision B's lane views, and revision B's top: the top's ECO and final stages on revision A's final top with revision B's lane views, and its GDS with revision B's lane layout |
-| `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband |
+| `make tracking` | the reference model's subspace tracking check against a floating-point recursion, with and without a quiet subband, and with scenes of amplitude 0.03 to 0.5 returning after 1,000 quiet snapshots from reset, after noise alone and after another scene, at both `beta` values |
 | `make synth-lane synth-top` | synthesis through OpenROAD-flow-scripts |
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
 | `make stitch-lane stitch-top` | scan chains stitched by location |
@@ -220,8 +283,10 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make views-lane` | the lane's LEF, Liberty (one session a corner, each clocked output with its latest and its earliest clock-to-output arc) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level of both revisions from the committed files, `signoff run --record` on each, the own checks and both hand-offs; stages that do not depend on each other run side by side at pinned thread counts, with the memory peaks kept apart (`mk/signoff.mk`), and each stage's start and end (or failure) go to `build/wall_times.tsv` (`python3 flow/wall_times.py build/wall_times.tsv "make signoff"` writes the table for `runs/`) |
-| `make own-checks` | the own checks: `scan-sim-lane scan-sim-top xprop sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final flat-timing idle-power idle-power-revb` (scan shift through every chain, four-state reset, the SRAM models' read and write check, SLVT share, utilisation, the floorplan check on both final databases, flat timing, idle power of both revisions) |
-| `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes |
+| `make own-checks` | the own checks: `scan-sim-lane scan-sim-top xprop xprop-revb sram-check slvt-lane slvt-top util-lane util-top check-floorplan-final flat-timing flat-timing-revb idle-power idle-power-revb` (scan shift through every chain, four-state reset of both revisions, the SRAM models' read and write check, SLVT share, utilisation, the floorplan check on both final databases, flat timing and idle power of both revisions) |
+| `make flat-timing` | flat timing, insertion delay and skew across both levels at SS and FF in both modes, on the final lane and top. A corner and mode fails on a negative worst setup or hold slack (or none timed), on insertion delay or skew over its limit and on a clock pin without an arrival, and in shift also where an arrival differs from func mode. Reports go to `build/flat/`, and a failing one stays as `CORNER_MODE.rpt.new` with the worst failing paths |
+| `make flat-timing-revb` | the same on revision B's ECO'd lane (`build/revb/ahm_lane/final`) under its top (`build/revb/ahm_top/final`), which times the floor inputs into the lanes' new flops, with reports in `build/flat-revb/` |
+| `make xprop-revb` | the four-state reset check of `make xprop`, which takes revision A's synthesised netlists, on the netlists that revision B hands over (the ECO'd lane's and its top's), in `build/revb/checks/xprop/` |
 | `make check-floorplan` | holds the placed lane to the floorplan and scan targets (`check-floorplan-top` the placed top; `TOP_PLACE_SPINE=1` places the top's units in the spine, an attempt that does not close yet) |
 | `make early` | `signoff run --early` on each level |
 | `make ci` | what CI runs (`.ci/run`) |
