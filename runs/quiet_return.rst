@@ -11,9 +11,17 @@ the true ``d`` to the clamped one, ``P - g h^H`` was indefinite, and from
 then on ``d`` = 1, ``E`` = 0 and every gain saturated. The RTL matched the
 model bit for bit throughout.
 
-The same model at 5ff33b0, run on seeds 11 to 15 with 1,000 quiet snapshots
-and 400 of the scene (a run fails with a sine above 0.2 or P indefinite),
-gave these failing runs out of five:
+The same model, run on seeds 11 to 15 with 1,000 quiet snapshots and 400 of
+the scene (a run fails with a sine above 0.2 or P indefinite), gave these
+failing runs out of five. Every failing run had P indefinite. Command:
+``model/tracking.py`` of 3ce26de with ``model/arithmetic.py`` of 5ff33b0
+(the restart count of ``tracking.py`` read as 0, since that model has no
+restart), once for each seed, amplitude and ``beta`` (``--beta 0x7C29
+--inv-beta 0x41FB`` or ``--beta 0x7EB8 --inv-beta 0x40A5``) and each of the
+stretches ``--quiet-after 0 --quiet 1000 --snapshots 1400`` (reset, zeros),
+the same with ``--quiet-noise 0.01``, ``--quiet-after 400 --quiet 1000
+--snapshots 1800 --new-scene`` (another scene first) and the same without
+``--new-scene``.
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +58,30 @@ gave these failing runs out of five:
      - 1
      - 2
      - 5
+   * - reset, noise alone (0.01), a scene
+     - 0.99
+     - 0
+     - 0
+     - 0
+     - 1
+     - 2
+     - 5
    * - 400 of another scene, zeros, a new scene
      - 0.97
      - 0
      - 0
      - 0
-     - 0
-     - 0
+     - 1
      - 2
+     - 3
+   * - 400 of another scene, zeros, a new scene
+     - 0.99
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 4
    * - 400 of the scene, zeros, the same scene
      - both
      - 0
@@ -102,35 +126,50 @@ saturation. The pass stays at 277 edges.
 Model runs
 ----------
 
-A sweep of the model outside the tree (seeds 11 to 20, both ``beta``
-values, 1,000 quiet snapshots and 400 of the scene) gave P positive
-definite in every run from amplitude 0.03 to 0.6. The sine stayed within
-0.2 in every run from 0.03 to 0.5 except one, 400 of another scene at
-amplitude 0.03 and ``beta`` = 0.99 (seed 16), which ends at 0.422 with no
-restart and gives the same figure at 5ff33b0. At 0.6 it missed in four runs
-(0.15 to 0.26).
+The same sweep at 3ce26de (its own ``model/arithmetic.py``), on seeds 11 to
+20 and amplitudes 0.03, 0.1 to 0.6, 560 runs: every one of the 480 runs
+from 0.03 to 0.5 passes, with P positive definite (smallest eigenvalue
+0.001256) and the largest sine 0.1801. At 0.6, 2 of the 80 runs end above
+0.2 (0.2227 and 0.2603, seeds 20 and 19, ``beta`` = 0.99, after zeros and
+after noise alone from reset), with P positive definite.
 
-``make tracking`` at 0417b24 runs seeds 11 to 15 at amplitudes 0.03 and 0.3
-to 0.5, at both ``beta`` values, after 1,000 zero snapshots from reset,
-after 1,000 of noise alone and after 400 of another scene and 1,000 zero
-snapshots. All 132 runs of the target pass, the largest sine is 0.180
-(amplitude 0.03, ``beta`` = 0.97) and the smallest eigenvalue of P is 0.00126. The model of
-5ff33b0, run through the target as it stood at 97b2a27 (before amplitude
-0.03 was added), fails at its 21st run (seed 11, amplitude 0.4, another
-scene, ``beta`` = 0.97, smallest eigenvalue -643.5).
+``make tracking`` at 3ce26de (1 min 41 s) runs seeds 11 to 15 at amplitudes
+0.03 and 0.3 to 0.5, at both ``beta`` values, after 1,000 zero snapshots
+from reset, after 1,000 of noise alone and after 400 of another scene and
+1,000 zero snapshots. All 132 runs of the target pass, the largest sine is
+0.1801 (amplitude 0.03, ``beta`` = 0.97) and the smallest eigenvalue of P
+is 0.001256. The target at 3ce26de with ``model/arithmetic.py`` of 5ff33b0
+(as above) fails at its 27th run (seed 11, amplitude 0.4, another scene,
+``beta`` = 0.97, smallest eigenvalue -643.5).
 
 Run ``adapt`` adds the returning scenes at the ports (verification plan,
-Runs). With the model of 5ff33b0 its generator stops at subband 16:
-residual 8,107,538,771 against an input energy of 421,596,155, P
-indefinite. At 0417b24 the residual of the last 16 reports is 0.06% to
-1.84% of the input energy and the smallest eigenvalue 0.0036 or more. The
-top's bench on the RTL passes every run (``signoff run signoff/ahm_top.toml
---only lock,design,bench`` at 0417b24, 16 of 16 items).
+Runs). ``model/gen_cases.py adapt`` at 3ce26de with ``model/arithmetic.py``
+of 5ff33b0 (the generator's checks of the restart itself, which that model
+cannot meet, made to print instead of stopping) stops at subband 16:
+residual 8,107,538,771 against an input energy of 421,596,155, smallest
+eigenvalue of P -643.5. At 3ce26de (``model/gen_cases.py``, every case) the residual of the last 16
+reports is 0.06% to 1.84% of the input energy and the smallest eigenvalue
+of P 0.0036 or more. The bench on the
+RTL passes every run at 3ce26de (CI's ``make ci``: ``signoff run -j 4
+signoff/ahm_top.toml --only lock,design,bench,coverage,mutants``, bench 16
+of 16 items, and the lane's, 15 of 15).
 
-Not checked
------------
+The range of ``h``
+------------------
 
-No case drives a part of ``h`` past its range. With P below its ceiling
-that needs ``y`` near full scale in every rank together with a P close to
-rank one, which no stimulus here reaches, so the ``h`` flag is checked by
-reading alone.
+No input can make a part of ``h`` pass its range without ``d`` passing
+its own, or without P being held at its ceiling with ``d`` of 2.0 or more,
+so the ``h`` flag never decides a restart alone. While P is positive
+semidefinite with every diagonal part below the ceiling of 8.0 (2^27 at
+2^-24), its largest eigenvalue is below its trace, 32, and ``|h|^2 = y^H
+P^2 y <= 32 y^H P y``. A part of ``h`` at its range, 128 (2^31 at 2^-24),
+needs ``y^H P y`` of 512 or more. Saturating a part ``128 + t`` of ``h``
+takes at most ``8 t`` from ``y^H h`` (each part of ``y`` is at most 8.0,
+2^15 at 2^-12), and ``(128 + t)^2 / 32 - 8 t = 512 + t^2 / 32``, so the
+sum that ``d`` is built from stays above 256 (2^32 at 2^-24), where ``d``
+saturates. With P held at its ceiling, ``d`` of 2.0 or more restarts the
+subband in any case, and below 2.0 ``|h|^2`` is at most about 2 x 33. So
+the mutant that holds one part's flag at 0 (``h_clipped``) survives every
+input that keeps P positive semidefinite; the flag stays, as the
+specification's rule for a gain out of range. No case drives ``h`` past
+its range.

@@ -173,7 +173,7 @@ RTL freeze: the RTL is frozen as it stands at 6fe080c, with three later
 changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
 assertion is armed at the first reset) is not read by synthesis. The gain
 unit holds P at a diagonal ceiling of 2^27 (design review R14), which the
-release's lane layout includes. The restart of a gain out of range (97b2a27,
+release's lane layout includes. The restart of a gain out of range (a5999b4,
 for the failing returns of `runs/quiet_return.rst`) came after the release
 and is not yet signed off. Any further change needs a reason from a report,
 a review or a failing test.
@@ -183,14 +183,17 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
 - Nothing at this commit is signed off: the layout of the restart rule had
   reached the stage given at the head of this section when this commit was
   made, and the top, revision B and the own checks have not run on it.
-- No case drives a part of `h` past its range, so that flag is checked by
-  reading alone (`runs/quiet_return.rst`).
+- No case drives a part of `h` past its range alone, and none can: while P
+  is positive semidefinite below its ceiling, a part of `h` passes its range
+  only where `d` passes its own (`runs/quiet_return.rst`, "The range of
+  `h`"). So the lane's mutant that holds the flag of `h`'s third part at 0
+  (`h_clipped[2]`) survives every input (CI's `make ci` at 3ce26de).
 - At a small `beta` the held-P rule restarts often (120 of 968 passes of
   the model's `faults` run at 0.625), because the steady `y^H P y` is near
   `(1 - beta) / beta` a rank.
-- A scene of amplitude 0.03 after 400 snapshots of another scene at `beta`
-  = 0.99 ends with a sine of 0.422 in seed 16 (no restart; the release's
-  model gives the same), outside the seeds that `make tracking` runs.
+- Above the stated range, at amplitude 0.6, 2 of 80 runs of the model's
+  sweep at 3ce26de end with a sine above 0.2 (0.2227 and 0.2603, P positive
+  definite); every run from 0.03 to 0.5 passes (`runs/quiet_return.rst`).
 - The bench's runs now take about 120 s in all on each top (over the 40 s
   that the sign-off command notes as slowing gate-level runs and mutants),
   because `adapt` grew to 505,388 edges and revision B's `floor` to 520,388.
