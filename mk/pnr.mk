@@ -73,9 +73,19 @@ eco-lane: $(LANE)/route/5_3_eco.odb
 $(LANE)/route/5_3_eco.odb: $(LANE)/route/5_2_route.odb $(LANE_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M6 ECO_HOLD=0 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/eco.tcl)
 
+# Setup ECO on the routed lane by threshold swaps alone (vt_setup.tcl): no
+# cell is added or moved and no wire changes. The lane of the restart rule
+# came out of detailed routing at -4.1 ps of setup at SS, on two endpoints
+# of the gain unit's first adder stage, after global-route repair had left
+# them at -5.4 ps.
+LANE_SETUP_MARGIN ?= 8
+
+$(LANE)/route/5_3_vt.odb: $(LANE)/route/5_2_route.odb $(LANE_SDC) $(call stamp,$(PNR)/vt_setup.tcl $(PNR)/extract.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" ECO_SETUP_MARGIN=$(LANE_SETUP_MARGIN) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/vt_setup.tcl)
+
 final-lane: $(LANE)/final/ahm_lane.odb $(LANE)/final/ahm_lane.gds
 
-$(LANE)/final/ahm_lane.odb $(LANE)/final/ahm_lane.def $(LANE)/final/ahm_lane.spef &: $(LANE)/route/5_2_route.odb $(LANE_SDC) $(call stamp,$(PNR)/final.tcl)
+$(LANE)/final/ahm_lane.odb $(LANE)/final/ahm_lane.def $(LANE)/final/ahm_lane.spef &: $(LANE)/route/5_3_vt.odb $(LANE_SDC) $(call stamp,$(PNR)/final.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" IN_DB=$< OUT_DIR=$(@D) SDC=$(LANE_SDC),$(PNR)/final.tcl)
 
 # GDS from the DEF, with the kit's cell layouts; the register-file macros

@@ -129,10 +129,12 @@ if {[info exists ::env(ECO_VT_HOLD)]} {
   for {set round 1} {$round <= 5} {incr round} {
     set progress 0
     # The paths are read out as names first: a swap rebuilds the timing
-    # graph, and the path objects found before it are then stale.
+    # graph, and the path objects found before it are then stale. The
+    # finder takes its slack bound in the session's unit, ps (a bound given
+    # in seconds found only the negative slacks).
     set misses {}
     foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$eco_hold_margin * 1e-12}]] {
+      -slack_max $eco_hold_margin] {
       set end_inst [get_full_name [[$end pin] instance]]
       set drivers {}
       # the path's pins run from the endpoint back to the clock source
