@@ -313,7 +313,10 @@ passes only when the proof fails at ``update`` or ``floor_sampled``.
 Results
 -------
 
-``make test-revb`` at 37d0dd3, whose ``floor`` run repeats ``adapt``:
+Revision B's ``floor`` run repeats ``adapt`` after a reset of both domains.
+The lane's figures come from its sign-off run in ``make signoff`` at 0a2c74a
+(run record "Layout and sign-off of the restart rule"), the top's from
+``make NUM_CORES=4 test-revb-top`` at 0a2c74a:
 
 .. list-table::
    :header-rows: 1
@@ -325,26 +328,25 @@ Results
      - pass
      - pass
    * - ``bench``
-     - 12 of 12 runs, 28.391 M snapshots/s, 277 edges a snapshot
-     - 12 of 12 runs, 28.391 M snapshots/s, 277 edges a snapshot
+     - 15 of 15 items, 28.325 M snapshots/s, 277 edges a snapshot
+     - 16 of 16 items, 28.325 M snapshots/s, 277 edges a snapshot
    * - ``coverage``
-     - lines 100% (597), branches 99.6% (241 of 242)
-     - lines 100% (1,000), branches 99.8% (429 of 430)
+     - lines 99.7%, branches 99.2%
+     - lines 99.8% (1,004 of 1,006), branches 99.5% (440 of 442)
    * - ``mutants``
-     - 29 of 30, control 19 of 20
-     - 27 of 30, control 18 of 20
+     - 28 of 30, control 19 of 20
+     - 28 of 30, control 18 of 20
 
-The runs take 50 s in all on the lane's configuration and 46 s on the top's,
-over the 40 s that keeps netlist and mutant runs short, and ``floor`` takes
-about 22 s of it. The top's draw put one control mutant in the new logic,
-the load decode of ``floor_sampled`` stuck at 1, and ``floor`` caught it in
-its first part. A bit of the ``hQ_3`` sum tree of lane 7 stuck at 1 is
-caught only by the rounding probes of ``adapt``, in the second part of
-``floor``. Every other run of revision B, and ``floor`` without its second
-part, passes with it. The top's survivors are in the lanes' arithmetic and
-control and in the ingress's ``lane_wake``, none in the floor logic. Run on
-revision A's RTL, ``floor`` fails at its first report, whose ``update`` bit
-revision A sets.
+The lane's survivors are revision A's: a constant bit of the gain tree's
+extra row, the flag of ``h``'s third part held at 0 (which no input can
+kill), and in control ``init_every`` held at 1 in the initialisation's
+matrix enable; none is in the floor logic. The top's survivors are a bit
+of a weight array's row index in the projection read, the ingress's
+``lane_wake`` condition inverted, and in control the last step of the
+matrix update held true and a condition of the control's projected flags
+inverted; none is in the floor logic either. The top leaves the clamp of
+``d`` at 2^32 - 1 (``ahm_gain_unit.sv``) and one branch of the weight
+array uncovered.
 
 The ECO ran in two rounds (:doc:`../runs/revision_b_eco`). The first round,
 ``make eco-revb`` at 58c8ef0 and 18bcc83 on the final lane of the pass with
@@ -405,6 +407,12 @@ build/signoff/lane-revb`` at af56f63 gave SIGNOFF PASS (29 checks; setup
 +12.3 ps at SS, hold +2.0 ps at FF). The record of these runs is
 :doc:`../runs/revision_b_eco`.
 
+On the lane of the restart rule (``make signoff`` at 0a2c74a), the same
+scripts added 76 cells and removed 3, none moved, and routed them with 0
+violations; ``make equiv-revb`` proves the routed netlist equal to revision
+B's RTL, and the lane's sign-off run gave SIGNOFF PASS (29 checks; setup
++8.0 ps at SS, hold +5.7 ps at FF).
+
 Revision B's top
 ----------------
 
@@ -418,6 +426,13 @@ top's final stage. The ECO found nothing to mend (setup +10.6 ps, hold
 +3.1 ps, as on revision A's top; 0 cells new, changed or moved), and the
 final stage wrote a database, DEF and netlist that are revision A's byte for
 byte. The GDS takes revision B's lane layout in place of the abstract.
+That was the release's top. On the top of the restart rule (``make
+signoff`` at 0a2c74a) the ECO stage read a hold of -6.7 ps at FF and found
+no cell to swap (the failing paths run from a lane's output pin straight
+into a flop), and the final stage again wrote revision A's database, DEF
+and netlist byte for byte. Revision A's top fails its sign-off on that hold
+(README, open items), and revision B's top was not signed off at that
+commit.
 
 The frozen check refuses a start that is the final layout's own file, so
 revision B's top names revision A's final top in the DEF that its final

@@ -149,7 +149,8 @@ cannot meet, made to print instead of stopping) stops at subband 16:
 residual 8,107,538,771 against an input energy of 421,596,155, smallest
 eigenvalue of P -643.5. At 3ce26de (``model/gen_cases.py``, every case) the residual of the last 16
 reports is 0.06% to 1.84% of the input energy and the smallest eigenvalue
-of P 0.0036 or more. The bench on the
+of P 0.0036 or more, and the generator wrote every committed case again
+byte for byte. The bench on the
 RTL passes every run at 3ce26de (CI's ``make ci``: ``signoff run -j 4
 signoff/ahm_top.toml --only lock,design,bench,coverage,mutants``, bench 16
 of 16 items, and the lane's, 15 of 15).

@@ -761,3 +761,43 @@ router's marker count; no sign-off DRC has been run yet.
      - 
      - 0 (sign-off)
      - 
+   * - loud scenes returning to a held P, the restart rule in the model (:doc:`quiet_return`)
+     - 3ce26de, ``make tracking`` and the sweep of ``model/tracking.py`` given there
+     - model
+     - 132 of 132 tracking runs pass; 480 of 480 sweep runs from amplitude 0.03 to 0.5 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``make signoff`` of the restart rule, first part (:doc:`restart_run`)
+     - 3ce26de, ``make signoff`` in a clean clone
+     - lane
+     - stopped in the top's clock-leaf stage: the lane's final stage read setup -4.1 ps at SS
+     - -4.1
+     - -0.007
+     - +5.9
+     - 0
+     - 0 (router)
+     - 
+   * - lane setup ECO by threshold swaps (:doc:`restart_run`)
+     - 0a2c74a, ``flow/pnr/vt_setup.tcl`` on the first part's routed lane
+     - lane
+     - 16 swaps, no cell added or moved, no wire changed
+     - +8.0
+     - 0.0
+     - +5.9
+     - 
+     - 
+     - 
+   * - ``make signoff`` of the restart rule, second part (:doc:`restart_run`)
+     - 0a2c74a, ``make signoff`` in the same clone and build folder
+     - both
+     - SIGNOFF PASS ``ahm_lane`` and ``ahm_lane_revb``; ``ahm_top`` fails hold at FF (-8.6 ps), its run stopped by the kernel for memory; ``ahm_top_revb`` not run
+     - +8.0 (lane)
+     - 0.0
+     - -8.6 (top)
+     - 0
+     - 0 (lane sign-off)
+     - 

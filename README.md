@@ -16,24 +16,107 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: the lane's RTL changed after Release 1.0; its new layout is not signed off
+## Status: the lane is signed off at the restart rule; the top is not
 
-This commit changes the lane's RTL after Release 1.0, so nothing at this
-commit is signed off at any level. A gain out of range now restarts its
-subband (specification, Arithmetic and Bound on P; `runs/quiet_return.rst`):
-a pass whose `h` or `d` would saturate, or whose snapshot meets P held at
-its ceiling with `d` of 2.0 or more, takes no gain and leaves the initial W
-and P, and a pass with a clipped gain part leaves the initial P. Before, a
-scene of amplitude 0.3 to 0.5 that returned after a quiet stretch clamped
-`d`, left P indefinite and lost the subband until `INIT`.
+The lane's RTL changed after Release 1.0: a gain out of range now restarts
+its subband (specification, Arithmetic and Bound on P;
+`runs/quiet_return.rst`). A pass whose `h` or `d` would saturate, or whose
+snapshot meets P held at its ceiling with `d` of 2.0 or more, takes no gain
+and leaves the initial W and P, and a pass with a clipped gain part leaves
+the initial P. Before, a scene of amplitude 0.3 to 0.5 that returned after
+a quiet stretch clamped `d`, left P indefinite and lost the subband until
+`INIT`.
 
-No layout of this RTL is committed: the whole `make signoff` that rebuilds
-both levels and both revisions from these files has not finished at this
-commit, so the figures below are those of Release 1.0 and its RTL, and none
-of them stands for this commit.
+Both levels of both revisions were laid out again by one `make signoff` in
+a clean clone, run in two parts (at 3ce26de, then at 0a2c74a with a setup
+ECO of the lane) and stopped by hand during the top's sign-off
+(`runs/restart_run.rst`). The figures of this section and of the first
+table below come from that run and the runs its last column names; this
+commit differs from 0a2c74a in documents and records only.
 
-What else changed since the release, none of it run in a whole `make
-signoff` yet:
+- The lane signs off at both revisions: SIGNOFF PASS for `ahm_lane` (28
+  checks) and `ahm_lane_revb` (29), setup +8.0 ps at SS, hold +5.9 ps at FF
+  (revision B +5.7 ps). The lane left detailed routing at -4.1 ps of setup
+  on two endpoints of the gain unit, and a new ECO stage of threshold swaps
+  on the routed lane (`flow/pnr/vt_setup.tcl`, 16 swaps, no cell added or
+  moved, no wire changed) closed it.
+- The top does not sign off. Its sign-off run (`signoff run -j 12
+  signoff/ahm_top.toml --record` in that run) failed `slack` on hold at FF:
+  -8.6 ps, 58 of 16,592 endpoints missing by 178 ps in all, each a path
+  from a lane's output pin straight into a store of the top's column
+  input (worst `u_lane3/out_data[9]` to
+  `g_column[3].u_column/g_input[0].u_input/store[1][9]_reg/D`). The top's
+  ECO stage, which mends hold by threshold swaps only, made 19 swaps on
+  other paths and had no cell to swap on these. Flat timing of revision B
+  gives the same paths at -4.5 ps. Its other checks that had reported
+  passed (lock, size, structure, equiv, design, crossings, bench 16 of 16
+  at 28.325 M snapshots/s, grid, gate-level runs 24 of 24, macros,
+  placement, power, parasitics, electrical, corners, coverage); the kernel
+  then stopped the run for want of memory (the own checks and a bench had
+  been started beside it), so DRC, LVS, routing, IR drop, mutants and the
+  rest were not run on the new top, and revision B's top was not signed
+  off (its final database, DEF and netlist are revision A's byte for
+  byte).
+- So the block is not signed off at this commit, and Release 1.0 (below)
+  remains the last design signed off at all four levels.
+
+The own checks ran by hand after the sign-off runs, on that run's
+databases (`make -j2 NUM_CORES=4 own-checks` in the clone, from 07:53 on
+2026-12-29, stopped at 09:00 with idle power unfinished):
+
+- Flat timing of revision B (`make flat-timing-revb`, new) fails: hold
+  -4.5 ps at FF in both modes (the top's hold miss above, from
+  `u_lane3/u_out_queue/store[1][9]_reg`), and skew 100.9 ps at SS against
+  100 ps in both modes. Setup +8.0 ps at SS; hold +4.8 ps at SS;
+  insertion 463.8 to 564.8 ps at SS and 287.0 to 382.1 ps at FF (limit
+  595); skew 95.1 ps at FF. Revision A's flat timing (`make flat-timing`)
+  fails the same way: hold -6.4 ps at FF (from
+  `u_lane3/u_out_queue/store[0][9]_reg`), skew 100.9 ps at SS; setup
+  +8.0 ps and hold +2.8 ps at SS, skew 93.9 ps at FF.
+- The four-state reset check passes on revision A's synthesised netlists
+  and on revision B's final ones (`make xprop xprop-revb`, new for B;
+  control outputs known 3,290 `clk` and 335 `pclk` edges after reset).
+- Scan shift passes: lane 2 chains of 9,118 shifts, top 18 chains of
+  15,182; revision B's lane 9,128 (in the run). SRAM check passes. SLVT
+  share lane 2.72%, top 0.29% (limit 28%). Utilisation: lane 53.4% placed,
+  57.2% final; top 12.1% placed, 13.2% final.
+- The floorplan check passes all 15 items on the lane and fails the spine
+  item on the top (3,306 unit cells outside the spine), as on the release's
+  top.
+- Idle power (`make idle-power idle-power-revb`) did not finish: its
+  gate-level runs of the workload, now 82,432 edges with windows closing,
+  took about 5 min a lane, and they were stopped at revision B's third lane
+  when this commit was made. No idle-power figure stands for this RTL.
+
+Targets at the restart rule (every figure from the run at 0a2c74a: `make signoff`
+in a clean clone, `runs/restart_run.rst`, and the own checks run by hand
+after it; revision B where it differs):
+
+| target | required | measured | run |
+|---|---|---|---|
+| throughput | 28.3 M snapshots/s | 28.325 M snapshots/s, every level and revision (windows closing in both phases) | bench `workload`, sign-off runs of the lane (both) and the top (A); `make test-revb-top` (B) |
+| turnaround | at most 21 cycles | not measured on its own in this run; a snapshot takes 277 edges in the bench, as at the release | the same runs |
+| testbench | every run passes | lane 15 of 15 items (both), top 16 of 16 (both) | the same runs |
+| gate-level runs | every run from three random starts and from all ones | lane 24 of 24 (both), top 24 of 24 (A) | sign-off runs |
+| coverage | 90% of lines and branches | lane 99.7% / 99.2% (both); top 99.8% / 99.5% (both) | sign-off runs of the lane; CI's `make ci` at 0a2c74a (top A); `make test-revb-top` (top B) |
+| mutants | 26 of 30, 14 of 20 in control | lane 28 of 30, 19 of 20 (both); top 28 of 30, 18 of 20 (both) | sign-off runs of the lane; CI's `make ci` at 0a2c74a (top A); `make test-revb-top` (top B) |
+| clock | 983.04 MHz at SS | lane setup +8.0 ps, hold +5.9 ps at FF (B +8.0, +5.7); top setup met, **hold -8.6 ps at FF (fails)** | sign-off runs |
+| flat timing | (own check) | **fails**: hold -6.4 ps at FF (B -4.5 ps), setup +8.0 ps at SS (both) | `make flat-timing-revb flat-timing` |
+| insertion delay | at most 595 ps | flat 463.8 to 564.8 ps at SS, 287.0 to 380.9 ps at FF (B 382.1 ps) | `make flat-timing flat-timing-revb` |
+| skew | at most 100 ps | **flat 100.9 ps at SS (fails, both)**, 93.9 ps at FF (B 95.1 ps); lane alone 64.9 ps; lane port skew 32.0 ps | `make flat-timing-revb`, lane sign-off runs |
+| clock slew | at most 60 ps at TT | lane 47.0 ps; top not reported (stopped) | lane sign-off runs |
+| lane size | bar 81,000 logic cells | 80,061 logic cells, 8,830 registers (B 80,262, 8,835) | lane sign-off runs |
+| lane outline | 193.104 x 146.070 um | as required; 101,641 placed cells (B 101,714), 60.9% | lane sign-off runs |
+| routing | no overflow, no violation | lane 0 router markers, sign-off DRC and LVS pass (both); top 0 router markers, its DRC and LVS not run | layouts and sign-off runs |
+| SLVT share | at most 28% of cells | lane 2.72%, top 0.29% | `make slvt-lane slvt-top` |
+| scan chains | two a lane, 18 at the top | lane 9,118 shifts (B 9,128); top 18 chains, 15,182 shifts | `make scan-sim-lane scan-sim-top scan-sim-revb` |
+| idle power | at most 15% of full load | not finished (stopped) | `make idle-power idle-power-revb` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV, both); top not run | lane sign-off runs |
+| revision B ECO | at most 150 lane cells added or moved | 76 added, 3 removed, 0 moved; 0 routing violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` in the run |
+| sign-off | SIGNOFF PASS at every level | `ahm_lane` and `ahm_lane_revb` PASS; `ahm_top` FAIL (`slack`, hold), `ahm_top_revb` not run | sign-off runs |
+
+What else changed since the release (run in the run above, except where
+said):
 
 - Run `adapt` adds loud scenes returning to a held P on eleven fresh
   subbands at both `beta` values and two probes of the range (`d` past
@@ -51,7 +134,7 @@ signoff` yet:
 - Flat timing fails a corner and mode on a negative worst setup or hold
   slack and then reports the failing paths, and `make own-checks` runs flat
   timing and the four-state reset check on revision B as well
-  (`make flat-timing-revb xprop-revb`). Neither has run on a layout yet.
+  (`make flat-timing-revb xprop-revb`); both ran on the layouts above.
 - The interface, integration notes and specification state eight outcomes
   that they left open (start-up access, reset of the bridge's capture,
   arbiter priority after reset, the first chain check, waiting checks, the
@@ -180,27 +263,46 @@ a review or a failing test.
 
 Open items, each in `signoff/pending` or below (the pending list is empty):
 
-- Nothing at this commit is signed off: the layout of the restart rule had
-  reached the stage given at the head of this section when this commit was
-  made, and the top, revision B and the own checks have not run on it.
+- The top fails hold at FF at the restart rule (above): 58 paths from the
+  lanes' output pins straight into the column input stores, -8.6 ps in
+  the sign-off run on the lanes' Liberty views and -4.5 ps flat. No cell
+  stands between, so the top's threshold-swap ECO cannot mend them. Not
+  tried: hold buffers at those D pins with the ECO's incremental routing
+  (which left the router hundreds of markers on the top's fifth pass), or
+  faster twins on the capture flops' delay buffers
+  (`clock_delay_131` to `135` on the worst path). Until then the top, and
+  so the block, is not signed off at this RTL, revision B's top sign-off,
+  the top's DRC, LVS, routing, IR drop and mutant checks, and both
+  hand-offs have not run on it.
+- Flat skew is 100.9 ps at SS against the 100 ps limit at both revisions
+  (93.9 ps at FF, B 95.1 ps); flat hold at FF fails with the top's hold
+  miss (-6.4 ps, B -4.5 ps).
+- Idle power did not finish at this RTL (above).
 - No case drives a part of `h` past its range alone, and none can: while P
   is positive semidefinite below its ceiling, a part of `h` passes its range
   only where `d` passes its own (`runs/quiet_return.rst`, "The range of
   `h`"). So the lane's mutant that holds the flag of `h`'s third part at 0
-  (`h_clipped[2]`) survives every input (CI's `make ci` at 3ce26de).
+  (`h_clipped[2]`) survives every input (CI's `make ci` at 3ce26de, and
+  the lane sign-off runs at 0a2c74a).
+- The other mutant survivors at 0a2c74a have no better test yet: in the
+  lane's run a constant bit of the gain tree's extra row
+  (`ahm_gain_unit.sv`, `gain_step[0] ? tree_extra : 52'd0`) and, in
+  control, `init_every` held at 1 in the initialisation's matrix enable;
+  in the top's runs (both revisions) a bit of a weight array's row index in
+  the projection read, the ingress's `lane_wake` condition inverted, and in
+  control the matrix update's last step held true and a condition of the
+  control's projected flags inverted. Each run's score meets its limit.
 - At a small `beta` the held-P rule restarts often (120 of 968 passes of
   the model's `faults` run at 0.625), because the steady `y^H P y` is near
   `(1 - beta) / beta` a rank.
 - Above the stated range, at amplitude 0.6, 2 of 80 runs of the model's
   sweep at 3ce26de end with a sine above 0.2 (0.2227 and 0.2603, P positive
   definite); every run from 0.03 to 0.5 passes (`runs/quiet_return.rst`).
-- The bench's runs now take about 120 s in all on each top (over the 40 s
-  that the sign-off command notes as slowing gate-level runs and mutants),
-  because `adapt` grew to 505,388 edges and revision B's `floor` to 520,388.
-- The revision B results in `doc/eco.rst` (coverage and mutants) come from
-  `make test-revb` at 37d0dd3, before the restart rule.
-- The power figures (idle power, IR drop) come from the release's workload,
-  which had no window close.
+- The bench's runs take 60 to 67 s in all at each level (sign-off runs at
+  0a2c74a), over the 40 s that the sign-off command notes as slowing
+  gate-level runs and mutants, because `adapt` grew to 505,388 edges and
+  revision B's `floor` to 520,388.
+- The lane's clock skew grew to 64.9 ps (48.9 ps on the release's lane).
 
 - The bound of about five hours for one `make signoff` on this machine (15
   cores, 48 GB): the whole run at a166cd4 took 5 h 09 min (synthesis 4 min,
@@ -210,16 +312,13 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   6 h 14 min for the release run; the sign-off of all four levels passed in
   it, but that run is failed on its own checks' spine item (next item), so
   no whole run is both passed and within the bound yet
-  (`runs/clean_run.rst`, "Fourth run").
-- Flat skew meets its limit with nothing to spare at FF (100.0 ps), and
-  98.1 ps at SS; the latest pins are the stores of the top's column input
-  that takes lane 5 (`g_column[1].u_column/g_input[1].u_input`), and the
-  flat hold at FF is +1.6 ps.
-- The lane's ECO stage reads 40 clock nets that are named as cells without
-  parasitics (the renaming that fixes this is set only for the top, so
-  that the lane's signed-off databases stand); its result was signed off on
-  the final extraction, which renames them.
-- The spine item of the floorplan check fails on the released top (the
+  (`runs/clean_run.rst`, "Fourth run"). The run of the restart rule was
+  made in two parts and stopped (`runs/restart_run.rst`).
+- The lane's full ECO stage (`make eco-lane`, not part of the flow) reads
+  40 clock nets that are named as cells without parasitics; the lane's
+  threshold-swap stage renames them before it extracts.
+- The spine item of the floorplan check fails on the top (3,306 unit
+  cells at the restart rule's top). On the released top (the
   sixth pass's, which the release run rebuilt byte for byte): 3,322 of the
   top's unit cells stand in the channel and margin rows on its final
   database (3,256 at placement): the ingress in the south central channel,
@@ -237,9 +336,8 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   ingress's port-to-gate path. A placement region holding the ingress near
   its pins made global placement diverge at its first iteration (GPL-0304);
   not tried: its clock gate cloned per group of flops.
-- The lane holds +1.6 ps of hold at FF (revision B +2.0 ps), less than the
-  4 to 6 ps by which flat timing can read a block's hold worse; flat timing
-  of the whole block gives +1.6 ps.
+- The lane holds +5.9 ps of hold at FF (revision B +5.7 ps), about the 4
+  to 6 ps by which flat timing can read a block's hold worse.
 - The views' earliest arcs take the difference between the latest and the
   earliest path at the block's SDC load (10 fF) and apply it at every load
   of the table.
@@ -282,7 +380,7 @@ command, required), OpenROAD-flow-scripts with OpenROAD and Yosys
 | `make place-lane place-top` | floorplan, power grid, scan swap and placement of each level |
 | `make stitch-lane stitch-top` | scan chains stitched by location |
 | `make cts-lane route-lane final-lane` | clock tree, global and detailed routing, final database, GDS |
-| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's mends hold misses by threshold swaps alone (a cell takes the slower twin of its master, same footprint and pins, so no wire changes and the router is left out), in func mode, on parasitics extracted after the nets named as cells are renamed; its database is the one the top's final stage takes. The lane's final stage takes the routed database |
+| `make eco-lane eco-top` | the ECO stage on the routed database: repair, legalisation of changed cells only, and new wiring of the changed nets (`ECO_HOLD=0` leaves hold out). The top's mends hold misses by threshold swaps alone (a cell takes the slower twin of its master, same footprint and pins, so no wire changes and the router is left out), in func mode, on parasitics extracted after the nets named as cells are renamed; its database is the one the top's final stage takes. The lane's final stage takes the database of its setup ECO by threshold swaps (`flow/pnr/vt_setup.tcl`, stage `5_3_vt`: faster twins on the paths below an 8 ps margin, no cell or wire added; it fails where a path below the margin is left), which is part of `make final-lane` |
 | `make views-lane` | the lane's LEF, Liberty (one session a corner, each clocked output with its latest and its earliest clock-to-output arc) and GDS for the top |
 | `make cts-top route-top final-top` | the same stages for the top |
 | `make signoff` | every level of both revisions from the committed files, `signoff run --record` on each, the own checks and both hand-offs; stages that do not depend on each other run side by side at pinned thread counts, with the memory peaks kept apart (`mk/signoff.mk`), and each stage's start and end (or failure) go to `build/wall_times.tsv` (`python3 flow/wall_times.py build/wall_times.tsv "make signoff"` writes the table for `runs/`) |
