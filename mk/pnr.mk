@@ -196,11 +196,14 @@ $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_
 
 # The top's ECO on the routed database, on extracted parasitics (with the
 # nets named as cells renamed first, so that extraction serves them) and in
-# the func mode that sign-off times: hold misses below 4 ps are
-# mended by threshold swaps on their data paths alone (ECO_VT_ONLY), which
-# keep every wire, so that the routing stage finds no net to route and leaves
-# the router out. The swaps slow data paths only, so shift-mode hold can only
-# gain from them. Where an ECO does remove wires,
+# the func mode that sign-off times: hold misses below 6 ps are
+# mended first by threshold swaps on their data paths (ECO_VT_ONLY), which
+# keep every wire, and those that the swaps leave by hold buffers
+# (ECO_HOLD_BUFFERS); no other repair runs. The paths from the lanes' output
+# pins into the column input stores have no cell of the top to swap: the top
+# of the restart rule left routing with 58 of them at -8.6 ps at FF. The
+# swaps and buffers slow data paths only, so shift-mode hold can only gain
+# from them. Where an ECO does remove wires,
 # detailed routing runs in sessions of its own: a session that stops at a
 # pin without access takes the wires off that cell's nets in route.odb and
 # exits with status 3, and runs again. (On the fifth pass, buffers and clock
@@ -209,8 +212,8 @@ $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_
 eco-top: $(TOP)/eco/ahm_top.odb
 
 $(TOP)/route/5_3_eco.odb: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=4 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_RENAME_NETS=1 \
-	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 \
+	  ECO_RENAME_NETS=1 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
 
 $(TOP)/eco/route.odb: $(TOP)/route/5_3_eco.odb
 	@mkdir -p $(@D)
@@ -228,9 +231,19 @@ $(TOP)/eco/ahm_top.odb: $(TOP)/eco/route.odb $(call stamp,$(PNR)/eco_route.tcl)
 	done; \
 	echo "eco-top: pins without access after 6 attempts" >&2; exit 1
 
+# The top's register clock arrivals at SS within 98 ps of each other, by
+# threshold swaps on the tree's delay buffers (clock_spread.tcl): the top of
+# the restart rule left routing at 100.9 ps of flat skew at SS, against the
+# limit of 100, with the merge store of column 2 latest.
+TOP_CLOCK_SPREAD ?= 98
+
+$(TOP)/eco/clock.odb: $(TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/clock_spread.tcl $(PNR)/extract.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) CLOCK_SPREAD_PS=$(TOP_CLOCK_SPREAD) CLOCK_HOLD_MARGIN=6 \
+	  CLOCK_SETUP_MARGIN=50 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/clock_spread.tcl)
+
 final-top: $(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.gds
 
-$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
+$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/eco/clock.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) IN_DB=$< OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/final.tcl)
 
 # the top's GDS takes the lane's layout in place of its abstract

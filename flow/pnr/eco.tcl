@@ -226,6 +226,11 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   }
 }
 
+# With ECO_HOLD_BUFFERS (and ECO_VT_ONLY), the hold misses that the swaps
+# leave take hold buffers, and nothing else is repaired. At the top, 58
+# paths ran from the lanes' output pins straight into the column input
+# stores (-8.6 ps at FF after routing, +12 ps at global routing), with no
+# cell of the top on their data path to swap.
 if {![info exists ::env(ECO_VT_ONLY)]} {
   repair_design -slew_margin 10 -cap_margin 10
 }
@@ -235,7 +240,9 @@ if {![info exists ::env(ECO_VT_ONLY)]} {
 # not see, and the hold buffers that mended them left neighbouring pins
 # without access (DRT-1231), so a level can leave hold out (ECO_HOLD=0).
 # ECO_HOLD_MARGIN keeps some hold margin on the extracted parasitics.
-if {[info exists ::env(ECO_VT_ONLY)]} {
+if {[info exists ::env(ECO_VT_ONLY)] && [info exists ::env(ECO_HOLD_BUFFERS)]} {
+  repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -skip_vt_swap -skip_crit_vt_swap
+} elseif {[info exists ::env(ECO_VT_ONLY)]} {
   # the threshold swaps alone: no cells or wires are added
 } elseif {[info exists ::env(ECO_HOLD)] && !$::env(ECO_HOLD)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100

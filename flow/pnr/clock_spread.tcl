@@ -1,0 +1,240 @@
+source [file dirname [info script]]/platform.tcl
+
+# Clock arrival spread of the top's registers, by threshold swaps on the
+# tree's delay buffers, on the routed database after its ECO.
+#
+# The top balances its registers to the lanes' mean register arrival, and
+# the lanes' registers lie within the same band, so the spread of the top's
+# own register clock arrivals at SS is the block's flat skew at SS. The top
+# of the restart rule left routing at 101.0 ps there (463.8 ps at the
+# ingress credit flops, 564.8 ps at the merge store of column 2, behind nine
+# delay buffers), against a limit of 100 ps.
+#
+# While the latest register's late arrival lies more than CLOCK_SPREAD_PS
+# after the earliest register's, a delay buffer (clock_delay_*) on the
+# latest register's clock path, the one nearest its clock gate first, takes
+# the faster twin of its master (RVT to LVT, LVT to SLVT). The twins share
+# footprint and pin shapes, and the database's own swap keeps the nets'
+# wires, so nothing is placed or routed again. A swap stands only if the
+# registers behind the buffer keep CLOCK_HOLD_MARGIN ps of hold slack on
+# their outputs (their launch comes earlier) and CLOCK_SETUP_MARGIN ps of
+# setup slack on their inputs (their capture comes earlier). The stage fails
+# where the spread stays over its bound.
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set report $out_dir/clock_spread.rpt
+file delete $report
+set spread_bound $::env(CLOCK_SPREAD_PS)
+set hold_margin $::env(CLOCK_HOLD_MARGIN)
+set setup_margin $::env(CLOCK_SETUP_MARGIN)
+
+# A net named as a cell is renamed, as final.tcl does, so that extraction
+# finds its parasitics.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+set extract_db $out_dir/clock_spread_in.odb
+write_db $extract_db
+exec env IN_DB=$extract_db OUT_SPEF=$out_dir/clock_spread.spef \
+  openroad -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+file delete $extract_db
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach lib_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}] $out_dir/clock_spread.spef
+}
+
+# the top's own register clock pins of clk (the lanes and any macro are
+# blocks, left out)
+set sinks {}
+set registers [dict create]
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict set registers [$inst getName] 1
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {"clk" in $clocks} {
+    lappend sinks [get_full_name $pin]
+  }
+}
+if {[llength $sinks] == 0} {
+  utl::error FLW 70 "no register clock pin of clk"
+}
+
+# late arrivals; with both corners loaded the late figure is the slow one's
+proc spread {} {
+  global sinks
+  set latest -1e9
+  set earliest 1e9
+  foreach name $sinks {
+    set late [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $late]} {
+      utl::error FLW 71 "$name: no clock arrival"
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $name
+    }
+    if {$late < $earliest} {
+      set earliest $late
+      set earliest_pin $name
+    }
+  }
+  return [list [expr {$latest - $earliest}] $latest_pin $latest $earliest_pin $earliest]
+}
+
+# the cells that drive a pin's clock, from the pin back to the clock port
+proc clock_path_cells {pin_name} {
+  set cells {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $drivers]
+    set name [get_full_name $inst]
+    lappend cells $name
+    # a buffer's one input, a clock gate's clock input
+    set inputs [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      set inputs [get_pins -quiet $name/CLK]
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set pin [lindex $inputs 0]
+  }
+  return $cells
+}
+
+# the registers behind a tree cell, through buffers, inverters and clock
+# gates
+proc registers_behind {inst_name} {
+  global registers
+  set found {}
+  set todo [list $inst_name]
+  while {[llength $todo]} {
+    set todo [lassign $todo name]
+    foreach out [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set load_name [[sta::sta_to_db_inst $cell] getName]
+        if {[dict exists $registers $load_name]} {
+          lappend found $load_name
+        } elseif {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+          lappend todo $load_name
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc worst_slacks {registers} {
+  set hold 1e9
+  set setup 1e9
+  foreach name $registers {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set setup [expr {min($setup, $slack)}]
+        }
+      }
+    }
+  }
+  return [list $hold $setup]
+}
+
+proc faster_twin {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base flavour]} {
+    return ${base}_ASAP7_75t_[dict get {R L L SL} $flavour]
+  }
+  return ""
+}
+proc swap_master {inst_name master_name} {
+  set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+  if {![$inst swapMaster [[ord::get_db] findMaster $master_name]]} {
+    utl::error FLW 72 "$inst_name: no swap to $master_name"
+  }
+}
+
+proc figures {title} {
+  global report
+  lassign [spread] width latest_pin latest earliest_pin earliest
+  tee -file $report -append [list puts [format "== %s: register clock spread %.1f ps at the late corner, %s %.1f ps to %s %.1f ps" \
+    $title $width $earliest_pin $earliest $latest_pin $latest]]
+  foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+  } {
+    tee -file $report -append $command
+  }
+}
+figures "before the swaps"
+
+set cells_before [llength [$block getInsts]]
+set swaps 0
+set refused [dict create]
+while {1} {
+  lassign [spread] width latest_pin latest
+  if {$width <= $spread_bound} {
+    break
+  }
+  # the delay buffers of the latest register's path, its clock gate's side first
+  set candidate ""
+  foreach inst_name [clock_path_cells $latest_pin] {
+    if {![string match clock_delay_* $inst_name] || [dict exists $refused $inst_name]} {
+      continue
+    }
+    set master [get_property [get_cells $inst_name] ref_name]
+    set twin [faster_twin $master]
+    if {$twin ne ""} {
+      set candidate $inst_name
+      break
+    }
+  }
+  if {$candidate eq ""} {
+    break
+  }
+  set behind [registers_behind $candidate]
+  swap_master $candidate $twin
+  lassign [worst_slacks $behind] hold setup
+  set new_latest [get_property [get_pins $latest_pin] arrival_max_rise]
+  if {$hold < $hold_margin || $setup < $setup_margin || $new_latest >= $latest} {
+    swap_master $candidate $master
+    dict set refused $candidate 1
+    tee -file $report -append [list utl::info FLW 73 [format "%s to %s not taken: %s from %.1f to %.1f ps, hold %.1f ps, setup %.1f ps behind it" \
+      $candidate $twin $latest_pin $latest $new_latest $hold $setup]]
+    continue
+  }
+  incr swaps
+  tee -file $report -append [list utl::info FLW 74 [format "%s to %s: %s from %.1f to %.1f ps; %d registers behind it, hold %.1f ps, setup %.1f ps" \
+    $candidate $twin $latest_pin $latest $new_latest [llength $behind] $hold $setup]]
+}
+
+if {[llength [$block getInsts]] != $cells_before} {
+  utl::error FLW 75 "the swaps changed the number of cells"
+}
+tee -file $report -append [list utl::info FLW 76 "$swaps threshold swaps"]
+figures "after the swaps"
+lassign [spread] width
+if {$width > $spread_bound} {
+  utl::error FLW 77 [format "register clock spread %.1f ps left over the bound of %s ps" $width $spread_bound]
+}
+write_db $::env(OUT_DB)
