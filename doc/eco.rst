@@ -430,9 +430,15 @@ That was the release's top. On the top of the restart rule (``make
 signoff`` at 0a2c74a) the ECO stage read a hold of -6.7 ps at FF and found
 no cell to swap (the failing paths run from a lane's output pin straight
 into a flop), and the final stage again wrote revision A's database, DEF
-and netlist byte for byte. Revision A's top fails its sign-off on that hold
-(README, open items), and revision B's top was not signed off at that
-commit.
+and netlist byte for byte. The top's ECO stage then took hold buffers
+for what its threshold swaps leave, and revision A's top a clock-spread
+stage (run record "Hold and clock spread of the top at the restart rule");
+on that top (432be88) revision B's ECO stage found no hold below its 6 ps
+margin (+6.5 ps at FF), changed and routed nothing, and the final stage
+again wrote revision A's DEF and netlist byte for byte. Revision A's top
+now fails its sign-off on two clock items of its tree (port skew and
+clock slew; README, open items), and revision B's top was not signed off
+at that commit.
 
 The frozen check refuses a start that is the final layout's own file, so
 revision B's top names revision A's final top in the DEF that its final

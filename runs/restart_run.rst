@@ -182,3 +182,7 @@ What is open
   started beside it by hand, against the memory schedule of ``make
   signoff`` (``mk/signoff.mk``), whose notes give a top sign-off run the
   machine to itself.
+
+The top's hold and the flat skew were taken up afterwards, in the same
+clone and build folder: run record "Hold and clock spread of the top at
+the restart rule".

@@ -801,3 +801,33 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - 0 (lane sign-off)
      - 
+   * - top hold ECO: threshold swaps, then hold buffers (:doc:`top_hold_eco`)
+     - 432be88, ``make NUM_CORES=8 final-top`` in the clone of the restart rule's run
+     - top
+     - 8 swaps, 173 hold buffers, none moved; routed in two sessions (DRT-1231 in the first), 0 violations
+     - 
+     - 
+     - +6.0 (the ECO's reading)
+     - 
+     - 0 (router)
+     - 
+   * - top clock-spread stage (:doc:`top_hold_eco`)
+     - 432be88, the same make
+     - top
+     - 2 swaps of delay buffers to SLVT; register clock spread at SS 101.1 to 97.4 ps; final stage setup +16.0 ps (``clk``), hold +5.0 ps at FF
+     - +16.0
+     - 0.0
+     - +5.0
+     - 
+     - 
+     - 
+   * - top sign-off after the ECO (:doc:`top_hold_eco`)
+     - 432be88, ``signoff run -j 12 signoff/ahm_top.toml --record``
+     - top
+     - SIGNOFF FAIL: ``clocks`` (port skew 55.6 ps at SS against 50.9, clock slew 114.4 ps at TT against 60); 28 checks pass
+     - +6.9
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 

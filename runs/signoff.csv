@@ -30,23 +30,23 @@ ahm_lane_revb,setup_slack_ns,0.00801
 ahm_lane_revb,synth_cells,86333
 ahm_lane_revb,timed_endpoints,37426
 ahm_lane_revb,wire_length_um,536261
-ahm_top,bench_msnapshots_per_s,28.391
+ahm_top,bench_msnapshots_per_s,28.325
 ahm_top,bench_ranks_per_cycle,1
 ahm_top,bench_snapshot_cycles,277
-ahm_top,cell_area_um2,4684.71
+ahm_top,cell_area_um2,4597.54
 ahm_top,core_area_um2,265192
 ahm_top,die_area_um2,270128
 ahm_top,excepted_endpoints,1300
 ahm_top,exceptions,19
-ahm_top,hold_slack_ns,0.00307
+ahm_top,hold_slack_ns,0.005046
 ahm_top,max_delays_ns,13.017
 ahm_top,period_ns,1.01725
-ahm_top,power_mw,830.937
-ahm_top,setup_slack_ns,0.00938
+ahm_top,power_mw,856.692
+ahm_top,setup_slack_ns,0.006946
 ahm_top,synth_cells,24479
 ahm_top,timed_endpoints,33438
 ahm_top,turnaround_cycles,21
-ahm_top,wire_length_um,398272
+ahm_top,wire_length_um,399632
 ahm_top_revb,bench_msnapshots_per_s,28.391
 ahm_top_revb,bench_ranks_per_cycle,1
 ahm_top_revb,bench_snapshot_cycles,277

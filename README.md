@@ -16,7 +16,7 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: the lane is signed off at the restart rule; the top is not
+## Status: the lane is signed off at the restart rule; the top fails its clock checks
 
 The lane's RTL changed after Release 1.0: a gain out of range now restarts
 its subband (specification, Arithmetic and Bound on P;
@@ -29,91 +29,105 @@ a quiet stretch clamped `d`, left P indefinite and lost the subband until
 
 Both levels of both revisions were laid out again by one `make signoff` in
 a clean clone, run in two parts (at 3ce26de, then at 0a2c74a with a setup
-ECO of the lane) and stopped by hand during the top's sign-off
-(`runs/restart_run.rst`). The figures of this section and of the first
-table below come from that run and the runs its last column names; this
-commit differs from 0a2c74a in documents and records only.
+ECO of the lane) and stopped during the top's sign-off
+(`runs/restart_run.rst`). The top then took a hold ECO and a clock-spread
+stage at 432be88, in the same clone and build folder, and was signed off
+again (`runs/top_hold_eco.rst`). The figures of this section and of the
+first table below come from those runs; this commit differs from 432be88
+in documents and records only.
 
-- The lane signs off at both revisions: SIGNOFF PASS for `ahm_lane` (28
-  checks) and `ahm_lane_revb` (29), setup +8.0 ps at SS, hold +5.9 ps at FF
-  (revision B +5.7 ps). The lane left detailed routing at -4.1 ps of setup
-  on two endpoints of the gain unit, and a new ECO stage of threshold swaps
-  on the routed lane (`flow/pnr/vt_setup.tcl`, 16 swaps, no cell added or
-  moved, no wire changed) closed it.
-- The top does not sign off. Its sign-off run (`signoff run -j 12
-  signoff/ahm_top.toml --record` in that run) failed `slack` on hold at FF:
-  -8.6 ps, 58 of 16,592 endpoints missing by 178 ps in all, each a path
-  from a lane's output pin straight into a store of the top's column
-  input (worst `u_lane3/out_data[9]` to
-  `g_column[3].u_column/g_input[0].u_input/store[1][9]_reg/D`). The top's
-  ECO stage, which mends hold by threshold swaps only, made 19 swaps on
-  other paths and had no cell to swap on these. Flat timing of revision B
-  gives the same paths at -4.5 ps. Its other checks that had reported
-  passed (lock, size, structure, equiv, design, crossings, bench 16 of 16
-  at 28.325 M snapshots/s, grid, gate-level runs 24 of 24, macros,
-  placement, power, parasitics, electrical, corners, coverage); the kernel
-  then stopped the run for want of memory (the own checks and a bench had
-  been started beside it), so DRC, LVS, routing, IR drop, mutants and the
-  rest were not run on the new top, and revision B's top was not signed
-  off (its final database, DEF and netlist are revision A's byte for
-  byte).
+- The lane signs off at both revisions (run at 0a2c74a): SIGNOFF PASS for
+  `ahm_lane` (28 checks) and `ahm_lane_revb` (29), setup +8.0 ps at SS,
+  hold +5.9 ps at FF (revision B +5.7 ps), after an ECO stage of
+  threshold swaps on the routed lane (`flow/pnr/vt_setup.tcl`, 16 swaps).
+- The top's hold at FF is mended. It had failed by -8.6 ps on 58 paths
+  from the lanes' output pins straight into the column input stores, with
+  no cell of the top on them to swap. The top's ECO stage now gives what
+  its threshold swaps leave hold buffers (173 `BUFx2`, 8 swaps, no cell
+  moved; routed again in 26 + 38 min, 0 violations), and a new stage
+  (`flow/pnr/clock_spread.tcl`) gives two delay buffers on the latest
+  register branches (the merge stores of column 2) faster twins, which takes the flat skew at SS from
+  100.9 to 97.4 ps.
+- The top does not sign off. `signoff run -j 12 signoff/ahm_top.toml
+  --record` at 432be88: SIGNOFF FAIL, 28 checks passed, `clocks` failed
+  on two items that the earlier run had not reached (it was stopped before
+  `clocks` reported): port skew at SS 55.6 ps against 50.9 ps (123 of 467
+  port registers, earliest `u_report_arbiter/u_report/store[1][11]_reg`
+  at 438.9 ps against a mean of 494.5 ps), and clock slew at TT 114.4 ps
+  against 60 ps at 9 of 7,543 clock pins, behind three leaf buffers of the
+  top's tree whose sinks lie up to 200 um apart (worst
+  `clock_leaf_delay_38`, 5 sinks in columns 2 and 3). The slew is the
+  routed top's own, before the ECO (113.6 ps on the same net). Every other
+  check passed, `slack` with setup +6.9 ps at SS and hold +5.0 ps at FF,
+  and DRC, LVS, routing, IR drop (1.33%) and mutants among them.
+- Revision B's top was laid out (its ECO found nothing below the 6 ps
+  margin, hold +6.5 ps in its own reading, and its final DEF and netlist
+  are revision A's byte for byte) but not signed off: its tree is revision
+  A's, so `clocks` would fail the same way, and a top sign-off run leaves
+  no memory for the own checks beside it.
 - So the block is not signed off at this commit, and Release 1.0 (below)
   remains the last design signed off at all four levels.
 
-The own checks ran by hand after the sign-off runs, on that run's
-databases (`make -j2 NUM_CORES=4 own-checks` in the clone, from 07:53 on
-2026-12-29, stopped at 09:00 with idle power unfinished):
+The own checks on the top of 432be88 and the lane of 0a2c74a, run by hand
+in the clone: `make NUM_CORES=4 flat-timing` and `make NUM_CORES=4
+flat-timing-revb` side by side during the second half of the top's
+sign-off run, then `make -k -j3 NUM_CORES=4 scan-sim-top xprop xprop-revb
+slvt-top util-top check-floorplan-final idle-power idle-power-revb`; the
+lane's own checks (scan shift, SLVT share, utilisation, SRAM check) are
+those run by hand after the run at 0a2c74a, whose inputs did not change:
 
-- Flat timing of revision B (`make flat-timing-revb`, new) fails: hold
-  -4.5 ps at FF in both modes (the top's hold miss above, from
-  `u_lane3/u_out_queue/store[1][9]_reg`), and skew 100.9 ps at SS against
-  100 ps in both modes. Setup +8.0 ps at SS; hold +4.8 ps at SS;
-  insertion 463.8 to 564.8 ps at SS and 287.0 to 382.1 ps at FF (limit
-  595); skew 95.1 ps at FF. Revision A's flat timing (`make flat-timing`)
-  fails the same way: hold -6.4 ps at FF (from
-  `u_lane3/u_out_queue/store[0][9]_reg`), skew 100.9 ps at SS; setup
-  +8.0 ps and hold +2.8 ps at SS, skew 93.9 ps at FF.
+- Flat timing passes at both revisions in every corner and mode: setup
+  +8.0 ps at SS, hold +5.9 ps at FF (B +5.7 ps, both inside the lane) and
+  +5.5 ps at SS (B +6.9 ps); insertion 464.0 to 561.4 ps at SS and 287.2
+  to 380.9 ps at FF (B 382.1 ps), limit 595; skew 97.4 ps at SS (both) and
+  93.8 ps at FF (B 95.0 ps), limit 100.
 - The four-state reset check passes on revision A's synthesised netlists
-  and on revision B's final ones (`make xprop xprop-revb`, new for B;
-  control outputs known 3,290 `clk` and 335 `pclk` edges after reset).
-- Scan shift passes: lane 2 chains of 9,118 shifts, top 18 chains of
-  15,182; revision B's lane 9,128 (in the run). SRAM check passes. SLVT
-  share lane 2.72%, top 0.29% (limit 28%). Utilisation: lane 53.4% placed,
-  57.2% final; top 12.1% placed, 13.2% final.
+  and on revision B's final ones (control outputs known 3,290 `clk` and
+  335 `pclk` edges after reset).
+- Scan shift passes on the new top: 18 chains of 15,182 shifts, 0 errors
+  (the lane's 9,118 and revision B's 9,128 from the run at 0a2c74a). SLVT
+  share: top 0.29% (82 of 28,105 cells), lane 2.72%; limit 28%.
+  Utilisation: top 12.1% placed, 13.2% final; lane 53.4% and 57.2%.
 - The floorplan check passes all 15 items on the lane and fails the spine
   item on the top (3,306 unit cells outside the spine), as on the release's
   top.
-- Idle power (`make idle-power idle-power-revb`) did not finish: its
-  gate-level runs of the workload, now 82,432 edges with windows closing,
-  took about 5 min a lane, and they were stopped at revision B's third lane
-  when this commit was made. No idle-power figure stands for this RTL.
+- Idle power did not finish before this commit: its gate-level runs of the
+  workload (about 10 min a lane with eight side by side, VCDs of 3.5 GB a
+  lane) ended, and the power sessions on them were still running when this
+  commit was made. No idle-power figure stands for this RTL.
 
-Targets at the restart rule (every figure from the run at 0a2c74a: `make signoff`
-in a clean clone, `runs/restart_run.rst`, and the own checks run by hand
-after it; revision B where it differs):
+Targets at the restart rule (the lane's figures from the run at 0a2c74a,
+`make signoff` in a clean clone, `runs/restart_run.rst`; the top's from
+its sign-off run at 432be88 and the own checks after it,
+`runs/top_hold_eco.rst`; revision B where it differs):
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.325 M snapshots/s, every level and revision (windows closing in both phases) | bench `workload`, sign-off runs of the lane (both) and the top (A); `make test-revb-top` (B) |
-| turnaround | at most 21 cycles | not measured on its own in this run; a snapshot takes 277 edges in the bench, as at the release | the same runs |
+| throughput | 28.3 M snapshots/s | 28.325 M snapshots/s, every level and revision (windows closing in both phases) | bench `workload` in the lane sign-off runs (both), the top's at 432be88 (A); `make test-revb-top` at 0a2c74a (B) |
+| turnaround | at most 21 cycles | 21 at the top (277 edges a snapshot) | top sign-off run at 432be88 |
 | testbench | every run passes | lane 15 of 15 items (both), top 16 of 16 (both) | the same runs |
 | gate-level runs | every run from three random starts and from all ones | lane 24 of 24 (both), top 24 of 24 (A) | sign-off runs |
-| coverage | 90% of lines and branches | lane 99.7% / 99.2% (both); top 99.8% / 99.5% (both) | sign-off runs of the lane; CI's `make ci` at 0a2c74a (top A); `make test-revb-top` (top B) |
-| mutants | 26 of 30, 14 of 20 in control | lane 28 of 30, 19 of 20 (both); top 28 of 30, 18 of 20 (both) | sign-off runs of the lane; CI's `make ci` at 0a2c74a (top A); `make test-revb-top` (top B) |
-| clock | 983.04 MHz at SS | lane setup +8.0 ps, hold +5.9 ps at FF (B +8.0, +5.7); top setup met, **hold -8.6 ps at FF (fails)** | sign-off runs |
-| flat timing | (own check) | **fails**: hold -6.4 ps at FF (B -4.5 ps), setup +8.0 ps at SS (both) | `make flat-timing-revb flat-timing` |
-| insertion delay | at most 595 ps | flat 463.8 to 564.8 ps at SS, 287.0 to 380.9 ps at FF (B 382.1 ps) | `make flat-timing flat-timing-revb` |
-| skew | at most 100 ps | **flat 100.9 ps at SS (fails, both)**, 93.9 ps at FF (B 95.1 ps); lane alone 64.9 ps; lane port skew 32.0 ps | `make flat-timing-revb`, lane sign-off runs |
-| clock slew | at most 60 ps at TT | lane 47.0 ps; top not reported (stopped) | lane sign-off runs |
+| coverage | 90% of lines and branches | lane 99.7% / 99.2% (both); top 99.8% / 99.5% (both) | sign-off runs; `make test-revb-top` at 0a2c74a (top B) |
+| mutants | 26 of 30, 14 of 20 in control | lane 28 of 30, 19 of 20 (both); top 28 of 30, 18 of 20 (both) | sign-off runs; `make test-revb-top` at 0a2c74a (top B) |
+| clock | 983.04 MHz at SS | lane setup +8.0 ps, hold +5.9 ps at FF (B +8.0, +5.7); top setup +6.9 ps, hold +5.0 ps at FF | sign-off runs |
+| flat timing | (own check) | passes: setup +8.0 ps at SS, hold +5.9 ps at FF (B +5.7 ps) and +5.5 ps at SS (B +6.9 ps) | `make flat-timing flat-timing-revb` at 432be88 |
+| insertion delay | at most 595 ps | flat 464.0 to 561.4 ps at SS, 287.2 to 380.9 ps at FF (B 382.1 ps) | the same |
+| skew | at most 100 ps | flat 97.4 ps at SS (both), 93.8 ps at FF (B 95.0 ps); top alone 91.8 ps; lane alone 64.9 ps; lane port skew 32.0 ps; **top port skew 55.6 ps at SS (bar 50.9 ps, fails)** | the same, and sign-off runs |
+| clock slew | at most 60 ps at TT | lane 47.0 ps; **top 114.4 ps (fails)** | sign-off runs |
 | lane size | bar 81,000 logic cells | 80,061 logic cells, 8,830 registers (B 80,262, 8,835) | lane sign-off runs |
 | lane outline | 193.104 x 146.070 um | as required; 101,641 placed cells (B 101,714), 60.9% | lane sign-off runs |
-| routing | no overflow, no violation | lane 0 router markers, sign-off DRC and LVS pass (both); top 0 router markers, its DRC and LVS not run | layouts and sign-off runs |
+| top outline | 816.048 x 331.020 um | as required; 28,105 placed cells, 7,543 registers | top sign-off run at 432be88 |
+| routing | no overflow, no violation | 0 router markers at both levels; sign-off DRC and LVS pass (lane both, top A) | layouts and sign-off runs |
 | SLVT share | at most 28% of cells | lane 2.72%, top 0.29% | `make slvt-lane slvt-top` |
 | scan chains | two a lane, 18 at the top | lane 9,118 shifts (B 9,128); top 18 chains, 15,182 shifts | `make scan-sim-lane scan-sim-top scan-sim-revb` |
-| idle power | at most 15% of full load | not finished (stopped) | `make idle-power idle-power-revb` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV, both); top not run | lane sign-off runs |
-| revision B ECO | at most 150 lane cells added or moved | 76 added, 3 removed, 0 moved; 0 routing violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` in the run |
-| sign-off | SIGNOFF PASS at every level | `ahm_lane` and `ahm_lane_revb` PASS; `ahm_top` FAIL (`slack`, hold), `ahm_top_revb` not run | sign-off runs |
+| idle power | at most 15% of full load | not finished (above) | `make idle-power idle-power-revb` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV, both); top 1.33% (9.3 mV) | sign-off runs |
+| revision B ECO | at most 150 lane cells added or moved | 76 added, 3 removed, 0 moved; 0 routing violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` in the run at 0a2c74a |
+| sign-off | SIGNOFF PASS at every level | `ahm_lane` and `ahm_lane_revb` PASS; **`ahm_top` FAIL (`clocks`: port skew, clock slew)**; `ahm_top_revb` not run | sign-off runs |
+
+`runs/signoff.csv` holds the lanes' rows from their runs at 0a2c74a and
+`ahm_top`'s from its failing run at 432be88 (each written by the run's
+`--record`); `ahm_top_revb`'s rows are still the release's.
 
 What else changed since the release (run in the run above, except where
 said):
@@ -135,6 +149,11 @@ said):
   slack and then reports the failing paths, and `make own-checks` runs flat
   timing and the four-state reset check on revision B as well
   (`make flat-timing-revb xprop-revb`); both ran on the layouts above.
+- The top's ECO stage gives hold buffers to the misses that its threshold
+  swaps leave (`ECO_HOLD_BUFFERS`, margin 6 ps), and a new stage of the
+  top, `eco/clock.odb` (`flow/pnr/clock_spread.tcl`), keeps the top's
+  register clock arrivals at SS within 98 ps by faster twins on the tree's
+  delay buffers; it fails where it cannot (seen at a bound of 60 ps).
 - The interface, integration notes and specification state eight outcomes
   that they left open (start-up access, reset of the bridge's capture,
   arbiter priority after reset, the first chain check, waiting checks, the
@@ -263,21 +282,27 @@ a review or a failing test.
 
 Open items, each in `signoff/pending` or below (the pending list is empty):
 
-- The top fails hold at FF at the restart rule (above): 58 paths from the
-  lanes' output pins straight into the column input stores, -8.6 ps in
-  the sign-off run on the lanes' Liberty views and -4.5 ps flat. No cell
-  stands between, so the top's threshold-swap ECO cannot mend them. Not
-  tried: hold buffers at those D pins with the ECO's incremental routing
-  (which left the router hundreds of markers on the top's fifth pass), or
-  faster twins on the capture flops' delay buffers
-  (`clock_delay_131` to `135` on the worst path). Until then the top, and
-  so the block, is not signed off at this RTL, revision B's top sign-off,
-  the top's DRC, LVS, routing, IR drop and mutant checks, and both
-  hand-offs have not run on it.
-- Flat skew is 100.9 ps at SS against the 100 ps limit at both revisions
-  (93.9 ps at FF, B 95.1 ps); flat hold at FF fails with the top's hold
-  miss (-6.4 ps, B -4.5 ps).
-- Idle power did not finish at this RTL (above).
+- The top fails `clocks` at the restart rule (above;
+  `runs/top_hold_eco.rst`): port skew 55.6 ps at SS against 50.9 ps, its
+  earliest port registers the report arbiter's stores, and clock slew
+  114.4 ps at TT against 60 ps at 9 clock pins behind three leaf buffers
+  whose sinks lie up to 200 um apart. Not tried: a repeater for each of the
+  three leaf nets (an ECO with routing), slower twins on the report
+  arbiter's clock branch. Until then the top, and so the block, is not
+  signed off at this RTL; revision B's top sign-off and both hand-offs
+  have not run on it.
+- The lane-to-top hold margin is thin by construction: the top balances
+  its registers to the lanes' mean register arrival, so a path from a
+  lane's output register straight into a top register has little more than
+  the clock-to-output time. After routing, 58 of them missed by up to 8.6 ps
+  and took 173 hold buffers; sign-off now reads +5.0 ps at FF.
+- The ECO's routing at the top goes over the whole design (about 12 min an
+  iteration) and stopped once at a pin beside the changes without an
+  access point (DRT-1231); with its second session it took 64 min.
+- Revision B's lane ECO takes two committed files by date, not content
+  (`flow/eco/revision_b_cone.tcl` and `constraints/ahm_lane.sdc` in
+  `mk/revb.mk`), so a new checkout over an existing build folder starts it
+  again; a clean build is not affected.
 - No case drives a part of `h` past its range alone, and none can: while P
   is positive semidefinite below its ceiling, a part of `h` passes its range
   only where `d` passes its own (`runs/quiet_return.rst`, "The range of
@@ -302,6 +327,7 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   0a2c74a), over the 40 s that the sign-off command notes as slowing
   gate-level runs and mutants, because `adapt` grew to 505,388 edges and
   revision B's `floor` to 520,388.
+- Idle power did not finish at this RTL (above).
 - The lane's clock skew grew to 64.9 ps (48.9 ps on the release's lane).
 
 - The bound of about five hours for one `make signoff` on this machine (15
