@@ -249,13 +249,14 @@ run:
 - floorplan check on the final databases: the lane passes all 15 items;
   the top fails the spine item (3,306 unit cells outside the spine), as
   before;
-- idle power: not finished. The first try at ``-j3`` ran revision B's
-  gate-level runs one lane at a time beside CI; it was stopped, and
-  ``make -j8 NUM_CORES=4 idle-power`` and ``make -j8 NUM_CORES=4
-  idle-power-revb`` ran side by side from 19:01: the idle and workload
-  runs of every lane and the top finished (about 10 min a workload run,
-  3.5 GB of VCD a lane), and the power sessions on them were still
-  running when the records were committed.
+- idle power: the first try at ``-j3`` ran revision B's gate-level runs
+  one lane at a time beside CI and was stopped; ``make -j8 NUM_CORES=4
+  idle-power`` and ``make -j8 NUM_CORES=4 idle-power-revb`` then ran side
+  by side from 19:01 to 21:00 (about 10 min a workload run, 3.5 GB of VCD
+  a lane; the lanes' power sessions about 1 h 40 min). PASS at both:
+  revision A 2.07% (idle 4.790 mW against 231.301 mW of workload
+  standard-cell power), revision B 2.10% (4.858 against 231.415 mW),
+  limit 15%; 8 of 8 lane root gates closed, both watched ports quiet.
 
 CI: ``.ci/run`` on a clean clone of 432be88 with an empty HOME passed in
 30 min 13 s.

@@ -91,10 +91,11 @@ those run by hand after the run at 0a2c74a, whose inputs did not change:
 - The floorplan check passes all 15 items on the lane and fails the spine
   item on the top (3,306 unit cells outside the spine), as on the release's
   top.
-- Idle power did not finish before this commit: its gate-level runs of the
-  workload (about 10 min a lane with eight side by side, VCDs of 3.5 GB a
-  lane) ended, and the power sessions on them were still running when this
-  commit was made. No idle-power figure stands for this RTL.
+- Idle power passes at both revisions (`make -j8 NUM_CORES=4 idle-power`
+  and `idle-power-revb`, side by side): revision A 2.07% (4.790 against
+  231.301 mW standard-cell power), revision B 2.10% (4.858 against
+  231.415 mW), limit 15%; every lane's root clock gate closed and both
+  watched ports quiet in the idle interval.
 
 Targets at the restart rule (the lane's figures from the run at 0a2c74a,
 `make signoff` in a clean clone, `runs/restart_run.rst`; the top's from
@@ -120,7 +121,7 @@ its sign-off run at 432be88 and the own checks after it,
 | routing | no overflow, no violation | 0 router markers at both levels; sign-off DRC and LVS pass (lane both, top A) | layouts and sign-off runs |
 | SLVT share | at most 28% of cells | lane 2.72%, top 0.29% | `make slvt-lane slvt-top` |
 | scan chains | two a lane, 18 at the top | lane 9,118 shifts (B 9,128); top 18 chains, 15,182 shifts | `make scan-sim-lane scan-sim-top scan-sim-revb` |
-| idle power | at most 15% of full load | not finished (above) | `make idle-power idle-power-revb` |
+| idle power | at most 15% of full load | A 2.07% (4.790 against 231.301 mW); B 2.10% (4.858 against 231.415 mW) | `make idle-power idle-power-revb` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV, both); top 1.33% (9.3 mV) | sign-off runs |
 | revision B ECO | at most 150 lane cells added or moved | 76 added, 3 removed, 0 moved; 0 routing violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` in the run at 0a2c74a |
 | sign-off | SIGNOFF PASS at every level | `ahm_lane` and `ahm_lane_revb` PASS; **`ahm_top` FAIL (`clocks`: port skew, clock slew)**; `ahm_top_revb` not run | sign-off runs |
@@ -327,7 +328,6 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   0a2c74a), over the 40 s that the sign-off command notes as slowing
   gate-level runs and mutants, because `adapt` grew to 505,388 edges and
   revision B's `floor` to 520,388.
-- Idle power did not finish at this RTL (above).
 - The lane's clock skew grew to 64.9 ps (48.9 ps on the release's lane).
 
 - The bound of about five hours for one `make signoff` on this machine (15
