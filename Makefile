@@ -30,6 +30,10 @@ QUIET_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800
 # scenes after a quiet stretch, from reset, after noise alone and after another scene
 RETURN_FROM_RESET := --quiet-after 0 --quiet 1000 --snapshots 1400
 RETURN_NEW_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800 --new-scene
+# loud returning scenes are also judged as run adapt judges them, by their 64th snapshot
+RETURN_SEEDS_LOUD := $(shell seq 11 60)
+RETURN_SEEDS_WEAK := 11 12 13 14 15
+TRACKING_JOBS ?= $(NUM_CORES)
 tracking:
 	python3 model/tracking.py
 	for seed in 11 12 13 14 15; do \
@@ -37,14 +41,21 @@ tracking:
 	  python3 model/tracking.py $(QUIET_SCENE) --seed $$seed || exit 1; \
 	done
 	python3 model/tracking.py --beta 0x7C29 --inv-beta 0x41FB $(QUIET_SCENE) --quiet-noise 0.01
-	for seed in 11 12 13 14 15; do for amplitude in 0.03 0.3 0.4 0.5; do \
-	  for beta in "--beta 0x7C29 --inv-beta 0x41FB" "--beta 0x7EB8 --inv-beta 0x40A5"; do \
-	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_FROM_RESET) || exit 1; \
-	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_FROM_RESET) \
-	      --quiet-noise 0.01 || exit 1; \
-	    python3 model/tracking.py $$beta --amplitude $$amplitude --seed $$seed $(RETURN_NEW_SCENE) || exit 1; \
+	mkdir -p build/tracking
+	rm -f build/tracking/returns.txt
+	for beta in "--beta 0x7C29 --inv-beta 0x41FB" "--beta 0x7EB8 --inv-beta 0x40A5"; do \
+	  for stretch in "$(RETURN_FROM_RESET)" "$(RETURN_FROM_RESET) --quiet-noise 0.01" "$(RETURN_NEW_SCENE)"; do \
+	    for seed in $(RETURN_SEEDS_WEAK); do \
+	      echo "$$beta $$stretch --amplitude 0.03 --seed $$seed" >> build/tracking/returns.txt; \
+	    done; \
+	    for seed in $(RETURN_SEEDS_LOUD); do for amplitude in 0.3 0.4 0.5; do \
+	      echo "$$beta $$stretch --amplitude $$amplitude --seed $$seed --residual-limit 0.05" >> build/tracking/returns.txt; \
+	    done; done; \
 	  done; \
-	done; done
+	done
+	xargs -P $(TRACKING_JOBS) -L 1 sh -c 'python3 model/tracking.py "$$@" > /dev/null || { echo "FAIL: model/tracking.py $$*"; exit 255; }' tracking \
+	  < build/tracking/returns.txt
+	echo "PASS: $$(wc -l < build/tracking/returns.txt) returning scenes"
 
 # synthesis
 # Synthesis maps to LVT and RVT only. SLVT is left to timing repair after

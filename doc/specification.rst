@@ -146,10 +146,12 @@ Reciprocal.
 
 Range of the gain.
    The gain is out of range when a part of ``h`` saturates, when the sum that
-   gives ``d`` is 2^32 or more before ``usat``, or when P is held (a diagonal
+   gives ``d`` is 2^32 or more before ``usat``, when P is held (a diagonal
    part outside [0, 2^27), see Matrix update) and ``E`` is 25 or more, that is
-   ``d`` is 2.0 or more. The gain is clipped when a part of ``rnd(h_r q, E)``
-   lies outside the 16-bit range.
+   ``d`` is 2.0 or more, or when P is raised (every diagonal part at or above
+   2^26, 4.0) and ``rnd(sum_r (yI_r hI_r + yQ_r hQ_r), 12)``, the term that
+   ``y^H P y`` adds to ``d``, is 2^23 (0.5) or more. The gain is clipped when a
+   part of ``rnd(h_r q, E)`` lies outside the 16-bit range.
 
 Update decision.
    ``update = adapt`` when the gain is in range, and 0 otherwise, in this
@@ -158,8 +160,9 @@ Update decision.
 Restart.
    A pass with ``adapt`` = 1 and the gain out of range restarts its subband:
    ``W'`` and ``P'`` are the initial weights and P. A pass with ``update`` = 1
-   and the gain clipped restarts P alone: ``P'`` is the initial P, and ``W'``
-   is given by the weight update.
+   and the gain clipped restarts P: ``P'`` is the initial P, and ``W'`` is
+   given by the weight update where P was not held before the pass, and is
+   the initial weights where it was.
 
 Gain.
    ``g_r = sat(rnd(h_r q, E), 16)`` in each part, and ``g_r = 0`` when
@@ -232,25 +235,36 @@ gain and restarts the subband, and a pass whose gain is clipped restarts P
 (Arithmetic, Restart), so ``P'`` is never formed from a clamped value.
 
 A scene that returns after a quiet stretch meets P at its ceiling, about
-eight times the identity. Its first gains are then near 1.0 and would grow the
-weight columns several times over, after which ``e`` and the weights saturate
-and the subband tracks again only after hundreds of snapshots, or not at all.
-A snapshot with ``d`` of 2.0 or more on a held P is therefore out of range as
-well, and the subband restarts from the initial W and P, as after an
-``INIT``. In steady tracking at ``beta`` = 0.97 and 0.99 ``y^H P y`` stays
-well below 1.0, so the restart is rare. At a small ``beta`` the steady
-``y^H P y`` nears ``(1 - beta) / beta`` a rank and P is held by the noise, so
-restarts are frequent (120 of the 968 passes of the model's ``faults`` run,
-at ``beta`` = 0.625).
+eight times the identity, and after noise alone P lies at or just below it.
+Its first gains are then near 1.0 and would grow the weight columns several
+times over, after which ``e`` and the weights saturate and the subband tracks
+again only after hundreds of snapshots, or not at all. Three tests restart
+the subband from the initial W and P, as after an ``INIT``, before such a
+gain is taken (Arithmetic, Range of the gain and Restart): a snapshot with
+``d`` of 2.0 or more on a held P; a snapshot with ``y^H P y`` of 0.5 or more
+on a raised P, every diagonal part of which is 4.0 or more, as after a quiet
+stretch or noise alone, so that a first ``d`` from 1.0 to 2.0 restarts too;
+and a clipped gain part on a held P, which restarts W with P. In steady
+tracking at ``beta`` = 0.97 and 0.99 ``y^H P y`` stays well below 0.5, so
+the restart is rare: in the model's runs of 400 snapshots from reset, seeds
+11 to 70 at amplitudes 0.03 and 0.1 and both ``beta`` values, 8 of the
+80,640 passes after the 64th snapshot restart, all at amplitude 0.03 and
+``beta`` = 0.97. At a small ``beta`` the steady ``y^H P y`` nears
+``(1 - beta) / beta`` a rank and P is held by the noise, so restarts are
+frequent (36 of the 242 passes of the model's
+``faults`` run, at ``beta`` = 0.625).
 
-In the tracking runs (four plane waves, RMS amplitude at each element given
-as a fraction of full scale, seeds 11 to 15) scenes of amplitude 0.03 to 0.5
-recover at both ``beta`` = 0.97 and 0.99 after 1,000 zero snapshots from
+In the tracking runs of ``make tracking`` (four plane waves, RMS amplitude at
+each element given as a fraction of full scale) scenes of amplitude 0.03 to
+0.5 recover at both ``beta`` = 0.97 and 0.99 after 1,000 zero snapshots from
 reset, after 1,000 snapshots of noise alone and after 400 snapshots of another
-scene and 1,000 zero snapshots (runs at 0.03, 0.3, 0.4 and 0.5), and a scene
-of amplitude 0.1 returns after 1,000 zero snapshots. P stays positive definite
-in all of them. A lower ceiling of 2^26 holds P below what a scene of amplitude
-0.03 needs.
+scene and 1,000 zero snapshots: with a largest principal angle sine of 0.2 or
+less after 400 snapshots of the scene (seeds 11 to 15 at amplitude 0.03,
+seeds 11 to 60 at 0.3, 0.4 and 0.5), and at 0.3 to 0.5 with a residual energy
+of the 49th to 64th snapshots below 5% of their input energy, the criterion
+of run ``adapt``. A scene of amplitude 0.1 returns after 1,000 zero
+snapshots. P stays positive definite in all of them. A lower ceiling of 2^26
+holds P below what a scene of amplitude 0.03 needs.
 
 Lane memories
 -------------

@@ -160,13 +160,22 @@ Runs
        and a scene of amplitude 0.3, 0.4 and 0.5, and lanes 3 to 5 take 50
        snapshots of another scene, 230 zero snapshots and a new scene of the
        same amplitudes. Lane 6 takes 68 zero snapshots, which leave P just
-       below its ceiling, and a sum of Walsh columns with ``d`` past 2^32,
-       and lane 7 one with a gain part past 1.0. At ``beta`` = 0.99 lanes 0
-       to 2 repeat the first case with 215 zero snapshots, and lanes 3 and 4
-       take 10 snapshots of another scene, 250 zero snapshots and a new scene
-       of amplitude 0.4 and 0.5. Each returning scene runs 64 snapshots and
-       must end with a residual energy below 5% of its input energy and P
-       positive definite
+       below its ceiling (raised, not held), and a sum of Walsh columns with
+       ``d`` past 2^32, and lane 7 one with a gain part past 1.0 and
+       ``y^H P y`` 10,429 LSB below 0.5. At ``beta`` = 0.99 lanes 0 to 2
+       repeat the first case with 215 zero snapshots, lanes 3 and 4 take 10
+       snapshots of another scene, 250 zero snapshots and a new scene of
+       amplitude 0.4 and 0.5, and lanes 5 to 7 take scenes whose first
+       returning snapshot has ``d`` from 1.0 to 2.0 on P at or just below its
+       ceiling: seed 37 (amplitude 0.5) after 215 zero snapshots, seed 49
+       (0.5) after 150 snapshots of noise alone (RMS 0.01) and seed 54 (0.3)
+       after 170 zero snapshots. At ``beta`` = 0.97 again, lanes 0 to 2 take
+       seed 37 (0.5) after 80 zero snapshots and seeds 54 and 49 (0.5) after
+       300 and 700 snapshots of noise alone. Each returning scene runs 64
+       snapshots and must end with a residual energy below 5% of its input
+       energy and P positive definite; the six scenes of seeds 37, 49 and 54
+       end above 5% under the rule that restarted a held P only at ``d`` of
+       2.0 or more
    * - ``init``
      - initialisation of one subband against a snapshot of it in flight and
        queued, and of every subband

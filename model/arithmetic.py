@@ -13,6 +13,9 @@ P_CEILING = 1 << 27
 UNIT_INV_BETA = 1 << 14
 # a snapshot with d of 2.0 or more on a held P restarts it
 RETURN_EXPONENT = 25
+# so does one with y^H P y of 0.5 or more while every diagonal part of P is 4.0 or more
+RAISED_DIAGONAL = 1 << 26
+LOUD_ENERGY = 1 << 23
 
 
 def rnd(value, shift):
@@ -77,13 +80,14 @@ class Matrix:
 
 
 class Gain:
-    def __init__(self, h, g, exponent, update, inv_beta, restart=False):
+    def __init__(self, h, g, exponent, update, inv_beta, restart=False, weight_restart=False):
         self.h = h
         self.g = g
         self.exponent = exponent
         self.update = update
         self.inv_beta = inv_beta
         self.restart = restart
+        self.weight_restart = weight_restart
 
 
 def split_beats(beats):
@@ -121,6 +125,10 @@ def held(matrix):
     return not all(0 <= p < P_CEILING for p in matrix.diagonal)
 
 
+def raised(matrix):
+    return all(p >= RAISED_DIAGONAL for p in matrix.diagonal)
+
+
 def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
     y_real, y_imag = y
     h_real = []
@@ -138,8 +146,8 @@ def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
     h_real = [sat(part, 32) for part in h_real]
     h_imag = [sat(part, 32) for part in h_imag]
 
-    energy = sum(y_real[r] * h_real[r] + y_imag[r] * h_imag[r] for r in range(RANKS))
-    total = beta * (1 << 9) + rnd(energy, 12)
+    energy = rnd(sum(y_real[r] * h_real[r] + y_imag[r] * h_imag[r] for r in range(RANKS)), 12)
+    total = beta * (1 << 9) + energy
     overflow = overflow or total >= 1 << 32
     d = usat(total, 32)
     if d == 0:
@@ -151,17 +159,20 @@ def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
     clipped = any(sat(part, 16) != part for part in g_real + g_imag)
 
     overflow = overflow or held(matrix) and exponent >= RETURN_EXPONENT
+    overflow = overflow or raised(matrix) and energy >= LOUD_ENERGY
     update = bool(adapt) and not overflow
     if revision_b:
         update = update and exponent >= floor
     restart = bool(adapt) and overflow or update and clipped
+    # a clipped gain part on a held P restarts W as well as P
+    weight_restart = bool(adapt) and overflow or update and clipped and held(matrix)
     if update:
         g_real = [sat(part, 16) for part in g_real]
         g_imag = [sat(part, 16) for part in g_imag]
     else:
         g_real = [0] * RANKS
         g_imag = [0] * RANKS
-    return Gain((h_real, h_imag), (g_real, g_imag), exponent, update, inv_beta, restart)
+    return Gain((h_real, h_imag), (g_real, g_imag), exponent, update, inv_beta, restart, weight_restart)
 
 
 def update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain):
@@ -184,8 +195,8 @@ def update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain):
         sat_array(weights.imag + rnd_array(delta_imag, 15), 16),
     )
 
-    # a gain out of range restarts W and P, a clipped gain part P alone
-    if snapshot_gain.restart and not snapshot_gain.update:
+    # a gain out of range restarts W and P, a clipped gain part P alone, or W and P on a held P
+    if snapshot_gain.weight_restart:
         new_weights = Weights.initial()
 
     # inverse correlation

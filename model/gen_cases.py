@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 import arithmetic
-from stimulus import Scene, pack_beats
+from stimulus import Scene, pack_beats, quantise
 from tracking import eigenvalues, subspace_error
 from timing import CFG, CLK_HALF, PASS, PCLK_HALF, SAMPLE, clk_time, pclk_time
 from top import CTRL_RESET, LANES, RESET_APB, RESET_MAIN, Model, Stimulus
@@ -606,18 +606,26 @@ def quiet_subband(carrier, stimulus):
         raise RuntimeError("probes of lane 7 missed their configuration")
 
 
-RETURN_BETAS = {0x41FB7C29: 80, 0x40A57EB8: 215}
+# beta word of each phase of returning scenes, and the zero snapshots that raise P to its ceiling
+RETURN_PHASES = [(0x41FB7C29, 80), (0x40A57EB8, 215), (0x41FB7C29, 80)]
+# scenes whose first returning snapshot has d from 1.0 to 2.0: (amplitude, seed, stretch, noise
+# alone in the stretch); phase 1's run on lanes 5 to 7, phase 2's on lanes 0 to 2
+RETURN_NEAR_CEILING = {1: [(0.5, 37, 215, False), (0.5, 49, 150, True), (0.3, 54, 170, False)],
+                       2: [(0.5, 37, 80, False), (0.5, 54, 300, True), (0.5, 49, 700, True)]}
 
 
 def quiet_returns(carrier, stimulus):
     # Loud scenes after a quiet stretch on subbands that have not run yet, one a lane, at beta 0.97
-    # on subbands 16 to 23 and then at 0.99 on 24 to 28, every lane adapting at floor 0: from the
-    # initial state on lanes 0 to 2, and after a short scene of another array response on lanes 3
-    # to 5. At the return P is held at its ceiling, and before the restart the first passes
-    # clamped d and left P indefinite.
+    # on subbands 16 to 23, at 0.99 on 24 to 31 and at 0.97 again on 32 to 34, every lane adapting
+    # at floor 0: from the initial state on lanes 0 to 2, and after a short scene of another array
+    # response on lanes 3 to 5. At the return P is held at its ceiling, and before the restart the
+    # first passes clamped d and left P indefinite. The scenes of RETURN_NEAR_CEILING return after
+    # zero snapshots or noise alone (RMS 0.01) with a first d from 1.0 to 2.0, on P at or just
+    # below its ceiling; before the restart of a raised P and of W with a clipped gain on a held P,
+    # their first gains grew the weight columns and they ended their 64th snapshot above 5%.
     zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
     watched = []
-    for phase, (beta_word, quiet) in enumerate(RETURN_BETAS.items()):
+    for phase, (beta_word, quiet) in enumerate(RETURN_PHASES):
         start = pclk_after(finish(stimulus).stimulus.last_edge)
         stimulus.add_access(start, 1, BETA, beta_word)
         if phase == 0:
@@ -625,34 +633,47 @@ def quiet_returns(carrier, stimulus):
                 stimulus.add_access(0, 1, LANE_CFG + 4 * lane, 0x00000001)
         beta, inv_beta = beta_word & 0xFFFF, beta_word >> 16
         if phase == 0:
-            scenes = [(0.3, 14, 0, 230), (0.4, 2, 0, 230), (0.5, 4, 0, 230),
-                      (0.3, 14, 50, 230), (0.4, 3, 50, 230), (0.5, 2, 50, 230)]
+            scenes = [(0.3, 14, 0, quiet, False), (0.4, 2, 0, quiet, False), (0.5, 4, 0, quiet, False),
+                      (0.3, 14, 50, 230, False), (0.4, 3, 50, 230, False), (0.5, 2, 50, 230, False)]
+        elif phase == 1:
+            scenes = [(0.3, 14, 0, quiet, False), (0.4, 2, 0, quiet, False), (0.5, 4, 0, quiet, False),
+                      (0.4, 2, 10, 250, False), (0.5, 7, 10, 250, False)]
         else:
-            scenes = [(0.3, 14, 0, quiet), (0.4, 2, 0, quiet), (0.5, 4, 0, quiet),
-                      (0.4, 2, 10, 250), (0.5, 7, 10, 250)]
+            scenes = []
+        scenes += [(amplitude, seed, 0, stretch, noisy)
+                   for amplitude, seed, stretch, noisy in RETURN_NEAR_CEILING.get(phase, [])]
         sequences = []
-        for lane, (amplitude, seed, before, stretch) in enumerate(scenes):
+        for lane, (amplitude, seed, before, stretch, noisy) in enumerate(scenes):
             subband = RETURN_SUBBAND + lane + 8 * phase
             scene = Scene(np.random.default_rng(seed), amplitude=amplitude)
             other = Scene(np.random.default_rng([seed, 7]), amplitude=amplitude)
-            stretch = stretch if before else quiet
             returning = [scene.snapshot() for _ in range(RETURN_SNAPSHOTS)]
-            sequence = [pack_beats(*other.snapshot()) for _ in range(before)] + [zero] * stretch
+            sequence = [pack_beats(*other.snapshot()) for _ in range(before)]
+            if noisy:
+                # noise alone as model/tracking.py draws it
+                noise = np.random.default_rng([seed, 1])
+                for _ in range(stretch):
+                    parts = noise.standard_normal((2, 64))
+                    sequence.append(pack_beats(*quantise(0.01 * (parts[0] + 1j * parts[1]) / np.sqrt(2))))
+            else:
+                sequence += [zero] * stretch
             sequence += [pack_beats(*x) for x in returning]
             sequences.append((subband, sequence))
             watched.append((lane, subband, returning))
         if phase == 0:
-            # on P just below its ceiling, a snapshot with d past 2^32 on lane 6 and one with a gain
-            # part past 1.0 on lane 7; the first restarts W and P, the second P alone
+            # on P just below its ceiling (raised, not held), a snapshot with d past 2^32 on lane 6 and
+            # one with a gain part past 1.0 on lane 7, whose y^H P y lies 10,429 LSB below 0.5; the
+            # first restarts W and P, the second P alone
             below = arithmetic.Matrix.initial()
             for _ in range(RETURN_RISE):
                 below = arithmetic.update_matrix(below, arithmetic.gain(below, ([0] * 4, [0] * 4), beta,
                                                                         inv_beta, 1, 0))
-            probes = {6: ([32767, 0, 0, 0], [32767, 0, 0, 0]), 7: ([1434, 0, 0, 0], [0, 0, 0, 0])}
+            probes = {6: ([32767, 0, 0, 0], [32767, 0, 0, 0]), 7: ([1027, 0, 0, 0], [0, 0, 0, 0])}
             for lane, y in probes.items():
                 probe = arithmetic.gain(below, y, beta, inv_beta, 1, 0)
                 wanted = (True, lane == 7, 31 if lane == 6 else 24)
-                if arithmetic.held(below) or (probe.restart, probe.update, probe.exponent) != wanted:
+                if (arithmetic.held(below) or not arithmetic.raised(below)
+                        or (probe.restart, probe.update, probe.exponent, probe.weight_restart) != wanted + (lane == 6,)):
                     raise RuntimeError(f"probe of lane {lane} misses its range")
                 follow = Scene(np.random.default_rng([lane, 9]), amplitude=0.1)
                 sequence = [zero] * RETURN_RISE + [walsh_beats(y)]
@@ -667,6 +688,7 @@ def quiet_returns(carrier, stimulus):
 
     # every returning scene ends with a residual energy below 5% of its input energy (a lost subband
     # stays above it) and P positive definite
+    lost = []
     for lane, subband, returning in watched:
         reports = [word for _, word in model.m_axis if word >> 62 == 1 and (word >> 56) & 0x3F == subband]
         tail = reports[-16:]
@@ -675,8 +697,10 @@ def quiet_returns(carrier, stimulus):
         lowest = eigenvalues(model.lanes[lane].matrices[subband // 8])[0]
         print(f"returns: subband {subband} residual {residual / energy:.4f} of its input, smallest eigenvalue {lowest:.4g}", file=sys.stderr)
         if residual > energy // 20 or lowest <= 0:
-            raise RuntimeError(f"subband {subband} does not recover: residual {residual} of {energy}, "
-                               f"smallest eigenvalue of P {lowest:.4g}")
+            lost.append(f"subband {subband} does not recover: residual {residual} of {energy}, "
+                        f"smallest eigenvalue of P {lowest:.4g}")
+    if lost:
+        raise RuntimeError("; ".join(lost))
     for lane in (6, 7):
         reports = [word for _, word in model.m_axis
                    if word >> 62 == 1 and (word >> 56) & 0x3F == RETURN_SUBBAND + lane]

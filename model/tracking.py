@@ -58,6 +58,9 @@ def main():
     parser.add_argument("--noise", type=float, default=0.01)
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--limit", type=float, default=0.2)
+    parser.add_argument("--residual-limit", type=float, default=None,
+                        help="largest residual energy of snapshots 49 to 64 after the quiet stretch (or from "
+                             "reset), as a share of their input energy, as run adapt judges a returning scene")
     parser.add_argument("--quiet-after", type=int, default=0,
                         help="snapshots of signal ahead of the quiet stretch")
     parser.add_argument("--quiet", type=int, default=0, help="zero snapshots in the quiet stretch")
@@ -86,6 +89,10 @@ def main():
         marks |= {quiet_end + k for k in (1, 10, 50, 100, 200, 400, 1000)}
 
     checkpoints = {}
+    # residual and input energy of the 49th to 64th snapshots of the scene that the run is judged on
+    window = range(quiet_end + 49, quiet_end + 65)
+    window_residual = 0
+    window_energy = 0
     exponents = []
     restarts = 0
     lowest = np.inf
@@ -105,7 +112,10 @@ def main():
         snapshot_gain = arithmetic.gain(matrix, y, args.beta, args.inv_beta, args.adapt, 0)
         exponents.append(snapshot_gain.exponent)
         restarts += snapshot_gain.restart
-        weights, matrix, _, _ = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
+        weights, matrix, _, residual = arithmetic.update_pass(weights, matrix, x_real, x_imag, y, snapshot_gain)
+        if n in window:
+            window_residual += int(residual.sum())
+            window_energy += int(((x_real * x_real + x_imag * x_imag) >> 8).sum())
         reference.step(x_real, x_imag)
         spectrum = eigenvalues(matrix)
         lowest = min(lowest, spectrum[0])
@@ -130,7 +140,12 @@ def main():
     print(f"P over the run: largest diagonal part {largest_diagonal:.3f}, eigenvalues {lowest:.4g} to {highest:.4g}, "
           f"{restarts} restarts")
 
+    share = window_residual / window_energy if window_energy else float("nan")
+    print(f"residual energy of snapshots {window.start} to {window.stop - 1}: {share:.4f} of their input energy")
     final = checkpoints[args.snapshots][0]
+    if args.residual_limit is not None and not share <= args.residual_limit:
+        print(f"FAIL: residual energy {share:.4f} of the input above {args.residual_limit} by the 64th snapshot")
+        return 1
     if lowest <= 0:
         print(f"FAIL: P is not positive definite (smallest eigenvalue {lowest:.4g})")
         return 1

@@ -296,6 +296,19 @@ module ahm_gain_unit (
 
   assign denominator_scaled = denominator_sum[0][39:0] + denominator_sum[1][39:0] + 40'(denominator_carry);
 
+  // y^H P y of 0.5 or more: d = beta + y^H P y at or above beta 2^9 + 2^23, tested on the clamped
+  // d one edge after it is written (a d clamped to 1 is below the bound, one clamped to 2^32 - 1
+  // above it, as the unclamped value is)
+  logic [31:0] loud_bound;
+  logic        denominator_loud;
+
+  always_ff @(posedge clk) begin
+    loud_bound <= {7'd0, beta_sampled, 9'd0} + 32'h0080_0000;
+    if (denominator_valid) begin
+      denominator_loud <= denominator >= loud_bound;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (denominator_sum_valid) begin
       denominator_overflow <= !denominator_scaled[39] && denominator_scaled[38:32] != 7'd0;
@@ -485,10 +498,15 @@ module ahm_gain_unit (
     end
   end
 
-  // ceiling test on P before the update, frozen while the update runs
+  // ceiling test on P before the update, frozen while the update runs; P is raised when every
+  // diagonal part lies at or above 2^26 (4.0)
+  logic matrix_raised;
+
   always_ff @(posedge clk) begin
     if (!matrix_update) begin
       matrix_hold <= |{diagonal[0][31:27], diagonal[1][31:27], diagonal[2][31:27], diagonal[3][31:27]};
+      matrix_raised <= &{!diagonal[0][31] && |diagonal[0][30:26], !diagonal[1][31] && |diagonal[1][30:26],
+                         !diagonal[2][31] && |diagonal[2][30:26], !diagonal[3][31] && |diagonal[3][30:26]};
     end
   end
 
@@ -562,6 +580,7 @@ module ahm_gain_unit (
   logic        gain_overflow;
   logic        clipped;
   logic        overflow_restart;
+  logic        gain_hold;
 
   assign gain_shifted[0] = $signed(gain_total[0]) >>> exponent[2:0];
   assign gain_shifted[1] = $signed(gain_total[1]) >>> exponent[2:0];
@@ -578,10 +597,19 @@ module ahm_gain_unit (
     end
   end
 
-  // h or d out of range, or a loud snapshot on P held at its ceiling: the gain
-  // is not taken, and W and P restart at their initial values so that P stays
-  // positive definite. A clipped gain part restarts P alone.
-  assign gain_overflow = h_overflow || denominator_overflow || (matrix_hold && exponent >= 5'd25);
+  // h or d out of range, a snapshot with d of 2.0 or more on P held at its
+  // ceiling, or one with y^H P y of 0.5 or more on a raised P: the gain is not
+  // taken, and W and P restart at their initial values so that P stays
+  // positive definite. A clipped gain part restarts P alone, and W as well
+  // when P was held.
+  assign gain_overflow = h_overflow || denominator_overflow || (matrix_hold && exponent >= 5'd25)
+                         || (matrix_raised && denominator_loud);
+
+  always_ff @(posedge clk) begin
+    if (gain_step[2] && gain_rank[2] == 2'd0) begin
+      gain_hold <= matrix_hold;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -594,7 +622,7 @@ module ahm_gain_unit (
   end
 
   assign restart = overflow_restart || (update && clipped);
-  assign weight_restart = overflow_restart;
+  assign weight_restart = overflow_restart || (update && clipped && gain_hold);
 
   // matrix write-back and load of the next subband
   assign write_word = 3'(pass_count - 9'(WRITE_START));
