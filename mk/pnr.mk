@@ -211,9 +211,17 @@ $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_
 # whole design, with hundreds of markers, for 18 nets.)
 eco-top: $(TOP)/eco/ahm_top.odb
 
+# Clock nets whose slew at a register's clock pin, worst over SS and FF on
+# the extracted parasitics, is over 62 ps take copies of their buffer or a
+# repeater in the same ECO (eco.tcl, ECO_CLOCK_SLEW). Sign-off holds the
+# register clock pins to 60 ps at TT; on the top of the restart rule the
+# same pins read 7% to 15% more at SS than at TT (122.2 against 114.4 ps,
+# 69.4 against 60.2 ps).
+TOP_ECO_CLOCK_SLEW ?= 62
+
 $(TOP)/route/5_3_eco.odb: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 \
-	  ECO_RENAME_NETS=1 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
+	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_RENAME_NETS=1 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
 
 $(TOP)/eco/route.odb: $(TOP)/route/5_3_eco.odb
 	@mkdir -p $(@D)
@@ -236,10 +244,22 @@ $(TOP)/eco/ahm_top.odb: $(TOP)/eco/route.odb $(call stamp,$(PNR)/eco_route.tcl)
 # the restart rule left routing at 100.9 ps of flat skew at SS, against the
 # limit of 100, with the merge store of column 2 latest.
 TOP_CLOCK_SPREAD ?= 98
+# The same stage holds the registers on the top's port paths within 24 ps
+# before and 44 ps after their mean late arrival at SS. Sign-off holds them
+# within 5% of the period (50.9 ps) at every corner and reads an early one
+# at its early arrival: the top of the restart rule read the report
+# arbiter's store[1][11] 55.6 ps early at SS there, and 33.1 ps early on
+# this stage's late arrivals.
+TOP_PORT_EARLY ?= 24
+TOP_PORT_LATE ?= 44
+# the reset synchroniser's last stage, early too, has 25 ps of setup slack
+# behind it on its way to the top's register resets
+TOP_PORT_SETUP_MARGIN ?= 15
 
 $(TOP)/eco/clock.odb: $(TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/clock_spread.tcl $(PNR)/extract.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) CLOCK_SPREAD_PS=$(TOP_CLOCK_SPREAD) CLOCK_HOLD_MARGIN=6 \
-	  CLOCK_SETUP_MARGIN=50 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/clock_spread.tcl)
+	  CLOCK_SETUP_MARGIN=50 PORT_EARLY_PS=$(TOP_PORT_EARLY) PORT_LATE_PS=$(TOP_PORT_LATE) \
+	  PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/clock_spread.tcl)
 
 final-top: $(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.gds
 

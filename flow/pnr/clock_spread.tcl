@@ -54,6 +54,7 @@ foreach lib_corner $corners {
 # blocks, left out)
 set sinks {}
 set registers [dict create]
+set clk_pin_of [dict create]
 foreach pin [get_pins [all_registers -clock_pins]] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
@@ -63,6 +64,7 @@ foreach pin [get_pins [all_registers -clock_pins]] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"clk" in $clocks} {
     lappend sinks [get_full_name $pin]
+    dict set clk_pin_of [$inst getName] [get_full_name $pin]
   }
 }
 if {[llength $sinks] == 0} {
@@ -228,13 +230,185 @@ while {1} {
     $candidate $twin $latest_pin $latest $new_latest [llength $behind] $hold $setup]]
 }
 
+# With PORT_EARLY_PS and PORT_LATE_PS, the registers on the paths from and
+# to the top's ports (of clk, the lanes left out) are brought within those
+# bounds of their mean late arrival, early and late: the register farthest
+# outside takes a threshold twin on a cell of its clock path, the one
+# nearest the register first, a slower twin (SLVT to LVT, LVT to RVT) where
+# it is early and a faster one where it is late. Sign-off holds these
+# registers within 5% of the period (50.9 ps) of their mean at every corner,
+# and reads an early register at its early arrival: on the top of the
+# restart rule it read the report arbiter's store[1][11] 55.6 ps before the
+# mean at SS, where this stage's late arrivals put it 33.1 ps before theirs.
+# A swap stands only if the register moves towards the mean, the registers
+# behind the cell keep CLOCK_HOLD_MARGIN ps of hold slack and
+# PORT_SETUP_MARGIN ps (CLOCK_SETUP_MARGIN unless set) of setup slack on the
+# side that the swap makes worse, and the spread above stays within its
+# bound. The stage fails where a register stays outside.
+# the registers at the ends of the timed paths from the top's input ports
+# and at the starts of those to its output ports, in the mode read (func:
+# scan_en held at 0, so the scan ports time nothing), as the clock pins of
+# clk
+proc port_registers {} {
+  global clk_pin_of
+  set found [dict create]
+  foreach port [get_ports -quiet *] {
+    if {[llength [get_clocks -quiet [get_name $port]]]} {
+      continue
+    }
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set side endpoint
+    } elseif {$direction eq "output"} {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+      set side startpoint
+    } else {
+      continue
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      if {[dict exists $clk_pin_of $name]} {
+        dict set found [dict get $clk_pin_of $name] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# the register farthest outside its bound from the mean late arrival: an
+# early one beyond PORT_EARLY_PS, a late one beyond PORT_LATE_PS; the
+# deviation is returned as a share of its bound (over 1 is outside)
+proc port_deviation {pins} {
+  global port_early port_late
+  set times {}
+  foreach name $pins {
+    set late [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $late]} {
+      utl::error FLW 78 "$name: no clock arrival"
+    }
+    lappend times $late
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst 0.0
+  set worst_share 0.0
+  set worst_pin ""
+  foreach name $pins time $times {
+    set offset [expr {$time - $mean}]
+    set share [expr {$offset < 0 ? -$offset / $port_early : $offset / $port_late}]
+    if {$share > $worst_share} {
+      set worst $offset
+      set worst_share $share
+      set worst_pin $name
+    }
+  }
+  return [list $worst $worst_pin $mean $worst_share]
+}
+
+proc slower_twin {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master_name -> base flavour]} {
+    return ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  }
+  return ""
+}
+
+# worst hold slack at the registers' data inputs and setup slack at their
+# outputs: what a later clock makes worse
+proc late_clock_slacks {registers} {
+  set hold 1e9
+  set setup 1e9
+  foreach name $registers {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set setup [expr {min($setup, $slack)}]
+        }
+      } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+  }
+  return [list $hold $setup]
+}
+
+set port_swaps 0
+set port_check [expr {[info exists ::env(PORT_EARLY_PS)] && [info exists ::env(PORT_LATE_PS)]}]
+if {$port_check} {
+  set port_early $::env(PORT_EARLY_PS)
+  set port_late $::env(PORT_LATE_PS)
+  set port_setup_margin [expr {[info exists ::env(PORT_SETUP_MARGIN)] ? $::env(PORT_SETUP_MARGIN) : $setup_margin}]
+  set port_pins [port_registers]
+  if {![llength $port_pins]} {
+    utl::error FLW 79 "no port register of clk"
+  }
+  lassign [port_deviation $port_pins] worst worst_pin mean share
+  tee -file $report -append [list utl::info FLW 80 [format "%d port registers of clk, mean arrival %.1f ps, %s %+.1f ps from it" \
+    [llength $port_pins] $mean $worst_pin $worst]]
+  set port_refused [dict create]
+  while {$share > 1.0} {
+    set candidate ""
+    foreach inst_name [clock_path_cells $worst_pin] {
+      if {[dict exists $port_refused $inst_name]} {
+        continue
+      }
+      set master [get_property [get_cells $inst_name] ref_name]
+      set twin [expr {$worst < 0 ? [slower_twin $master] : [faster_twin $master]}]
+      if {$twin ne ""} {
+        set candidate $inst_name
+        break
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set behind [registers_behind $candidate]
+    swap_master $candidate $twin
+    if {$worst < 0} {
+      lassign [late_clock_slacks $behind] hold setup
+    } else {
+      lassign [worst_slacks $behind] hold setup
+    }
+    lassign [spread] width
+    set new_time [get_property [get_pins $worst_pin] arrival_max_rise]
+    lassign [port_deviation $port_pins] new_worst new_worst_pin new_mean new_share
+    if {$hold < $hold_margin || $setup < $port_setup_margin || $width > $spread_bound
+        || abs($new_time - $new_mean) >= abs($worst)} {
+      swap_master $candidate $master
+      dict set port_refused $candidate 1
+      tee -file $report -append [list utl::info FLW 81 [format "%s to %s not taken: %s %+.1f to %+.1f ps from the mean, hold %.1f ps, setup %.1f ps behind it, spread %.1f ps" \
+        $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] $hold $setup $width]]
+      continue
+    }
+    incr port_swaps
+    tee -file $report -append [list utl::info FLW 82 [format "%s to %s: %s %+.1f to %+.1f ps from the mean; %d registers behind it, hold %.1f ps, setup %.1f ps" \
+      $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] [llength $behind] $hold $setup]]
+    lassign [list $new_worst $new_worst_pin $new_mean $new_share] worst worst_pin mean share
+  }
+}
+
 if {[llength [$block getInsts]] != $cells_before} {
   utl::error FLW 75 "the swaps changed the number of cells"
 }
-tee -file $report -append [list utl::info FLW 76 "$swaps threshold swaps"]
+tee -file $report -append [list utl::info FLW 76 "$swaps threshold swaps for the spread, $port_swaps for the port registers"]
 figures "after the swaps"
 lassign [spread] width
 if {$width > $spread_bound} {
   utl::error FLW 77 [format "register clock spread %.1f ps left over the bound of %s ps" $width $spread_bound]
+}
+if {$port_check} {
+  lassign [port_deviation $port_pins] worst worst_pin mean share
+  tee -file $report -append [list puts [format "== port registers: %s %+.1f ps from the mean arrival %.1f ps" $worst_pin $worst $mean]]
+  if {$share > 1.0} {
+    utl::error FLW 83 [format "port register %s %+.1f ps from the mean, outside the bounds of -%s and +%s ps" $worst_pin $worst $port_early $port_late]
+  }
 }
 write_db $::env(OUT_DB)

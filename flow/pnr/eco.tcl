@@ -186,43 +186,108 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_layer 0.25
 global_route -start_incremental
 
-# With ECO_CLOCK_SLEW (ps at the first corner), a clock net with a single
-# sink whose slew there is over it takes a repeater, the trunk's SLVT
-# master, two thirds of the way from its driver to the sink. At the top the
-# wires from the tree's repeaters to some column gates ran 134 um and gave
-# 101 ps at SS.
+# With ECO_CLOCK_SLEW (ps, the worst over the loaded corners), a clock net
+# whose worst slew at a register's clock pin (what sign-off holds to 60 ps at
+# TT) is over it is mended. A net with a single sink takes a repeater, the
+# trunk's SLVT master, two thirds of the way from its driver to the sink: at
+# the top the wires from the tree's repeaters to some column gates ran
+# 134 um and gave 101 ps at SS. A net of several sinks driven by a buffer
+# has its sinks cut, along the longer side of their box, into runs of equal
+# count no longer than ECO_CLOCK_SPAN um (70 unless set); the run nearest the
+# driver stays, and each other run takes a copy of the driver, placed at its
+# sinks' centre and fed from the driver's input, so that its sinks keep one
+# buffer's delay. At the top, leaves of 5 and 16 flops spread over up to
+# 205 um reached them at up to 114.4 ps of slew at TT after routing (122.2 ps
+# at SS). Nets driven by other cells are listed and left.
+proc clock_sinks {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   set clock_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set clock_span [expr {[info exists ::env(ECO_CLOCK_SPAN)] ? $::env(ECO_CLOCK_SPAN) : 70}]
+  set register_clock_pins [dict create]
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set register_clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
   set slow {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] != 1 || [$net getFirstOutput] eq "NULL"} {
-      continue
+    set worst 0.0
+    foreach sink [clock_sinks $net] {
+      set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+      if {[dict exists $register_clock_pins $name]} {
+        set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+      }
     }
-    set sink [lindex $sinks 0]
-    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-      lappend slow [list $net $sink [get_property $pin slew_max]]
+    if {$worst > $::env(ECO_CLOCK_SLEW)} {
+      lappend slow [list $net $worst]
     }
   }
   set count 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach entry $slow {
-    lassign $entry net sink slew
-    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-    lassign [[$sink getInst] getLocation] x1 y1
-    set repeater [odb::dbInst_create $block $clock_repeater clock_eco_repeater_[incr count]]
-    $repeater setLocation [expr {$x0 + 2 * ($x1 - $x0) / 3}] [expr {$y0 + 2 * ($y1 - $y0) / 3}]
-    $repeater setPlacementStatus PLACED
-    set far [odb::dbNet_create $block [$repeater getName]]
-    $far setSigType CLOCK
-    $sink disconnect
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $far
-    $sink connect $far
-    utl::info FLW 92 [format "%s/%s: clock slew %.1f ps, repeater %s" [[$sink getInst] getName] [[$sink getMTerm] getName] $slew [$repeater getName]]
+    lassign $entry net slew
+    set driver [[$net getFirstOutput] getInst]
+    set sinks [clock_sinks $net]
+    lassign [$driver getLocation] x0 y0
+    if {[llength $sinks] == 1} {
+      set sink [lindex $sinks 0]
+      lassign [[$sink getInst] getLocation] x1 y1
+      set repeater [odb::dbInst_create $block $clock_repeater clock_eco_repeater_[incr count]]
+      $repeater setLocation [expr {$x0 + 2 * ($x1 - $x0) / 3}] [expr {$y0 + 2 * ($y1 - $y0) / 3}]
+      $repeater setPlacementStatus PLACED
+      set far [odb::dbNet_create $block [$repeater getName]]
+      $far setSigType CLOCK
+      $sink disconnect
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $far
+      $sink connect $far
+      utl::info FLW 92 [format "%s/%s: clock slew %.1f ps, repeater %s" [[$sink getInst] getName] [[$sink getMTerm] getName] $slew [$repeater getName]]
+      continue
+    }
+    set master [$driver getMaster]
+    set input [$driver findITerm A]
+    if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      utl::warn FLW 93 [format "%s: clock slew %.1f ps, driven by %s (%s), left" [$net getName] $slew [$driver getName] [$master getName]]
+      continue
+    }
+    set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+    set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set runs [expr {min([llength $sinks], max(2, int(ceil(double(max($width, $height)) / ($clock_span * $dbu)))))}]
+    set order [lmap entry [lsort -integer -index 1 [lmap sink $sinks {list $sink [lindex [[$sink getInst] getLocation] $axis]}]] {lindex $entry 0}]
+    set groups {}
+    for {set k 0} {$k < $runs} {incr k} {
+      set group [lrange $order [expr {$k * [llength $order] / $runs}] [expr {($k + 1) * [llength $order] / $runs - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [[$sink getInst] getLocation] 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex [[$sink getInst] getLocation] 1}]] / [llength $group]}]
+      lappend groups [list $group $cx $cy [expr {abs($cx - $x0) + abs($cy - $y0)}]]
+    }
+    set copies {}
+    foreach entry [lrange [lsort -real -index 3 $groups] 1 end] {
+      lassign $entry group cx cy
+      set copy [odb::dbInst_create $block $master clock_eco_copy_[incr count]]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      set far [odb::dbNet_create $block [$copy getName]]
+      $far setSigType CLOCK
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $far
+      }
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $far
+      lappend copies "[$copy getName] ([llength $group])"
+    }
+    utl::info FLW 94 [format "%s: clock slew %.1f ps at %d sinks over %.0f um, copies of %s: %s" [$net getName] $slew \
+      [llength $sinks] [expr {double(max($width, $height)) / $dbu}] [$driver getName] [join $copies ", "]]
   }
 }
 
