@@ -199,15 +199,21 @@ R13 and R14 came from a second reading of the plan.
        0.99, and so do the five scenes at 0.97 with noise alone (0.01) in
        the quiet stretch. Without a quiet stretch P stays below the ceiling and the
        figures do not change. A loud scene that returns to the held P would
-       still take ``d`` or a gain past its range and leave P indefinite, so
-       such a snapshot, and any pass whose ``h``, ``d`` or gain is out of
+       still take ``d`` or a gain past its range and leave P indefinite, or
+       with ``d`` from 1.0 to 2.0 grow the weight columns, so such a
+       snapshot (``d`` of 2.0 or more on a held P, ``y^H P y`` of 0.5 or
+       more on a P raised to 4.0 or more on every diagonal part, a clipped
+       gain on a held P), and any pass whose ``h``, ``d`` or gain is out of
        range, restarts the subband or its P (:doc:`specification`, Bound on
-       P); scenes of 0.03 to 0.5 then recover at both ``beta`` values.
-     - ``make tracking`` (five scenes at both ``beta`` values, and one with
-       noise alone); run ``adapt``, repeated in revision B's ``floor``,
+       P); scenes of 0.03 to 0.5 then recover at both ``beta`` values, and
+       those of 0.3 to 0.5 by their 64th snapshot.
+     - ``make tracking`` (five scenes at both ``beta`` values, one with
+       noise alone, and 930 returning scenes judged by their sine and, at
+       0.3 to 0.5, by their 64th snapshot); run ``adapt``, repeated in revision B's ``floor``,
        whose quiet stretch checks that P is held at the ceiling, that the
        returning signal restarts the subband and tracks again, and that loud
-       scenes returning to a held P recover, bit-exact against the
+       scenes returning to a held or raised P recover by their 64th
+       snapshot, bit-exact against the
        model (``signoff run`` of both levels with ``--only
        design,bench,coverage,mutants``); run record "Quiet subband and the
        bound on P"

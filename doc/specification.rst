@@ -231,8 +231,9 @@ The exact form also needs ``h``, ``d`` and ``g`` inside their ranges. ``d``
 saturates once ``y^H P y`` reaches 256 (2^32 at 2^-24), ``h`` once a part
 reaches 128, and a gain part once it reaches 1.0, and each would leave P
 indefinite. A pass whose ``h`` or ``d`` is out of range therefore takes no
-gain and restarts the subband, and a pass whose gain is clipped restarts P
-(Arithmetic, Restart), so ``P'`` is never formed from a clamped value.
+gain and restarts the subband, and a pass whose gain is clipped restarts P,
+and W too where P was held (Arithmetic, Restart), so ``P'`` is never formed
+from a clamped value.
 
 A scene that returns after a quiet stretch meets P at its ceiling, about
 eight times the identity, and after noise alone P lies at or just below it.
