@@ -49,6 +49,34 @@ def number_of(register):
 pairs = []
 gold_only = unmatched_registers(gold, gate)
 gate_only = unmatched_registers(gate, gold)
+
+
+def rename_gate(register, other):
+    for kind in ("next:", "state:"):
+        gate.rename(gate.wire(ys.IdString("\\" + kind + register)), ys.IdString("\\" + kind + other))
+    pairs.append(f"register {register} paired with {other}")
+
+
+# The gain unit's h_high[t] holds bits 12 to 51 of each half of h_sum[t]
+# (ahm_gain_unit.sv), and synthesis keeps one of each such twin under
+# either name, so h_high's flattened bit k (40 a half) is h_sum's bit
+# 52 (k div 40) + 12 + (k mod 40). These pairs are taken by that rule first;
+# the order below would misalign where the two sides keep different names
+# for a twin (as at the restart rule's raised-P test: h_high bit 241 against
+# h_sum bit 324).
+twin = re.compile(r"^(.*)\.h_high\[(\d+)\]\[(\d+)\]_reg$")
+gold_left = set(gold_only)
+for register in list(gate_only):
+    match = twin.match(register)
+    if not match:
+        continue
+    k = int(match.group(3))
+    other = f"{match.group(1)}.h_sum[{match.group(2)}][{52 * (k // 40) + 12 + k % 40}]_reg"
+    if other in gold_left:
+        rename_gate(register, other)
+        gold_left.discard(other)
+        gate_only.remove(register)
+        gold_only.remove(other)
 for unit in sorted({unit_of(register) for register in gold_only}):
     golds = sorted((r for r in gold_only if unit_of(r) == unit), key=number_of)
     gates = sorted((r for r in gate_only if unit_of(r) == unit), key=number_of)
