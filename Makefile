@@ -33,6 +33,10 @@ RETURN_NEW_SCENE := --quiet-after 400 --quiet 1000 --snapshots 1800 --new-scene
 # loud returning scenes are also judged as run adapt judges them, by their 64th snapshot
 RETURN_SEEDS_LOUD := $(shell seq 11 60)
 RETURN_SEEDS_WEAK := 11 12 13 14 15
+# scenes after another scene on fresh seeds, judged by the residual criterion
+# and P's positive definiteness alone: some of these scenes miss the sine
+# limit from reset too (two sources at one angle)
+RETURN_SEEDS_NEW_SCENE := $(shell seq 61 140)
 TRACKING_JOBS ?= $(NUM_CORES)
 tracking:
 	python3 model/tracking.py
@@ -52,6 +56,10 @@ tracking:
 	      echo "$$beta $$stretch --amplitude $$amplitude --seed $$seed --residual-limit 0.05" >> build/tracking/returns.txt; \
 	    done; done; \
 	  done; \
+	  for seed in $(RETURN_SEEDS_NEW_SCENE); do for amplitude in 0.3 0.4 0.5; do \
+	    echo "$$beta $(RETURN_NEW_SCENE) --amplitude $$amplitude --seed $$seed --residual-limit 0.05 --limit 1" \
+	      >> build/tracking/returns.txt; \
+	  done; done; \
 	done
 	xargs -P $(TRACKING_JOBS) -L 1 sh -c 'python3 model/tracking.py "$$@" > /dev/null || { echo "FAIL: model/tracking.py $$*"; exit 255; }' tracking \
 	  < build/tracking/returns.txt

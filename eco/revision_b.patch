@@ -8,7 +8,7 @@
  
    output logic        matrix_read_enable,
    output logic [5:0]  matrix_read_address,
-@@ -616,7 +617,7 @@
+@@ -618,7 +619,7 @@
        update <= 1'b0;
        overflow_restart <= 1'b0;
      end else if (gain_step[2] && gain_rank[2] == 2'd0) begin

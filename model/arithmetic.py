@@ -11,8 +11,10 @@ SEED = [((1 << 23) // (129 + 2 * k) + 1) // 2 for k in range(64)]
 # P is scaled by inv_beta only while every diagonal part lies in [0, 2^27)
 P_CEILING = 1 << 27
 UNIT_INV_BETA = 1 << 14
-# a snapshot with d of 2.0 or more on a held P restarts it
+# a snapshot with d of 2.0 or more restarts P where any diagonal part of P is
+# negative or 2.0 or more (P high)
 RETURN_EXPONENT = 25
+HIGH_DIAGONAL = 1 << 25
 # so does one with y^H P y of 0.5 or more while every diagonal part of P is 4.0 or more
 RAISED_DIAGONAL = 1 << 26
 LOUD_ENERGY = 1 << 23
@@ -125,6 +127,10 @@ def held(matrix):
     return not all(0 <= p < P_CEILING for p in matrix.diagonal)
 
 
+def high(matrix):
+    return not all(0 <= p < HIGH_DIAGONAL for p in matrix.diagonal)
+
+
 def raised(matrix):
     return all(p >= RAISED_DIAGONAL for p in matrix.diagonal)
 
@@ -158,7 +164,7 @@ def gain(matrix, y, beta, inv_beta, adapt, floor, revision_b=False):
     g_imag = [rnd(h_imag[r] * q, exponent) for r in range(RANKS)]
     clipped = any(sat(part, 16) != part for part in g_real + g_imag)
 
-    overflow = overflow or held(matrix) and exponent >= RETURN_EXPONENT
+    overflow = overflow or high(matrix) and exponent >= RETURN_EXPONENT
     overflow = overflow or raised(matrix) and energy >= LOUD_ENERGY
     update = bool(adapt) and not overflow
     if revision_b:

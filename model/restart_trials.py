@@ -4,7 +4,8 @@ the returning scenes (runs/returning_scenes.rst).
 Each rule decides, from P before the pass, y^H P y, E and the clipping of
 the gain, whether the pass is out of range (no update; W and P restart) and
 whether a clipped gain restarts W with P. Rule "taken" is the one of
-model/arithmetic.py; rule "former" is the one before it. Every run starts
+model/arithmetic.py; rule "raised" the one before it (c9863a6), and rule
+"former" the one before that (97b2a27). Every run starts
 from reset and sends: nothing (reset), 1,000 zero snapshots (zeros), 1,000
 snapshots of noise alone at RMS 0.01 (noise), or 400 snapshots of another
 scene and 1,000 zero snapshots (new); then 400 snapshots of a scene of four
@@ -15,7 +16,7 @@ adapt's criterion), those over it at 136 to 150, those whose largest
 principal angle sine at the end exceeds 0.2, those with P not positive
 definite, and the restarts after the 64th snapshot of the scene.
 
-    python3 model/restart_trials.py --rules former,taken --seeds 11-60 \
+    python3 model/restart_trials.py --rules former,raised,taken --seeds 11-60 \
         --amplitudes 0.3,0.4,0.5 --stretches zeros,noise,new,reset --jobs 14
 """
 import argparse
@@ -59,7 +60,13 @@ RULES = {
     "all4-loud-0.375": lambda m, e, x, c: (held(m) and x >= 25 or all_at_least(m, 1 << 26) and e >= 3 << 21, False),
     "all4-loud-clip-any4": lambda m, e, x, c: (held(m) and x >= 25 or all_at_least(m, 1 << 26) and e >= HALF,
                                                any_at_least(m, 1 << 26)),
-    "taken": lambda m, e, x, c: (held(m) and x >= 25 or all_at_least(m, 1 << 26) and e >= HALF, held(m)),
+    "raised": lambda m, e, x, c: (held(m) and x >= 25 or all_at_least(m, 1 << 26) and e >= HALF, held(m)),
+    "raised-any4-e26": lambda m, e, x, c: (held(m) and x >= 25 or all_at_least(m, 1 << 26) and e >= HALF
+                                           or any_at_least(m, 1 << 26) and x >= 26, held(m)),
+    "high4": lambda m, e, x, c: ((held(m) or any_at_least(m, 1 << 26)) and x >= 25
+                                 or all_at_least(m, 1 << 26) and e >= HALF, held(m)),
+    "taken": lambda m, e, x, c: ((held(m) or any_at_least(m, 1 << 25)) and x >= 25
+                                 or all_at_least(m, 1 << 26) and e >= HALF, held(m)),
 }
 
 
@@ -170,7 +177,7 @@ def span(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rules", default="former,taken")
+    parser.add_argument("--rules", default="former,raised,taken")
     parser.add_argument("--seeds", default="11-60")
     parser.add_argument("--amplitudes", default="0.3,0.4,0.5")
     parser.add_argument("--stretches", default="zeros,noise,new,reset")

@@ -498,13 +498,16 @@ module ahm_gain_unit (
     end
   end
 
-  // ceiling test on P before the update, frozen while the update runs; P is raised when every
-  // diagonal part lies at or above 2^26 (4.0)
+  // ceiling test on P before the update, frozen while the update runs; P is high when any
+  // diagonal part is negative or at or above 2^25 (2.0), and raised when every diagonal part lies
+  // at or above 2^26 (4.0)
+  logic matrix_high;
   logic matrix_raised;
 
   always_ff @(posedge clk) begin
     if (!matrix_update) begin
       matrix_hold <= |{diagonal[0][31:27], diagonal[1][31:27], diagonal[2][31:27], diagonal[3][31:27]};
+      matrix_high <= |{diagonal[0][31:25], diagonal[1][31:25], diagonal[2][31:25], diagonal[3][31:25]};
       matrix_raised <= &{!diagonal[0][31] && |diagonal[0][30:26], !diagonal[1][31] && |diagonal[1][30:26],
                          !diagonal[2][31] && |diagonal[2][30:26], !diagonal[3][31] && |diagonal[3][30:26]};
     end
@@ -597,12 +600,11 @@ module ahm_gain_unit (
     end
   end
 
-  // h or d out of range, a snapshot with d of 2.0 or more on P held at its
-  // ceiling, or one with y^H P y of 0.5 or more on a raised P: the gain is not
-  // taken, and W and P restart at their initial values so that P stays
-  // positive definite. A clipped gain part restarts P alone, and W as well
-  // when P was held.
-  assign gain_overflow = h_overflow || denominator_overflow || (matrix_hold && exponent >= 5'd25)
+  // h or d out of range, a snapshot with d of 2.0 or more on a high P, or one
+  // with y^H P y of 0.5 or more on a raised P: the gain is not taken, and W
+  // and P restart at their initial values so that P stays positive definite.
+  // A clipped gain part restarts P alone, and W as well when P was held.
+  assign gain_overflow = h_overflow || denominator_overflow || (matrix_high && exponent >= 5'd25)
                          || (matrix_raised && denominator_loud);
 
   always_ff @(posedge clk) begin
