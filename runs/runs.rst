@@ -831,3 +831,33 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - 0
      - 
+   * - ``make signoff`` of the raised-P rule (:doc:`raised_p_run`)
+     - c9863a6 (top stages with the flow of d2bb6ca to aea8e07), ``make signoff`` in the main checkout
+     - both
+     - SIGNOFF PASS ``ahm_lane``; revision B's equivalence failed on its register pairing and the run started no more stages
+     - +8.7 (lane)
+     - 0.0
+     - +2.4 (lane)
+     - 0
+     - 0 (lane sign-off)
+     - 
+   * - revision B's lane, by hand (:doc:`raised_p_run`)
+     - 5924c11, ``make equiv-revb equiv-revb-mutant``; ``signoff run -j 4 signoff/ahm_lane_revb.toml --record --out build/signoff/lane-revb``
+     - lane
+     - proof UNSATISFIABLE, the mutant fails it; SIGNOFF PASS (29 checks)
+     - +8.8
+     - 0.0
+     - +2.5
+     - 
+     - 0
+     - 
+   * - top of the raised-P rule, sign-off by hand (:doc:`raised_p_run`)
+     - 5924c11 (the top of the run above), ``signoff run -j 12 signoff/ahm_top.toml --record``
+     - top
+     - SIGNOFF FAIL on slack (setup at a clock gate's enable, scan-shift hold); clocks pass; report not kept
+     - -17.2
+     - 
+     - -12.8
+     - 0
+     - not read
+     - 
