@@ -196,14 +196,17 @@ $(TOP)/route/5_2_route.odb: $(TOP)/route/5_1_grt.odb $(call stamp,$(PNR)/detail_
 
 # The top's ECO on the routed database, on extracted parasitics (with the
 # nets named as cells renamed first, so that extraction serves them) and in
-# the func mode that sign-off times: hold misses below 6 ps are
-# mended first by threshold swaps on their data paths (ECO_VT_ONLY), which
-# keep every wire, and those that the swaps leave by hold buffers
-# (ECO_HOLD_BUFFERS); no other repair runs. The paths from the lanes' output
-# pins into the column input stores have no cell of the top to swap: the top
-# of the restart rule left routing with 58 of them at -8.6 ps at FF. The
-# swaps and buffers slow data paths only, so shift-mode hold can only gain
-# from them. Where an ECO does remove wires,
+# the flow's own mode, scan_en left free, so that it times hold on the
+# functional data inputs and on the scan inputs alike: hold misses below
+# 6 ps are mended first by threshold swaps on their data paths
+# (ECO_VT_ONLY), which keep every wire, and those that the swaps leave by
+# hold buffers (ECO_HOLD_BUFFERS); no other repair runs. The paths from the
+# lanes' output pins into the column input stores have no cell of the top
+# to swap: the top of the restart rule left routing with 58 of them at
+# -8.6 ps at FF. In func mode, as this stage ran before, the scan inputs are
+# not timed, and the top of the raised-P rule signed off with three scan
+# inputs of u_registers at -10.2 to -12.8 ps of hold at FF in shift mode.
+# Where an ECO does remove wires,
 # detailed routing runs in sessions of its own: a session that stops at a
 # pin without access takes the wires off that cell's nets in route.odb and
 # exits with status 3, and runs again. (On the fifth pass, buffers and clock
@@ -220,7 +223,7 @@ eco-top: $(TOP)/eco/ahm_top.odb
 TOP_ECO_CLOCK_SLEW ?= 62
 
 $(TOP)/route/5_3_eco.odb: $(TOP)/route/5_2_route.odb $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 \
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 \
 	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_RENAME_NETS=1 IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
 
 $(TOP)/eco/route.odb: $(TOP)/route/5_3_eco.odb
@@ -261,9 +264,20 @@ $(TOP)/eco/clock.odb: $(TOP)/eco/ahm_top.odb $(TOP_SDC) $(call stamp,$(PNR)/cloc
 	  CLOCK_SETUP_MARGIN=50 PORT_EARLY_PS=$(TOP_PORT_EARLY) PORT_LATE_PS=$(TOP_PORT_LATE) \
 	  PORT_SETUP_MARGIN=$(TOP_PORT_SETUP_MARGIN) IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/clock_spread.tcl)
 
+# Setup ECO of the top by threshold swaps alone (vt_setup.tcl, as the
+# lane's 5_3_vt stage), on the database after the clock stage: no cell is
+# added or moved and no wire changes, and each swap keeps 6 ps of hold, the
+# top ECO's margin. The top of the raised-P lane came out of detailed
+# routing at -4.0 ps of setup at SS, which the hold ECO does not mend.
+TOP_SETUP_MARGIN ?= 5
+
+$(TOP)/eco/vt.odb: $(TOP)/eco/clock.odb $(TOP_SDC) $(call stamp,$(PNR)/vt_setup.tcl $(PNR)/extract.tcl)
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) ECO_SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=6 \
+	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/vt_setup.tcl)
+
 final-top: $(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.gds
 
-$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/eco/clock.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
+$(TOP)/final/ahm_top.odb $(TOP)/final/ahm_top.def $(TOP)/final/ahm_top.spef &: $(TOP)/eco/vt.odb $(TOP_SDC) $(call stamp,$(PNR)/final.tcl)
 	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(LANE_VIEWS) IN_DB=$< OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/final.tcl)
 
 # the top's GDS takes the lane's layout in place of its abstract

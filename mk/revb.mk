@@ -238,7 +238,7 @@ $(REVB_TOP)/synth/1_synth.v: $(TOP)/synth/1_synth.v
 	cp $< $@
 
 $(REVB_TOP)/route/5_3_eco.odb: $(TOP)/final/ahm_top.odb $(revb_top_views) $(TOP_SDC) $(call stamp,$(PNR)/eco.tcl $(PNR)/extract.tcl)
-	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" SIGNOFF_MODE=func LANE_VIEWS=$(REVB_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 ECO_RENAME_NETS=1 \
+	$(call pnr_stage,CORNERS="$(REPAIR_CORNERS)" LANE_VIEWS=$(REVB_VIEWS) TOP_LAYER=M7 EDIT_ONLY=1 ECO_HOLD_MARGIN=6 ECO_VT_HOLD=1 ECO_VT_ONLY=1 ECO_HOLD_BUFFERS=1 ECO_RENAME_NETS=1 \
 	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 	  IN_DB=$< OUT_DB=$@ OUT_DIR=$(@D) SDC=$(TOP_SDC),$(PNR)/eco.tcl)
 

@@ -240,11 +240,14 @@ while {1} {
 # and reads an early register at its early arrival: on the top of the
 # restart rule it read the report arbiter's store[1][11] 55.6 ps before the
 # mean at SS, where this stage's late arrivals put it 33.1 ps before theirs.
-# A swap stands only if the register moves towards the mean, the registers
-# behind the cell keep CLOCK_HOLD_MARGIN ps of hold slack and
-# PORT_SETUP_MARGIN ps (CLOCK_SETUP_MARGIN unless set) of setup slack on the
-# side that the swap makes worse, and the spread above stays within its
-# bound. The stage fails where a register stays outside.
+# A swap stands only if the register moves towards the mean, the spread
+# above stays within its bound, and no pin that it moves, on the side that it
+# makes worse (the registers behind the cell, and the cell's own inputs, a
+# clock gate's enable) goes below CLOCK_HOLD_MARGIN ps of hold slack or
+# PORT_SETUP_MARGIN ps (CLOCK_SETUP_MARGIN unless set) of setup slack unless
+# it was there before and gets at most 0.1 ps worse: a hold miss left behind a leaf
+# before the stage (one the ECO did not mend) does not bar every swap on
+# that leaf. The stage fails where a register stays outside.
 # the registers at the ends of the timed paths from the top's input ports
 # and at the starts of those to its output ports, in the mode read (func:
 # scan_en held at 0, so the scan ports time nothing), as the clock pins of
@@ -316,28 +319,72 @@ proc slower_twin {master_name} {
   return ""
 }
 
-# worst hold slack at the registers' data inputs and setup slack at their
-# outputs: what a later clock makes worse
-proc late_clock_slacks {registers} {
-  set hold 1e9
-  set setup 1e9
+# hold and setup slack at each pin that a clock swap on a port register's
+# path moves: with a later clock (late 1) the registers' data inputs for hold
+# and outputs for setup, with an earlier one the other way round; and the
+# swapped cell's own inputs, a clock gate's enable, whose setup and hold times
+# change with the twin. Returns a dict of pin -> {hold setup}.
+proc moved_slacks {registers late inst_name} {
+  set table [dict create]
   foreach name $registers {
     foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
       set direction [get_property $pin direction]
-      if {$direction eq "output"} {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack]} {
-          set setup [expr {min($setup, $slack)}]
-        }
-      } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
-        set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack]} {
-          set hold [expr {min($hold, $slack)}]
-        }
+      if {$direction eq "input" && [get_property $pin is_clock]} {
+        continue
+      }
+      if {($direction eq "input") == $late} {
+        set property slack_min
+        set kind hold
+      } elseif {$direction eq "input" || $direction eq "output"} {
+        set property slack_max
+        set kind setup
+      } else {
+        continue
+      }
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack]} {
+        dict set table [get_full_name $pin] $kind $slack
+      }
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    foreach {property kind} {slack_min hold slack_max setup} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack]} {
+        dict set table [get_full_name $pin] $kind $slack
+      }
+    }
+  }
+  return $table
+}
+
+# the worst hold and setup slack after a swap among the pins that it leaves
+# below their margin and makes worse than before (by more than 0.1 ps); 1e9
+# where there is none. A miss that was there before the swap and that the
+# swap does not deepen does not refuse it.
+proc new_misses {before after hold_margin setup_margin} {
+  set hold 1e9
+  set setup 1e9
+  dict for {pin kinds} $after {
+    dict for {kind slack} $kinds {
+      set margin [expr {$kind eq "hold" ? $hold_margin : $setup_margin}]
+      set old 1e9
+      if {[dict exists $before $pin $kind]} {
+        set old [dict get $before $pin $kind]
+      }
+      if {$slack < $margin && $slack < $old - 0.1} {
+        set $kind [expr {min([set $kind], $slack)}]
       }
     }
   }
   return [list $hold $setup]
+}
+
+proc miss_text {slack} {
+  return [expr {$slack < 1e9 ? [format "%.1f ps" $slack] : "none"}]
 }
 
 set port_swaps 0
@@ -371,26 +418,24 @@ if {$port_check} {
       break
     }
     set behind [registers_behind $candidate]
+    set late [expr {$worst < 0}]
+    set before [moved_slacks $behind $late $candidate]
     swap_master $candidate $twin
-    if {$worst < 0} {
-      lassign [late_clock_slacks $behind] hold setup
-    } else {
-      lassign [worst_slacks $behind] hold setup
-    }
+    lassign [new_misses $before [moved_slacks $behind $late $candidate] $hold_margin $port_setup_margin] hold setup
     lassign [spread] width
     set new_time [get_property [get_pins $worst_pin] arrival_max_rise]
     lassign [port_deviation $port_pins] new_worst new_worst_pin new_mean new_share
-    if {$hold < $hold_margin || $setup < $port_setup_margin || $width > $spread_bound
+    if {$hold < 1e9 || $setup < 1e9 || $width > $spread_bound
         || abs($new_time - $new_mean) >= abs($worst)} {
       swap_master $candidate $master
       dict set port_refused $candidate 1
-      tee -file $report -append [list utl::info FLW 81 [format "%s to %s not taken: %s %+.1f to %+.1f ps from the mean, hold %.1f ps, setup %.1f ps behind it, spread %.1f ps" \
-        $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] $hold $setup $width]]
+      tee -file $report -append [list utl::info FLW 81 [format "%s to %s not taken: %s %+.1f to %+.1f ps from the mean, new hold miss %s, new setup miss %s, spread %.1f ps" \
+        $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] [miss_text $hold] [miss_text $setup] $width]]
       continue
     }
     incr port_swaps
-    tee -file $report -append [list utl::info FLW 82 [format "%s to %s: %s %+.1f to %+.1f ps from the mean; %d registers behind it, hold %.1f ps, setup %.1f ps" \
-      $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] [llength $behind] $hold $setup]]
+    tee -file $report -append [list utl::info FLW 82 [format "%s to %s: %s %+.1f to %+.1f ps from the mean; %d registers behind it, no new miss" \
+      $candidate $twin $worst_pin $worst [expr {$new_time - $new_mean}] [llength $behind]]]
     lassign [list $new_worst $new_worst_pin $new_mean $new_share] worst worst_pin mean share
   }
 }
