@@ -201,18 +201,21 @@ R13 and R14 came from a second reading of the plan.
        figures do not change. A loud scene that returns to the held P would
        still take ``d`` or a gain past its range and leave P indefinite, or
        with ``d`` from 1.0 to 2.0 grow the weight columns, so such a
-       snapshot (``d`` of 2.0 or more on a held P, ``y^H P y`` of 0.5 or
-       more on a P raised to 4.0 or more on every diagonal part, a clipped
-       gain on a held P), and any pass whose ``h``, ``d`` or gain is out of
-       range, restarts the subband or its P (:doc:`specification`, Bound on
-       P); scenes of 0.03 to 0.5 then recover at both ``beta`` values, and
-       those of 0.3 to 0.5 by their 64th snapshot.
+       snapshot (``d`` of 2.0 or more on a P with any diagonal part at 2.0
+       or more, ``y^H P y`` of 0.5 or more on a P raised to 4.0 or more on
+       every diagonal part, a clipped gain on a held P), and any pass whose
+       ``h``, ``d`` or gain is out of range, restarts the subband or its P
+       (:doc:`specification`, Bound on P); scenes of 0.03 to 0.5 then
+       recover at both ``beta`` values in the runs of ``make tracking``,
+       and those of 0.3 to 0.5 by their 64th snapshot, after another scene
+       on seeds 11 to 140.
      - ``make tracking`` (five scenes at both ``beta`` values, one with
-       noise alone, and 930 returning scenes judged by their sine and, at
+       noise alone, and 1,410 returning scenes judged by their sine and, at
        0.3 to 0.5, by their 64th snapshot); run ``adapt``, repeated in revision B's ``floor``,
        whose quiet stretch checks that P is held at the ceiling, that the
        returning signal restarts the subband and tracks again, and that loud
-       scenes returning to a held or raised P recover by their 64th
+       scenes returning to a held, raised or high P, after zero snapshots,
+       noise alone or another scene, recover by their 64th
        snapshot, bit-exact against the
        model (``signoff run`` of both levels with ``--only
        design,bench,coverage,mutants``); run record "Quiet subband and the

@@ -146,10 +146,10 @@ Reciprocal.
 
 Range of the gain.
    The gain is out of range when a part of ``h`` saturates, when the sum that
-   gives ``d`` is 2^32 or more before ``usat``, when P is held (a diagonal
-   part outside [0, 2^27), see Matrix update) and ``E`` is 25 or more, that is
-   ``d`` is 2.0 or more, or when P is raised (every diagonal part at or above
-   2^26, 4.0) and ``rnd(sum_r (yI_r hI_r + yQ_r hQ_r), 12)``, the term that
+   gives ``d`` is 2^32 or more before ``usat``, when P is high (a diagonal
+   part outside [0, 2^25), that is negative or 2.0 or more) and ``E`` is 25 or
+   more, that is ``d`` is 2.0 or more, or when P is raised (every diagonal
+   part at or above 2^26, 4.0) and ``rnd(sum_r (yI_r hI_r + yQ_r hQ_r), 12)``, the term that
    ``y^H P y`` adds to ``d``, is 2^23 (0.5) or more. The gain is clipped when a
    part of ``rnd(h_r q, E)`` lies outside the 16-bit range.
 
@@ -237,15 +237,22 @@ from a clamped value.
 
 A scene that returns after a quiet stretch meets P at its ceiling, about
 eight times the identity, and after noise alone P lies at or just below it.
-Its first gains are then near 1.0 and would grow the weight columns several
-times over, after which ``e`` and the weights saturate and the subband tracks
-again only after hundreds of snapshots, or not at all. Three tests restart
-the subband from the initial W and P, as after an ``INIT``, before such a
-gain is taken (Arithmetic, Range of the gain and Restart): a snapshot with
-``d`` of 2.0 or more on a held P; a snapshot with ``y^H P y`` of 0.5 or more
-on a raised P, every diagonal part of which is 4.0 or more, as after a quiet
-stretch or noise alone, so that a first ``d`` from 1.0 to 2.0 restarts too;
-and a clipped gain part on a held P, which restarts W with P. In steady
+After another scene, the zero snapshots raise P until one diagonal part
+reaches the ceiling, while the parts along the old scene stay small. A
+returning scene's first gains are then near 1.0 and grow the weight columns
+several times over, after which ``e`` and the weights saturate and the
+subband tracks again only after hundreds of snapshots, or not at all. Three
+tests restart the subband from the initial W and P, as after an ``INIT``
+(Arithmetic, Range of the gain and Restart): a snapshot with ``d`` of 2.0 or
+more on a high P, any diagonal part of which is 2.0 or more; a snapshot with
+``y^H P y`` of 0.5 or more on a raised P, every diagonal part of which is 4.0
+or more, as after a quiet stretch or noise alone, so that a first ``d`` from
+1.0 to 2.0 restarts too; and a clipped gain part on a held P, which restarts
+W with P. The first two take no gain. After another scene the first
+returning snapshot can meet P high but not raised with ``d`` from 1.0 to
+2.0 and no part clipped; it takes its gain, which grows the columns, and the
+next snapshot, whose ``d`` is then 2.0 or more on P still high, restarts the
+subband. In steady
 tracking at ``beta`` = 0.97 and 0.99 ``y^H P y`` stays well below 0.5, so
 the restart is rare: in the model's runs of 400 snapshots from reset, seeds
 11 to 70 at amplitudes 0.03 and 0.1 and both ``beta`` values, 8 of the
@@ -263,7 +270,8 @@ scene and 1,000 zero snapshots: with a largest principal angle sine of 0.2 or
 less after 400 snapshots of the scene (seeds 11 to 15 at amplitude 0.03,
 seeds 11 to 60 at 0.3, 0.4 and 0.5), and at 0.3 to 0.5 with a residual energy
 of the 49th to 64th snapshots below 5% of their input energy, the criterion
-of run ``adapt``. A scene of amplitude 0.1 returns after 1,000 zero
+of run ``adapt``. After another scene the same residual criterion holds on
+seeds 61 to 140 at 0.3, 0.4 and 0.5 as well. A scene of amplitude 0.1 returns after 1,000 zero
 snapshots. P stays positive definite in all of them. A lower ceiling of 2^26
 holds P below what a scene of amplitude 0.03 needs.
 

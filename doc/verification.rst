@@ -171,11 +171,16 @@ Runs
        (0.5) after 150 snapshots of noise alone (RMS 0.01) and seed 54 (0.3)
        after 170 zero snapshots. At ``beta`` = 0.97 again, lanes 0 to 2 take
        seed 37 (0.5) after 80 zero snapshots and seeds 54 and 49 (0.5) after
-       300 and 700 snapshots of noise alone. Each returning scene runs 64
-       snapshots and must end with a residual energy below 5% of its input
-       energy and P positive definite; the six scenes of seeds 37, 49 and 54
-       end above 5% under the rule that restarted a held P only at ``d`` of
-       2.0 or more
+       300 and 700 snapshots of noise alone, and lane 3 takes 300 snapshots
+       of another scene, 300 zero snapshots and seed 108 (0.4). At ``beta`` =
+       0.99 again, lanes 0 and 1 take the same stretch and seeds 60 and 112
+       (0.3). Each returning scene runs 64 snapshots and must end with a
+       residual energy below 5% of its input energy and P positive definite.
+       The six scenes of seeds 37, 49 and 54 end above 5% under the rule
+       that restarted only a held P at ``d`` of 2.0 or more, and the three
+       after another scene (seeds 108, 60 and 112) end above 5% under the
+       rule that added the raised-P and held-P clipping tests to it, which
+       restarted on ``d`` of 2.0 or more only where P was held
    * - ``init``
      - initialisation of one subband against a snapshot of it in flight and
        queued, and of every subband
@@ -236,6 +241,18 @@ run uses the ``BETA`` reset values over 400 snapshots. The quiet scene runs
 over 1,800 snapshots, of which 401 to 1,400 are zero, for seeds 11 to 15,
 each at ``beta`` = 0.97 and at the reset value (0.99). A last run at 0.97
 feeds noise alone (0.01) in the quiet stretch instead of zeros.
+
+Then 1,410 returning runs go side by side (``TRACKING_JOBS``, by default
+``NUM_CORES``), each at ``beta`` = 0.97 and 0.99: a scene after 1,000 zero
+snapshots from reset, after 1,000 snapshots of noise alone, and after 400
+snapshots of another scene and 1,000 zero snapshots, on seeds 11 to 15 at
+amplitude 0.03 and seeds 11 to 60 at 0.3, 0.4 and 0.5, the loud ones also
+judged by the residual energy of their 49th to 64th snapshots against 5% of
+their input energy (``--residual-limit 0.05``, run ``adapt``'s criterion);
+and after another scene on seeds 61 to 140 at 0.3, 0.4 and 0.5, judged by
+that criterion and by P's positive definiteness alone (``--limit 1``), since
+some of those scenes miss the sine limit from reset too. The target stops at
+its first failing run.
 
 SRAM models
 -----------

@@ -607,11 +607,17 @@ def quiet_subband(carrier, stimulus):
 
 
 # beta word of each phase of returning scenes, and the zero snapshots that raise P to its ceiling
-RETURN_PHASES = [(0x41FB7C29, 80), (0x40A57EB8, 215), (0x41FB7C29, 80)]
+RETURN_PHASES = [(0x41FB7C29, 80), (0x40A57EB8, 215), (0x41FB7C29, 80), (0x40A57EB8, 0)]
 # scenes whose first returning snapshot has d from 1.0 to 2.0: (amplitude, seed, stretch, noise
 # alone in the stretch); phase 1's run on lanes 5 to 7, phase 2's on lanes 0 to 2
 RETURN_NEAR_CEILING = {1: [(0.5, 37, 215, False), (0.5, 49, 150, True), (0.3, 54, 170, False)],
                        2: [(0.5, 37, 80, False), (0.5, 54, 300, True), (0.5, 49, 700, True)]}
+# scenes after 300 snapshots of another scene and 300 zero snapshots, whose first returning
+# snapshot meets P with a diagonal part from 2.0 to 8.0 and takes a gain that grows the weight
+# columns: (amplitude, seed); phase 2's on lane 3, phase 3's on lanes 0 and 1
+RETURN_AFTER_SCENE = {2: [(0.4, 108)], 3: [(0.3, 60), (0.3, 112)]}
+RETURN_SCENE_BEFORE = 300
+RETURN_SCENE_STRETCH = 300
 
 
 def quiet_returns(carrier, stimulus):
@@ -622,7 +628,11 @@ def quiet_returns(carrier, stimulus):
     # first passes clamped d and left P indefinite. The scenes of RETURN_NEAR_CEILING return after
     # zero snapshots or noise alone (RMS 0.01) with a first d from 1.0 to 2.0, on P at or just
     # below its ceiling; before the restart of a raised P and of W with a clipped gain on a held P,
-    # their first gains grew the weight columns and they ended their 64th snapshot above 5%.
+    # their first gains grew the weight columns and they ended their 64th snapshot above 5%. The
+    # scenes of RETURN_AFTER_SCENE, at beta 0.97 in phase 2 and 0.99 in phase 3, return after
+    # another scene and zero snapshots to a P with a diagonal part from 2.0 to 8.0; before the
+    # restart of a high P their first gains grew the weight columns and they ended their 64th
+    # snapshot above 5%.
     zero = pack_beats(np.zeros(64, dtype=np.int64), np.zeros(64, dtype=np.int64))
     watched = []
     for phase, (beta_word, quiet) in enumerate(RETURN_PHASES):
@@ -642,6 +652,8 @@ def quiet_returns(carrier, stimulus):
             scenes = []
         scenes += [(amplitude, seed, 0, stretch, noisy)
                    for amplitude, seed, stretch, noisy in RETURN_NEAR_CEILING.get(phase, [])]
+        scenes += [(amplitude, seed, RETURN_SCENE_BEFORE, RETURN_SCENE_STRETCH, False)
+                   for amplitude, seed in RETURN_AFTER_SCENE.get(phase, [])]
         sequences = []
         for lane, (amplitude, seed, before, stretch, noisy) in enumerate(scenes):
             subband = RETURN_SUBBAND + lane + 8 * phase

@@ -1,7 +1,7 @@
 module ahm_tb;
 
   localparam int PARAM_WORDS = 16;
-  localparam int AXIS_CAPACITY = 131072;
+  localparam int AXIS_CAPACITY = 262144;
   localparam int READY_CAPACITY = 65536;
   localparam int APB_CAPACITY = 4096;
   localparam int PULSE_CAPACITY = 256;
