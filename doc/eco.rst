@@ -435,10 +435,10 @@ for what its threshold swaps leave, and revision A's top a clock-spread
 stage (run record "Hold and clock spread of the top at the restart rule");
 on that top (432be88) revision B's ECO stage found no hold below its 6 ps
 margin (+6.5 ps at FF), changed and routed nothing, and the final stage
-again wrote revision A's DEF and netlist byte for byte. Revision A's top
-now fails its sign-off on two clock items of its tree (port skew and
-clock slew; README, open items), and revision B's top was not signed off
-at that commit.
+again wrote revision A's DEF and netlist byte for byte. Revision B's top
+has not been signed off since the release: the tops of the restart rule's
+later lanes fail their own sign-off or have not finished it (README,
+status and open items).
 
 The frozen check refuses a start that is the final layout's own file, so
 revision B's top names revision A's final top in the DEF that its final

@@ -1,5 +1,6 @@
-"""Trials of restart rules on the model's arithmetic, for the run record of
-the returning scenes (runs/returning_scenes.rst).
+"""Trials of restart rules on the model's arithmetic, for the run records of
+the returning scenes (runs/returning_scenes.rst and
+runs/returning_after_scene.rst).
 
 Each rule decides, from P before the pass, y^H P y, E and the clipping of
 the gain, whether the pass is out of range (no update; W and P restart) and

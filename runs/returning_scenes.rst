@@ -32,7 +32,9 @@ Rules tried
 
 Each rule was tried in the model before the RTL changed
 (``model/restart_trials.py``, which carries every rule below; ``former`` is
-the rule of 97b2a27 and ``taken`` the one that landed at c9863a6). A run
+the rule of 97b2a27 and ``taken`` the one that landed at c9863a6; from
+48c82e3 on the script names the latter ``raised`` and ``taken`` is the
+rule of 48c82e3). A run
 starts from reset and sends nothing (reset), 1,000 zero snapshots (zeros),
 1,000 snapshots of noise alone at RMS 0.01 (noise), or 400 snapshots of
 another scene and 1,000 zero snapshots (new); then 400 snapshots of the
@@ -189,7 +191,9 @@ scenes after another scene above it (31 under ``former``); on a planar
 8 x 8 array (seeds 1001 to 1040) none of 720 returning scenes. From reset,
 without a stretch, 14 of the 480 fresh scenes end with a sine above 0.2 and
 2 of the 240 planar scenes end their 64th snapshot above 5%, under either
-rule. These are listed as open in the README.
+rule. The README of c9863a6 did not list them; the nine after another scene
+are mended at 48c82e3 (:doc:`returning_after_scene`), and the scenes from
+reset are listed as open in the README from that record on.
 
 Tests that fail before the mend
 -------------------------------

@@ -861,3 +861,23 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - not read
      - 
+   * - restart-rule trials of the high-P test (:doc:`returning_after_scene`)
+     - a4ab830, ``model/restart_trials.py`` as given there; ``make tracking`` at 48c82e3
+     - model
+     - 0 of 480 after another scene above 5% at the 64th snapshot (9 before); 1,410 tracking runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``make signoff`` of the high-P rule (:doc:`returning_after_scene`)
+     - 48c82e3 (top stages with the flow of 0d423f4), ``make signoff``; lane sign-off by hand with ``--record``
+     - both
+     - SIGNOFF PASS ``ahm_lane``; revision B's ECO and the top's ECO routing unfinished at the session's end
+     - +13.5 (lane)
+     - 0.0
+     - +3.4 (lane)
+     - 0
+     - 0 (lane sign-off)
+     - 

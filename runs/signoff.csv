@@ -2,18 +2,18 @@ name,figure,value
 ahm_lane,bench_msnapshots_per_s,28.325
 ahm_lane,bench_ranks_per_cycle,1
 ahm_lane,bench_snapshot_cycles,277
-ahm_lane,cell_area_um2,13527
+ahm_lane,cell_area_um2,13518.6
 ahm_lane,core_area_um2,27872.9
 ahm_lane,die_area_um2,28206.7
 ahm_lane,excepted_endpoints,0
 ahm_lane,exceptions,2
-ahm_lane,hold_slack_ns,0.002438
+ahm_lane,hold_slack_ns,0.003391
 ahm_lane,period_ns,1.01725
-ahm_lane,power_mw,106.218
-ahm_lane,setup_slack_ns,0.008723
-ahm_lane,synth_cells,86307
-ahm_lane,timed_endpoints,37486
-ahm_lane,wire_length_um,528597
+ahm_lane,power_mw,106.253
+ahm_lane,setup_slack_ns,0.01348
+ahm_lane,synth_cells,85995
+ahm_lane,timed_endpoints,37490
+ahm_lane,wire_length_um,526390
 ahm_lane_revb,bench_msnapshots_per_s,28.325
 ahm_lane_revb,bench_ranks_per_cycle,1
 ahm_lane_revb,bench_snapshot_cycles,277

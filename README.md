@@ -16,130 +16,119 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status: the lane is signed off at the restart rule; the top fails its clock checks
+## Status at the commit that carries this README: the RTL of the high-P restart is laid out; revision A's lane is signed off; the top and revision B are not finished
 
-The lane's RTL changed after Release 1.0: a gain out of range now restarts
-its subband (specification, Arithmetic and Bound on P;
-`runs/quiet_return.rst`). A pass whose `h` or `d` would saturate, or whose
-snapshot meets P held at its ceiling with `d` of 2.0 or more, takes no gain
-and leaves the initial W and P, and a pass with a clipped gain part leaves
-the initial P. Before, a scene of amplitude 0.3 to 0.5 that returned after
-a quiet stretch clamped `d`, left P indefinite and lost the subband until
-`INIT`.
+The lane's RTL changed again after Release 1.0 (specification, Arithmetic
+and Bound on P). A gain out of range restarts its subband (the initial W and
+P, no gain taken): a pass whose `h` or `d` would saturate, one with `d` of
+2.0 or more on a high P (any diagonal part negative or 2.0 or more; new at
+48c82e3, in place of a held P), and one with `y^H P y` of 0.5 or more on a
+raised P (every diagonal part 4.0 or more). A pass with a clipped gain part
+restarts P, and W as well where P was held. Before 48c82e3, 9 of 480 scenes
+returning after 400 snapshots of another scene and 1,000 zero snapshots
+(seeds 61 to 140 at 0.3 to 0.5, both `beta` values) grew the weight
+columns and ended their 49th to 64th snapshots above 5% of their input
+energy; now none does, nor any of 1,410 returning runs of `make tracking`
+(`runs/returning_after_scene.rst`).
 
-Both levels of both revisions were laid out again by one `make signoff` in
-a clean clone, run in two parts (at 3ce26de, then at 0a2c74a with a setup
-ECO of the lane) and stopped during the top's sign-off
-(`runs/restart_run.rst`). The top then took a hold ECO and a clock-spread
-stage at 432be88, in the same clone and build folder, and was signed off
-again (`runs/top_hold_eco.rst`). The figures of this section and of the
-first table below come from those runs; this commit differs from 432be88
-in documents and records only.
+Tests of this RTL (each at the commit named):
 
-- The lane signs off at both revisions (run at 0a2c74a): SIGNOFF PASS for
-  `ahm_lane` (28 checks) and `ahm_lane_revb` (29), setup +8.0 ps at SS,
-  hold +5.9 ps at FF (revision B +5.7 ps), after an ECO stage of
-  threshold swaps on the routed lane (`flow/pnr/vt_setup.tcl`, 16 swaps).
-- The top's hold at FF is mended. It had failed by -8.6 ps on 58 paths
-  from the lanes' output pins straight into the column input stores, with
-  no cell of the top on them to swap. The top's ECO stage now gives what
-  its threshold swaps leave hold buffers (173 `BUFx2`, 8 swaps, no cell
-  moved; routed again in 26 + 38 min, 0 violations), and a new stage
-  (`flow/pnr/clock_spread.tcl`) gives two delay buffers on the latest
-  register branches (the merge stores of column 2) faster twins, which takes the flat skew at SS from
-  100.9 to 97.4 ps.
-- The top does not sign off. `signoff run -j 12 signoff/ahm_top.toml
-  --record` at 432be88: SIGNOFF FAIL, 28 checks passed, `clocks` failed
-  on two items that the earlier run had not reached (it was stopped before
-  `clocks` reported): port skew at SS 55.6 ps against 50.9 ps (123 of 467
-  port registers, earliest `u_report_arbiter/u_report/store[1][11]_reg`
-  at 438.9 ps against a mean of 494.5 ps), and clock slew at TT 114.4 ps
-  against 60 ps at 9 of 7,543 clock pins, behind three leaf buffers of the
-  top's tree whose sinks lie up to 200 um apart (worst
-  `clock_leaf_delay_38`, 5 sinks in columns 2 and 3). The slew is the
-  routed top's own, before the ECO (113.6 ps on the same net). Every other
-  check passed, `slack` with setup +6.9 ps at SS and hold +5.0 ps at FF,
-  and DRC, LVS, routing, IR drop (1.33%) and mutants among them.
-- Revision B's top was laid out (its ECO found nothing below the 6 ps
-  margin, hold +6.5 ps in its own reading, and its final DEF and netlist
-  are revision A's byte for byte) but not signed off: its tree is revision
-  A's, so `clocks` would fail the same way, and a top sign-off run leaves
-  no memory for the own checks beside it.
-- So the block is not signed off at this commit, and Release 1.0 (below)
-  remains the last design signed off at all four levels.
+- `make tracking` at 48c82e3: PASS, 1,410 returning scenes (seeds 61 to 140
+  after another scene added); with the model of 5924c11 it fails at seed 78
+  (0.3, `beta` = 0.97).
+- Run `adapt` adds three scenes returning after another scene at both
+  `beta` values; the generator rejects all three on the model of 5924c11
+  (a4ab830).
+- The bench on the RTL of a4ab830 (`signoff run --only lock,design,bench`):
+  `ahm_lane` 15 of 15 items, `ahm_lane_revb` 15 of 15, `ahm_top` 16 of 16,
+  `ahm_top_revb` 16 of 16; the runs take 151 to 162 s in all at each level.
 
-The own checks on the top of 432be88 and the lane of 0a2c74a, run by hand
-in the clone: `make NUM_CORES=4 flat-timing` and `make NUM_CORES=4
-flat-timing-revb` side by side during the second half of the top's
-sign-off run, then `make -k -j3 NUM_CORES=4 scan-sim-top xprop xprop-revb
-slvt-top util-top check-floorplan-final idle-power idle-power-revb`; the
-lane's own checks (scan shift, SLVT share, utilisation, SRAM check) are
-those run by hand after the run at 0a2c74a, whose inputs did not change:
+One `make signoff` runs in this checkout at 48c82e3, with `build/` linked to
+an empty folder (the build folder of the earlier runs did not survive the
+machine), started 04:15 on 2026-12-31. The top's stages and the sign-off
+runs read the flow and cases as committed when they started: 0d423f4 (the
+top's ECO in the flow's mode, the clock stage's pin-by-pin swap check and
+the top's setup stage of threshold swaps) and a4ab830 (the cases, the
+bench's capacity). Where it stood when this README was written, at 09:56
+on 2026-12-31 (`runs/returning_after_scene.rst`):
 
-- Flat timing passes at both revisions in every corner and mode: setup
-  +8.0 ps at SS, hold +5.9 ps at FF (B +5.7 ps, both inside the lane) and
-  +5.5 ps at SS (B +6.9 ps); insertion 464.0 to 561.4 ps at SS and 287.2
-  to 380.9 ps at FF (B 382.1 ps), limit 595; skew 97.4 ps at SS (both) and
-  93.8 ps at FF (B 95.0 ps), limit 100.
-- The four-state reset check passes on revision A's synthesised netlists
-  and on revision B's final ones (control outputs known 3,290 `clk` and
-  335 `pclk` edges after reset).
-- Scan shift passes on the new top: 18 chains of 15,182 shifts, 0 errors
-  (the lane's 9,118 and revision B's 9,128 from the run at 0a2c74a). SLVT
-  share: top 0.29% (82 of 28,105 cells), lane 2.72%; limit 28%.
-  Utilisation: top 12.1% placed, 13.2% final; lane 53.4% and 57.2%.
-- The floorplan check passes all 15 items on the lane and fails the spine
-  item on the top (3,306 unit cells outside the spine), as on the release's
-  top.
-- Idle power passes at both revisions (`make -j8 NUM_CORES=4 idle-power`
-  and `idle-power-revb`, side by side): revision A 2.07% (4.790 against
-  231.301 mW standard-cell power), revision B 2.10% (4.858 against
-  231.415 mW), limit 15%; every lane's root clock gate closed and both
-  watched ports quiet in the idle interval.
+- Synthesis 9 min. Lane layout and views 2 h 34 min (10 threads, beside
+  the bench, CI and trial runs above): detailed routing 0 violations; the
+  lane's setup stage read +13.5 ps at SS and +3.1 ps of hold and made no
+  swap.
+- Lane sign-off, by hand once the layout ended, since `make signoff` would
+  have started it only after revision B's ECO (`signoff run -j 6
+  signoff/ahm_lane.toml --record`, 1 h 14 min): **SIGNOFF PASS, 28 checks**.
+  The orchestrating `make signoff` was stopped then; its two stages already
+  running (revision B's lane ECO and the top's layout) went on by
+  themselves.
+- Revision B's lane ECO: its edit step ran (07:12); its routing had waited
+  for free memory and was running at 09:56. Its equivalence, scan shift,
+  views and sign-off have not run.
+- Top layout: detailed routing 0 violations (ended 09:31); its ECO stage,
+  now in the flow's mode, read -16.9 ps of hold at FF and +2.1 ps of setup
+  before its edits, and made 297 cells new or changed (24 threshold swaps,
+  the rest hold buffers), 541 nets to route again; the ECO's routing was
+  running at 09:56. The clock stage, the new setup stage, the final stage
+  and the top's sign-off have not run.
+- Revision B's top, the own checks and both hand-offs have not run.
 
-Targets at the restart rule (the lane's figures from the run at 0a2c74a,
-`make signoff` in a clean clone, `runs/restart_run.rst`; the top's from
-its sign-off run at 432be88 and the own checks after it,
-`runs/top_hold_eco.rst`; revision B where it differs):
+So the block is not signed off at this commit. Release 1.0 (below) is the
+last design signed off at all four levels; its RTL is from before the
+restart rule.
+
+Targets at the high-P rule (figures from the runs above; where a level has
+not been signed off with this RTL the row says so):
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 28.3 M snapshots/s | 28.325 M snapshots/s, every level and revision (windows closing in both phases) | bench `workload` in the lane sign-off runs (both), the top's at 432be88 (A); `make test-revb-top` at 0a2c74a (B) |
-| turnaround | at most 21 cycles | 21 at the top (277 edges a snapshot) | top sign-off run at 432be88 |
-| testbench | every run passes | lane 15 of 15 items (both), top 16 of 16 (both) | the same runs |
-| gate-level runs | every run from three random starts and from all ones | lane 24 of 24 (both), top 24 of 24 (A) | sign-off runs |
-| coverage | 90% of lines and branches | lane 99.7% / 99.2% (both); top 99.8% / 99.5% (both) | sign-off runs; `make test-revb-top` at 0a2c74a (top B) |
-| mutants | 26 of 30, 14 of 20 in control | lane 28 of 30, 19 of 20 (both); top 28 of 30, 18 of 20 (both) | sign-off runs; `make test-revb-top` at 0a2c74a (top B) |
-| clock | 983.04 MHz at SS | lane setup +8.0 ps, hold +5.9 ps at FF (B +8.0, +5.7); top setup +6.9 ps, hold +5.0 ps at FF | sign-off runs |
-| flat timing | (own check) | passes: setup +8.0 ps at SS, hold +5.9 ps at FF (B +5.7 ps) and +5.5 ps at SS (B +6.9 ps) | `make flat-timing flat-timing-revb` at 432be88 |
-| insertion delay | at most 595 ps | flat 464.0 to 561.4 ps at SS, 287.2 to 380.9 ps at FF (B 382.1 ps) | the same |
-| skew | at most 100 ps | flat 97.4 ps at SS (both), 93.8 ps at FF (B 95.0 ps); top alone 91.8 ps; lane alone 64.9 ps; lane port skew 32.0 ps; **top port skew 55.6 ps at SS (bar 50.9 ps, fails)** | the same, and sign-off runs |
-| clock slew | at most 60 ps at TT | lane 47.0 ps; **top 114.4 ps (fails)** | sign-off runs |
-| lane size | bar 81,000 logic cells | 80,061 logic cells, 8,830 registers (B 80,262, 8,835) | lane sign-off runs |
-| lane outline | 193.104 x 146.070 um | as required; 101,641 placed cells (B 101,714), 60.9% | lane sign-off runs |
-| top outline | 816.048 x 331.020 um | as required; 28,105 placed cells, 7,543 registers | top sign-off run at 432be88 |
-| routing | no overflow, no violation | 0 router markers at both levels; sign-off DRC and LVS pass (lane both, top A) | layouts and sign-off runs |
-| SLVT share | at most 28% of cells | lane 2.72%, top 0.29% | `make slvt-lane slvt-top` |
-| scan chains | two a lane, 18 at the top | lane 9,118 shifts (B 9,128); top 18 chains, 15,182 shifts | `make scan-sim-lane scan-sim-top scan-sim-revb` |
-| idle power | at most 15% of full load | A 2.07% (4.790 against 231.301 mW); B 2.10% (4.858 against 231.415 mW) | `make idle-power idle-power-revb` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV, both); top 1.33% (9.3 mV) | sign-off runs |
-| revision B ECO | at most 150 lane cells added or moved | 76 added, 3 removed, 0 moved; 0 routing violations; the proof passes on the routed netlist | `make eco-revb-cells equiv-revb` in the run at 0a2c74a |
-| sign-off | SIGNOFF PASS at every level | `ahm_lane` and `ahm_lane_revb` PASS; **`ahm_top` FAIL (`clocks`: port skew, clock slew)**; `ahm_top_revb` not run | sign-off runs |
+| throughput | 28.3 M snapshots/s | 28.325 M snapshots/s (windows closing in both phases) | bench `workload` in the lane sign-off run above, and the bench runs at a4ab830 of all four levels |
+| turnaround | at most 21 cycles | 21 (277 edges a snapshot) | the same |
+| testbench | every run passes | lane 15 of 15 items (both revisions), top 16 of 16 (both) | lane sign-off run above; bench runs at a4ab830 |
+| coverage | 90% of lines and branches | lane 99.67% / 99.22%; top 99.80% / 99.55% | lane sign-off run above; CI's `make ci` at a4ab830 (top) |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 19 of 20; top 28 of 30, 17 of 20 | lane sign-off run above; CI's `make ci` at a4ab830 (top) |
+| clock | 983.04 MHz at SS | lane setup +13.5 ps, hold +3.4 ps at FF; top not signed off at this RTL | lane sign-off run above |
+| skew | at most 100 ps | lane port-register skew 15.9 ps (bar 50.9 ps); top not signed off | lane sign-off run above |
+| clock slew | at most 60 ps at TT | lane 44.8 ps; top not signed off | lane sign-off run above |
+| lane size | bar 81,000 logic cells | 79,884 logic cells | lane sign-off run above |
+| routing | no overflow, no violation | lane: 0 router markers, sign-off DRC and LVS pass; top: 0 markers after detailed routing, ECO routing unfinished | lane sign-off run above; top routing log |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV); top not signed off | lane sign-off run above |
+| revision B ECO | at most 150 lane cells added or moved | not finished (routing) | — |
+| idle power, SLVT, scan, flat timing, floorplan | see the release's table | not run on this layout | — |
+| sign-off | SIGNOFF PASS at every level | `ahm_lane` PASS; `ahm_lane_revb`, `ahm_top`, `ahm_top_revb` not run at this RTL | lane sign-off run above |
 
-`runs/signoff.csv` holds the lanes' rows from their runs at 0a2c74a and
-`ahm_top`'s from its failing run at 432be88 (each written by the run's
-`--record`); `ahm_top_revb`'s rows are still the release's.
+`runs/signoff.csv` holds `ahm_lane`'s rows from its run above (its
+`--record`); `ahm_lane_revb`'s and `ahm_top`'s are from the runs of the
+raised-P rule at c9863a6 to 5924c11 (`runs/raised_p_run.rst`, where the top
+failed on slack), and `ahm_top_revb`'s are the release's.
 
-What else changed since the release (run in the run above, except where
-said):
+What changed since the release (each item says where it ran):
 
-- Run `adapt` adds loud scenes returning to a held P on eleven fresh
-  subbands at both `beta` values and two probes of the range (`d` past
-  2^32, a clipped gain part). Revision B's `floor` run now repeats `adapt`
-  after a reset of both domains, because the sign-off command allows a bench
-  at most twelve runs and both revisions have twelve. `make tracking` adds
-  120 runs of scenes returning after a quiet stretch and fails on the model
-  of the release.
+- The restart rule (a5999b4, c9863a6, 48c82e3, above and
+  `runs/quiet_return.rst`, `runs/returning_scenes.rst`,
+  `runs/returning_after_scene.rst`). `make tracking` runs 1,410 returning
+  scenes side by side and stops on the models before each change.
+  `model/restart_trials.py` carries the rules tried.
+- Run `adapt` adds loud scenes returning to a held, raised or high P on
+  fresh subbands at both `beta` values, after zero snapshots, noise alone
+  or another scene, and two probes of the range (`d` past 2^32, a clipped
+  gain part); it has 899,370 edges, and revision B's `floor` run repeats
+  it after a reset of both domains, because the sign-off command allows a
+  bench at most twelve runs and both revisions have twelve. The bench takes
+  up to 262,144 stream beats a case.
+- The top's ECO copies the buffer of a clock net whose register clock pins
+  see more than 62 ps of slew at SS or FF, or gives a single sink a
+  repeater (`ECO_CLOCK_SLEW`, runs of at most 70 um), and mends hold in the
+  flow's mode, so that scan inputs are timed too (0d423f4). The top's clock
+  stage holds the registers on its port paths within 24 ps before and
+  44 ps after their mean late arrival at SS by threshold twins on their
+  clock paths (`PORT_EARLY_PS`, `PORT_LATE_PS`), refusing a swap that
+  leaves a moved pin below its margin and worse than before (0d423f4). A
+  setup stage of threshold swaps follows it (`$(TOP)/eco/vt.odb`,
+  `flow/pnr/vt_setup.tcl`, margin 5 ps). Of these, the ECO in the flow's mode ran on the top above; the clock stage's new check and the setup stage have not run.
+- Revision B's patch is taken again against each new gain unit (last at
+  48c82e3), and the equivalence pairs `h_high`'s bits with their `h_sum`
+  twins by rule (5924c11).
 - The workload's two measured phases each hold one window and its close at
   the reset `WINDOW`: 28.325 M snapshots/s (277.648 edges a snapshot, the
   pass itself still 277 edges), against 28.391 without closes. The first
@@ -149,17 +138,20 @@ said):
 - Flat timing fails a corner and mode on a negative worst setup or hold
   slack and then reports the failing paths, and `make own-checks` runs flat
   timing and the four-state reset check on revision B as well
-  (`make flat-timing-revb xprop-revb`); both ran on the layouts above.
+  (`make flat-timing-revb xprop-revb`).
 - The top's ECO stage gives hold buffers to the misses that its threshold
-  swaps leave (`ECO_HOLD_BUFFERS`, margin 6 ps), and a new stage of the
-  top, `eco/clock.odb` (`flow/pnr/clock_spread.tcl`), keeps the top's
-  register clock arrivals at SS within 98 ps by faster twins on the tree's
-  delay buffers; it fails where it cannot (seen at a bound of 60 ps).
+  swaps leave (`ECO_HOLD_BUFFERS`, margin 6 ps), and a stage of the top,
+  `eco/clock.odb` (`flow/pnr/clock_spread.tcl`), keeps the top's register
+  clock arrivals at SS within 98 ps by faster twins on the tree's delay
+  buffers; it fails where it cannot (seen at a bound of 60 ps).
 - The interface, integration notes and specification state eight outcomes
   that they left open (start-up access, reset of the bridge's capture,
   arbiter priority after reset, the first chain check, waiting checks, the
   close edge, `WINDOW` lowered below the count, and an initialisation of
   every subband against a single one).
+- Scripts of ECOs that the new layout no longer needs: the top of 432be88
+  and of c9863a6 were laid out with the flow of their commits; no separate
+  ECO script or metal-change patch outside the flow was made for them.
 
 ## Release 1.0 and the previous RTL
 
@@ -277,21 +269,40 @@ changes. A simulation-only check in `rtl/lane/ahm_lane.sv` (the output-queue
 assertion is armed at the first reset) is not read by synthesis. The gain
 unit holds P at a diagonal ceiling of 2^27 (design review R14), which the
 release's lane layout includes. The restart of a gain out of range (a5999b4,
-for the failing returns of `runs/quiet_return.rst`) came after the release
-and is not yet signed off. Any further change needs a reason from a report,
-a review or a failing test.
+for the failing returns of `runs/quiet_return.rst`), its raised-P and
+held-P clipping tests (c9863a6, `runs/returning_scenes.rst`) and its high-P
+test (48c82e3, `runs/returning_after_scene.rst`) came after the release.
+Any further change needs a reason from a report, a review or a failing
+test.
 
-Open items, each in `signoff/pending` or below (the pending list is empty):
+Open items, each in `signoff/pending` or below:
 
-- The top fails `clocks` at the restart rule (above;
-  `runs/top_hold_eco.rst`): port skew 55.6 ps at SS against 50.9 ps, its
-  earliest port registers the report arbiter's stores, and clock slew
-  114.4 ps at TT against 60 ps at 9 clock pins behind three leaf buffers
-  whose sinks lie up to 200 um apart. Not tried: a repeater for each of the
-  three leaf nets (an ECO with routing), slower twins on the report
-  arbiter's clock branch. Until then the top, and so the block, is not
-  signed off at this RTL; revision B's top sign-off and both hand-offs
-  have not run on it.
+- Item of the rebuild, not finished: revision B's lane ECO and sign-off,
+  the top's ECO routing, clock, setup and final stages and its sign-off,
+  revision B's top and its sign-off, the own checks and both hand-offs, at
+  the RTL of 48c82e3 (status above). The last finished top layout is that
+  of c9863a6 (flow of 5924c11): SIGNOFF FAIL on slack, setup -17.2 ps at SS
+  at the report arbiter's clock-gate enable after the clock stage's swap of
+  that gate, and hold -12.8 ps at FF on three scan inputs of `u_registers`
+  (`runs/raised_p_run.rst`); 0d423f4 changes the stages for both causes,
+  and neither change has been seen on a finished top. Rows in
+  `signoff/pending`.
+- Returning scenes (`runs/returning_after_scene.rst`): from reset, 14 of
+  480 fresh linear-array scenes (seeds 61 to 140, 0.3 to 0.5) end with a
+  sine above 0.2, and 2 of 240 planar ones end their 64th snapshot above
+  5%, under the rule of 48c82e3 as under those before it. A scene that
+  returns after another scene and only 300 zero snapshots at `beta` =
+  0.99 tracks the new scene at the pace of `beta`, and 58 of 720 such
+  scenes end their 64th snapshot above 5% (up to 0.19) under every rule
+  tried; the specification claims recovery by the 64th snapshot only after
+  1,000 zero snapshots.
+- Weak scenes restart in steady tracking a little more often than under the
+  rule of 97b2a27: 29 against 16 restarts after the 64th snapshot in 960
+  model runs at amplitudes 0.03 and 0.1 (8 of 80,640 passes from reset, all
+  at 0.03 and `beta` = 0.97); the high-P test of 48c82e3 adds none, and
+  no sine above 0.2.
+- The lane's hold at FF is +3.4 ps at this RTL, within the 4 to 6 ps by
+  which flat timing can read a block's hold worse.
 - The lane-to-top hold margin is thin by construction: the top balances
   its registers to the lanes' mean register arrival, so a path from a
   lane's output register straight into a top register has little more than
@@ -310,25 +321,25 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   `h`"). So the lane's mutant that holds the flag of `h`'s third part at 0
   (`h_clipped[2]`) survives every input (CI's `make ci` at 3ce26de, and
   the lane sign-off runs at 0a2c74a).
-- The other mutant survivors at 0a2c74a have no better test yet: in the
-  lane's run a constant bit of the gain tree's extra row
-  (`ahm_gain_unit.sv`, `gain_step[0] ? tree_extra : 52'd0`) and, in
-  control, `init_every` held at 1 in the initialisation's matrix enable;
-  in the top's runs (both revisions) a bit of a weight array's row index in
-  the projection read, the ingress's `lane_wake` condition inverted, and in
-  control the matrix update's last step held true and a condition of the
-  control's projected flags inverted. Each run's score meets its limit.
-- At a small `beta` the held-P rule restarts often (120 of 968 passes of
-  the model's `faults` run at 0.625), because the steady `y^H P y` is near
-  `(1 - beta) / beta` a rank.
+- Mutant survivors without a better test yet: in the lane's runs at
+  c9863a6 and in CI's `make ci` at a4ab830, in control, `init_every` held
+  at 1 in the initialisation's matrix enable (every other of the 50 drawn
+  caught); in CI's top run at a4ab830, bit 0 of a weight
+  array's `row_index[8]` held at 0 in the projection read, the ingress's
+  `held[lane] != 0` inverted in `lane_wake`, and in control the gain unit's
+  `gain_rank[2] == 0` held at 0 in the capture of `gain_hold`, the matrix
+  update's step-3 condition held true for `tree_extra`, and a condition of
+  the control's projected flags inverted. Each run's score meets its limit.
+- At a small `beta` the held-P rule restarts often (36 of the 242 passes of
+  the model's `faults` run at 0.625, its final stimulus), because the
+  steady `y^H P y` is near `(1 - beta) / beta` a rank.
 - Above the stated range, at amplitude 0.6, 2 of 80 runs of the model's
   sweep at 3ce26de end with a sine above 0.2 (0.2227 and 0.2603, P positive
   definite); every run from 0.03 to 0.5 passes (`runs/quiet_return.rst`).
-- The bench's runs take 60 to 67 s in all at each level (sign-off runs at
-  0a2c74a), over the 40 s that the sign-off command notes as slowing
-  gate-level runs and mutants, because `adapt` grew to 505,388 edges and
-  revision B's `floor` to 520,388.
-- The lane's clock skew grew to 64.9 ps (48.9 ps on the release's lane).
+- The bench's runs take 151 to 162 s in all at each level (bench runs at
+  a4ab830 beside the lane's layout), over the 40 s that the sign-off
+  command notes as slowing gate-level runs and mutants, because `adapt`
+  grew to 899,370 edges and revision B's `floor` repeats it.
 
 - The bound of about five hours for one `make signoff` on this machine (15
   cores, 48 GB): the whole run at a166cd4 took 5 h 09 min (synthesis 4 min,
@@ -362,8 +373,6 @@ Open items, each in `signoff/pending` or below (the pending list is empty):
   ingress's port-to-gate path. A placement region holding the ingress near
   its pins made global placement diverge at its first iteration (GPL-0304);
   not tried: its clock gate cloned per group of flops.
-- The lane holds +5.9 ps of hold at FF (revision B +5.7 ps), about the 4
-  to 6 ps by which flat timing can read a block's hold worse.
 - The views' earliest arcs take the difference between the latest and the
   earliest path at the block's SDC load (10 fF) and apply it at every load
   of the table.
