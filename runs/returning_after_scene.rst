@@ -255,3 +255,6 @@ session's end. The hold of -16.9 ps that the top's ECO read in the flow's
 mode includes the scan inputs that the func-mode ECO of c9863a6 did not
 see; its first swap took a column input store's scan input from -12.4 to
 -4.2 ps.
+
+A second ``make signoff`` of the same RTL, from an empty build folder on
+another machine, did not finish either (:doc:`high_p_rebuild`).

@@ -881,3 +881,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - 0 (lane sign-off)
      - 
+   * - second ``make signoff`` of the high-P rule (:doc:`high_p_rebuild`)
+     - bb8c732 (RTL of 48c82e3, flow of 0d423f4), ``make signoff`` after synthesis by hand
+     - both
+     - unfinished: lane layout as in the first run; revision B's ECO routing and the top's detailed routing running when the run was stopped; no sign-off run
+     - +13.5 (lane, setup stage)
+     - 0.0
+     - +3.1 (lane, setup stage)
+     - 0
+     - 0 (lane detailed routing)
+     - 

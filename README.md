@@ -16,7 +16,7 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status at the commit that carries this README: the RTL of the high-P restart is laid out; revision A's lane is signed off; the top and revision B are not finished
+## Status at the commit that carries this README: at the RTL of the high-P restart revision A's lane is laid out and signed off; revision B and the top are not finished
 
 The lane's RTL changed again after Release 1.0 (specification, Arithmetic
 and Bound on P). A gain out of range restarts its subband (the initial W and
@@ -43,35 +43,35 @@ Tests of this RTL (each at the commit named):
   `ahm_lane` 15 of 15 items, `ahm_lane_revb` 15 of 15, `ahm_top` 16 of 16,
   `ahm_top_revb` 16 of 16; the runs take 151 to 162 s in all at each level.
 
-One `make signoff` runs in this checkout at 48c82e3, with `build/` linked to
-an empty folder (the build folder of the earlier runs did not survive the
-machine), started 04:15 on 2026-12-31. The top's stages and the sign-off
-runs read the flow and cases as committed when they started: 0d423f4 (the
-top's ECO in the flow's mode, the clock stage's pin-by-pin swap check and
-the top's setup stage of threshold swaps) and a4ab830 (the cases, the
-bench's capacity). Where it stood when this README was written, at 09:56
-on 2026-12-31 (`runs/returning_after_scene.rst`):
+Two `make signoff` runs of this RTL were made, each from an empty build
+folder, since neither machine kept the other's; neither finished.
 
-- Synthesis 9 min. Lane layout and views 2 h 34 min (10 threads, beside
-  the bench, CI and trial runs above): detailed routing 0 violations; the
-  lane's setup stage read +13.5 ps at SS and +3.1 ps of hold and made no
-  swap.
-- Lane sign-off, by hand once the layout ended, since `make signoff` would
-  have started it only after revision B's ECO (`signoff run -j 6
-  signoff/ahm_lane.toml --record`, 1 h 14 min): **SIGNOFF PASS, 28 checks**.
-  The orchestrating `make signoff` was stopped then; its two stages already
-  running (revision B's lane ECO and the top's layout) went on by
-  themselves.
-- Revision B's lane ECO: its edit step ran (07:12); its routing had waited
-  for free memory and was running at 09:56. Its equivalence, scan shift,
-  views and sign-off have not run.
-- Top layout: detailed routing 0 violations (ended 09:31); its ECO stage,
-  now in the flow's mode, read -16.9 ps of hold at FF and +2.1 ps of setup
-  before its edits, and made 297 cells new or changed (24 threshold swaps,
-  the rest hold buffers), 541 nets to route again; the ECO's routing was
-  running at 09:56. The clock stage, the new setup stage, the final stage
-  and the top's sign-off have not run.
-- Revision B's top, the own checks and both hand-offs have not run.
+- The first, at 48c82e3 with the top's stages and the sign-off runs
+  reading the flow of 0d423f4 and the cases of a4ab830, started 04:15 on
+  2026-12-31 (`runs/returning_after_scene.rst`, "The layout"): synthesis
+  9 min; lane layout and views 2 h 34 min (detailed routing 0 violations;
+  the lane's setup stage read +13.5 ps at SS and +3.1 ps of hold and made
+  no swap). Lane sign-off, by hand once the layout ended (`signoff run -j 6
+  signoff/ahm_lane.toml --record`, 1 h 14 min): **SIGNOFF PASS, 28
+  checks**. Revision B's lane ECO (edit step done, routing) and the top's
+  layout (detailed routing 0 violations; its ECO in the flow's mode read
+  -16.9 ps of hold at FF and +2.1 ps of setup, made 297 cells new or
+  changed and was routing) were unfinished when that run was stopped.
+- The second, at bb8c732 (same RTL, flow and cases), started 22:57 on
+  2026-12-31 (`runs/high_p_rebuild.rst`): synthesis 13 min by hand ahead
+  of it; lane layout and views 2 h 37 min with the same figures as the
+  first (detailed routing 0 violations, setup +13.5 ps at SS, hold +3.1 ps,
+  no swap). Revision B's lane ECO was in its third routing attempt (two
+  stopped at a pin without an access point) and the top in its detailed
+  routing (2 violations left) when the run was stopped, about 5 h 25 min in.
+
+Not run at this RTL: revision B's lane equivalence and sign-off, the
+top's ECO routing, clock, setup and final stages and its sign-off,
+revision B's top and its sign-off, `make own-checks` and both hand-offs.
+At the pace of these two runs the whole run takes more than eight hours on
+this machine (lane layout 2 h 37 min alone, against 1 h 00 min in the run
+at a166cd4), so it has to resume on a kept build folder
+(`runs/high_p_rebuild.rst`, "Time").
 
 So the block is not signed off at this commit. Release 1.0 (below) is the
 last design signed off at all four levels; its RTL is from before the
@@ -277,10 +277,11 @@ test.
 
 Open items, each in `signoff/pending` or below:
 
-- Item of the rebuild, not finished: revision B's lane ECO and sign-off,
-  the top's ECO routing, clock, setup and final stages and its sign-off,
-  revision B's top and its sign-off, the own checks and both hand-offs, at
-  the RTL of 48c82e3 (status above). The last finished top layout is that
+- Item of the rebuild, not finished in either of the two runs of this RTL
+  (status above): revision B's lane ECO and sign-off, the top's ECO
+  routing, clock, setup and final stages and its sign-off, revision B's top
+  and its sign-off, the own checks and both hand-offs, at the RTL of
+  48c82e3. The last finished top layout is that
   of c9863a6 (flow of 5924c11): SIGNOFF FAIL on slack, setup -17.2 ps at SS
   at the report arbiter's clock-gate enable after the clock stage's swap of
   that gate, and hold -12.8 ps at FF on three scan inputs of `u_registers`
@@ -351,6 +352,10 @@ Open items, each in `signoff/pending` or below:
   no whole run is both passed and within the bound yet
   (`runs/clean_run.rst`, "Fourth run"). The run of the restart rule was
   made in two parts and stopped (`runs/restart_run.rst`).
+  The runs of the RTL of 48c82e3 are slower: the lane's layout took
+  2 h 34 min and 2 h 37 min, its detailed routing alone 1 h 29 min at
+  10 threads, and revision B's lane ECO's routing stopped twice at a
+  pin without an access point, the second time after 1 h 25 min (`runs/high_p_rebuild.rst`).
 - The lane's full ECO stage (`make eco-lane`, not part of the flow) reads
   40 clock nets that are named as cells without parasitics; the lane's
   threshold-swap stage renames them before it extracts.
