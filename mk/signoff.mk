@@ -13,8 +13,11 @@
 # - the lane's layout runs alone;
 # - revision B's lane ECO follows it, beside the top's early layout stages,
 #   and waits for 32 GB free before it routes;
-# - the two lane sign-off runs follow the ECO, side by side, beside the top's
-#   routing;
+# - the two lane sign-off runs follow the ECO, one after the other, beside the
+#   top's routing: in the make signoff of 2027-01-02 at 21423fd the kernel
+#   stopped the top's ECO routing, at 9.1 GB, with both side by side at
+#   -j 4 (ten minutes later they held 15.4 GB in their Python processes
+#   and 12.4 GB in four gate-level compiles);
 # - each top sign-off run starts only when no other sign-off run or router
 #   is left, and the two run one after the other;
 # - the own checks and the hand-offs follow the last top sign-off run, and
@@ -78,7 +81,7 @@ so-revb-equiv: so-revb-lane
 so-lane-signoff: so-lane-layout so-revb-lane
 	$(call timed,lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane.toml $(SIGNOFF_RECORD))
 
-so-revb-lane-signoff: so-revb-equiv
+so-revb-lane-signoff: so-revb-equiv so-lane-signoff
 	$(call timed,revision B lane sign-off,signoff run -j $(LANE_SIGNOFF_JOBS) signoff/ahm_lane_revb.toml $(SIGNOFF_RECORD) --out build/signoff/lane-revb)
 
 so-revb-views: so-revb-lane
