@@ -19,7 +19,8 @@
 #   -j 4 (ten minutes later they held 15.4 GB in their Python processes
 #   and 12.4 GB in four gate-level compiles);
 # - each top sign-off run starts only when no other sign-off run or router
-#   is left, and the two run one after the other;
+#   is left (revision B's top routes again where its ECO changes a net), and
+#   the two run one after the other;
 # - the own checks and the hand-offs follow the last top sign-off run, and
 #   share the run's four job slots. The own checks ran out of memory at -j 8,
 #   with three flat timing sessions beside both power models' compiles (up
@@ -90,7 +91,7 @@ so-revb-views: so-revb-lane
 so-top-layout: so-lane-layout
 	$(call timed,top layout,$(MAKE) NUM_CORES=$(TOP_LAYOUT_CORES) final-top)
 
-so-top-signoff: so-top-layout so-lane-signoff so-revb-lane-signoff so-revb-views
+so-top-signoff: so-top-layout so-lane-signoff so-revb-lane-signoff so-revb-views so-revb-top
 	$(call timed,top sign-off,signoff run -j $(TOP_SIGNOFF_JOBS) signoff/ahm_top.toml $(SIGNOFF_RECORD))
 
 so-revb-top: so-top-layout so-revb-views
