@@ -901,3 +901,13 @@ router's marker count; no sign-off DRC has been run yet.
      - 0
      - 0 (revision B's routing)
      - 
+   * - ``make signoff`` on a kept build folder, then the top by hand (:doc:`kept_build_run`)
+     - 21423fd, ``make signoff`` (failed: the kernel stopped the top's ECO routing for memory); ``make NUM_CORES=8 final-top``; ``signoff run -j 12 signoff/ahm_top.toml --record`` at 6922249
+     - both
+     - SIGNOFF PASS ``ahm_lane_revb`` and SIGNOFF FAIL ``ahm_top`` on ``levels`` alone (28 checks passed); revision B's top routing when recorded
+     - +8.9 (revision B's lane), +5.2 (top)
+     - 0.0
+     - +4.6 (revision B's lane), +4.1 (top)
+     - 0
+     - 0 (sign-off DRC)
+     - 

@@ -17,36 +17,36 @@ ahm_lane,wire_length_um,526390
 ahm_lane_revb,bench_msnapshots_per_s,28.325
 ahm_lane_revb,bench_ranks_per_cycle,1
 ahm_lane_revb,bench_snapshot_cycles,277
-ahm_lane_revb,cell_area_um2,13534.4
+ahm_lane_revb,cell_area_um2,13526.2
 ahm_lane_revb,core_area_um2,27872.9
 ahm_lane_revb,die_area_um2,28206.7
-ahm_lane_revb,eco_cells,77
+ahm_lane_revb,eco_cells,81
 ahm_lane_revb,excepted_endpoints,0
 ahm_lane_revb,exceptions,2
-ahm_lane_revb,hold_slack_ns,0.002544
+ahm_lane_revb,hold_slack_ns,0.004554
 ahm_lane_revb,period_ns,1.01725
-ahm_lane_revb,power_mw,106.231
-ahm_lane_revb,setup_slack_ns,0.008809
-ahm_lane_revb,synth_cells,85762
-ahm_lane_revb,timed_endpoints,37506
-ahm_lane_revb,wire_length_um,529537
+ahm_lane_revb,power_mw,106.265
+ahm_lane_revb,setup_slack_ns,0.008894
+ahm_lane_revb,synth_cells,86262
+ahm_lane_revb,timed_endpoints,37510
+ahm_lane_revb,wire_length_um,527437
 ahm_top,bench_msnapshots_per_s,28.325
 ahm_top,bench_ranks_per_cycle,1
 ahm_top,bench_snapshot_cycles,277
-ahm_top,cell_area_um2,4710.87
+ahm_top,cell_area_um2,4590.7
 ahm_top,core_area_um2,265192
 ahm_top,die_area_um2,270128
 ahm_top,excepted_endpoints,1300
 ahm_top,exceptions,19
-ahm_top,hold_slack_ns,-0.012806
+ahm_top,hold_slack_ns,0.004139
 ahm_top,max_delays_ns,13.017
 ahm_top,period_ns,1.01725
-ahm_top,power_mw,855.646
-ahm_top,setup_slack_ns,-0.01722
+ahm_top,power_mw,5.73413
+ahm_top,setup_slack_ns,0.005166
 ahm_top,synth_cells,24479
 ahm_top,timed_endpoints,33438
 ahm_top,turnaround_cycles,21
-ahm_top,wire_length_um,398874
+ahm_top,wire_length_um,399019
 ahm_top_revb,bench_msnapshots_per_s,28.391
 ahm_top_revb,bench_ranks_per_cycle,1
 ahm_top_revb,bench_snapshot_cycles,277

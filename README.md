@@ -16,7 +16,7 @@ The specification, interface, floorplan and verification plan are in `doc/`
 (start at `doc/index.rst`). The records of the runs are in `runs/`, with the
 table of runs in `runs/runs.rst`.
 
-## Status at the commit that carries this README: at the RTL of the high-P restart revision A's lane is signed off and revision B's lane ECO is routed, timed and proved equal (its sign-off unfinished); the top is not finished
+## Status at the commit that carries this README: at the RTL of the high-P restart `ahm_lane` and `ahm_lane_revb` are signed off; `ahm_top`'s layout passes 28 sign-off checks and fails `levels` (no sign-off run of the lane has judged this build's lane GDS); revision B's top, the own checks, the hand-offs and one whole `make signoff` are not finished
 
 The lane's RTL changed again after Release 1.0 (specification, Arithmetic
 and Bound on P). A gain out of range restarts its subband (the initial W and
@@ -96,13 +96,9 @@ The stages run on 2027-01-01 (main checkout, RTL of 48c82e3;
   +2.5 ps.
 - `make NUM_CORES=4 equiv-revb` on that netlist: PASS (9 min 41 s).
 - `signoff run -j 12 signoff/ahm_lane_revb.toml --record --out
-  build/signoff/lane-revb`: started 20:53 alone on the machine (its first try, beside the lane's own
-  run and the proof, was stopped by the kernel for memory): when this
-  commit was made, at 37 min, 23 of its checks had passed (among them
-  slack 36 of 36 items, frozen, LVS, routing, clocks, RTL, bench 15 of 15
-  and coverage) and none had failed; DRC, the gate-level runs, mutants and the
-  rest were still running, so it has no verdict here and wrote no record
-  (`runs/signoff.csv` keeps the raised-P rule's rows for this level).
+  build/signoff/lane-revb` on that layout: unfinished (23 checks passed,
+  none failed, when it was left running); the run below repeated it to
+  the end.
 - `signoff run -j 6 signoff/ahm_lane.toml --record` beside the first try
   of revision B's sign-off: 13 of its checks passed (slack 36 of 36 items,
   LVS, equivalence, grid) when it was stopped by hand after 13 min, so
@@ -113,22 +109,51 @@ The stages run on 2027-01-01 (main checkout, RTL of 48c82e3;
   47 min; stopped two minutes into detailed routing, to keep memory for
   revision B's router.
 
-Not run at this RTL: the top's detailed routing, ECO, clock, setup and
-final stages and its sign-off (the changed ECO stages have not run at the
-top), revision B's scan shift and views, revision B's top and its
-sign-off, `make own-checks` and both hand-offs, and a whole `make signoff`
-on the changed flow. At the pace of these runs the whole run takes more
-than eight hours on this machine (lane layout 2 h 19 to 2 h 37 min alone,
-revision B's ECO 1 h 40 min), so it has to resume on a kept build folder
-(`runs/high_p_rebuild.rst`, "Time"). 6430c28 changes only a comment in
-`flow/pnr/eco_revision_b.tcl`; since stages redo when their inputs'
-content changes, a kept build folder redoes revision B's lane ECO at its
-next `make` (here its edit step already ran again, by a later `make` of
-revision B's picture that was stopped; `final/` is from the run above).
+The run of 2027-01-02 (`runs/kept_build_run.rst`, stage times generated
+in `runs/kept_build_times.rst`): `make signoff` at 21423fd on the build
+folder of the stages above, from 00:08. Synthesis and the lane's layout
+were current. Revision B's lane ECO ran again (1 h 49 min, the same
+figures as above: 237 nets taken off for the router's windows, routed in
+one attempt, 81 added, 3 removed, 0 moved, setup +8.9 ps after 9 swaps),
+its proof passed, its scan shift passed (2 chains, 9,148 shifts each) and
+**`ahm_lane_revb` SIGNOFF PASS, 29 checks** (`signoff run -j 4
+signoff/ahm_lane_revb.toml --record --out build/signoff/lane-revb` in that
+run, 1 h 41 min). The top's detailed routing took 1 h 46 min (0
+violations) and its ECO edit made 297 cells new or changed (hold -16.9 ps
+at FF before it); its ECO routing was then stopped by the kernel for memory
+beside the two lane sign-off runs, so the whole run failed after 3 h 39 min
+(the flow at this commit runs those two one after the other and has the
+top's sign-off wait for revision B's top). The lane's own sign-off in it was stopped by
+hand, with none of its checks failed, to give the top's stage the memory;
+its rows in `runs/signoff.csv` stay those of the first run above, whose
+layout figures this one repeats. Then by hand: `make NUM_CORES=8
+final-top` (1 h 33 min: ECO routing with 123 nets taken off for the
+router's windows, one attempt of 1 h 23 min, 0 violations; clock stage
+spread 94.2 ps at SS; one setup swap; setup +5.2 ps, hold +2.9 ps) and
+`signoff run -j 12 signoff/ahm_top.toml --record`, from 04:27 at 6922249
+after the pending row `ahm_top:slack` was taken out (a first run had
+passed 36 of 37 slack items, failing only on that row): **`ahm_top`
+SIGNOFF FAIL**, 28 checks passed (slack 36 of 36 items with setup +5.2 ps
+at SS and hold +4.1 ps at FF; DRC, LVS, IR drop, routing, clocks, bench 16
+of 16 and mutants among them) and `levels` failed: no sign-off run of
+`ahm_lane` had judged the lane GDS of this build folder, because the
+lane's own run in `make signoff` had been stopped (1 h 38 min, its DRC
+beside revision B's top's routing).
 
-So the block is not signed off at this commit. Release 1.0 (below) is the
-last design signed off at all four levels; its RTL is from before the
-restart rule.
+Not run at this RTL: the lane's own sign-off on this build's lane GDS,
+which the top's `levels` check needs, and with it a top sign-off run that
+can pass (`signoff run -j 8 signoff/ahm_lane.toml --record` was started at
+06:06 and was running when this commit was made); revision B's top (`make NUM_CORES=4 final-revb-top`
+was started at 04:55 and was routing when this commit was made: its ECO
+made 20 cells new, and 125 nets lost their wires for the router's windows,
+so it routes the whole top again) and its sign-off, `make own-checks` and
+both hand-offs, and a whole `make signoff` that ends. `make signoff` would
+also still exit non-zero at `make own-checks` on the known spine-item miss
+(below).
+
+So the block is not signed off at all four levels at this commit. Release
+1.0 (below) is the last design signed off at all four levels; its RTL is
+from before the restart rule.
 
 Targets at the high-P rule (figures from the runs above; where a level has
 not been signed off with this RTL the row says so):
@@ -137,23 +162,24 @@ not been signed off with this RTL the row says so):
 |---|---|---|---|
 | throughput | 28.3 M snapshots/s | 28.325 M snapshots/s (windows closing in both phases) | bench `workload` in the lane sign-off run above, and the bench runs at a4ab830 of all four levels |
 | turnaround | at most 21 cycles | 21 (277 edges a snapshot) | the same |
-| testbench | every run passes | lane 15 of 15 items (both revisions), top 16 of 16 (both) | lane sign-off run above; bench runs at a4ab830 |
+| testbench | every run passes | lane 15 of 15 items (both revisions), top 16 of 16 (both) | lane sign-off run above; sign-off runs of `ahm_lane_revb` and `ahm_top` of 2027-01-02; bench runs at a4ab830 |
 | coverage | 90% of lines and branches | lane 99.67% / 99.22%; top 99.80% / 99.55% | lane sign-off run above; CI's `make ci` at a4ab830 (top) |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 19 of 20; top 28 of 30, 17 of 20 | lane sign-off run above; CI's `make ci` at a4ab830 (top) |
-| clock | 983.04 MHz at SS | lane setup +13.5 ps, hold +3.4 ps at FF; top not signed off at this RTL | lane sign-off run above |
-| skew | at most 100 ps | lane port-register skew 15.9 ps (bar 50.9 ps); top not signed off | lane sign-off run above |
-| clock slew | at most 60 ps at TT | lane 44.8 ps; top not signed off | lane sign-off run above |
+| clock | 983.04 MHz at SS | lane setup +13.5 ps, hold +3.4 ps at FF; revision B's lane +8.9 ps, +4.6 ps; top setup +5.2 ps, hold +4.1 ps, in a sign-off run that failed only on `levels` (slack 36 of 36 items) | lane sign-off run above; sign-off runs of `ahm_lane_revb` and `ahm_top` of 2027-01-02 (`runs/kept_build_run.rst`) |
+| skew | at most 100 ps | lane port-register skew 15.9 ps (bar 50.9 ps); top: the sign-off's clocks check passes (16 of 16 items); the top's clock stage read a register clock spread of 94.2 ps at SS | lane sign-off run above; `ahm_top` sign-off run and `make NUM_CORES=8 final-top` of 2027-01-02 |
+| clock slew | at most 60 ps at TT | lane 44.8 ps; top: within the limit (clocks 16 of 16 items) | lane sign-off run above; `ahm_top` sign-off run of 2027-01-02 |
 | lane size | bar 81,000 logic cells | 79,884 logic cells | lane sign-off run above |
-| routing | no overflow, no violation | lane: 0 router markers, sign-off DRC and LVS pass; top: 0 markers after detailed routing, ECO routing unfinished | lane sign-off run above; top routing log |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV); top not signed off | lane sign-off run above |
-| revision B ECO | at most 150 lane cells added or moved | 81 added, 3 removed, 0 moved, 9 threshold swaps; routed with 0 violations; setup +8.9 ps at SS, hold +2.5 ps; the proof passes on the final netlist; sign-off unfinished | `make NUM_CORES=6 eco-revb eco-revb-cells` (routing at 1dd0eae, swap and final stages at 319374e) and `make equiv-revb` (`runs/eco_route_traps.rst`) |
+| routing | no overflow, no violation | lane (both revisions) and top: 0 router markers, sign-off DRC and LVS pass | lane sign-off run above; sign-off runs of `ahm_lane_revb` and `ahm_top` of 2027-01-02 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.56% (3.9 mV); top 1.08% VDD (7.6 mV), 1.17% VSS | lane sign-off run above; `ahm_top` sign-off run of 2027-01-02 |
+| revision B ECO | at most 150 lane cells added or moved | 81 added, 3 removed, 0 moved, 9 threshold swaps; routed with 0 violations; setup +8.9 ps at SS, hold +2.5 ps; the proof passes on the final netlist; SIGNOFF PASS | `make NUM_CORES=6 eco-revb eco-revb-cells` (routing at 1dd0eae, swap and final stages at 319374e) and `make equiv-revb` (`runs/eco_route_traps.rst`); the same figures in `make signoff` at 21423fd (`runs/kept_build_run.rst`) |
 | idle power, SLVT, scan, flat timing, floorplan | see the release's table | not run on this layout | — |
-| sign-off | SIGNOFF PASS at every level | `ahm_lane` PASS; `ahm_lane_revb` 23 checks passed and none failed when its run was left running; `ahm_top`, `ahm_top_revb` not run at this RTL | lane sign-off run of the first run above; `runs/eco_route_traps.rst` |
+| sign-off | SIGNOFF PASS at every level | `ahm_lane` PASS (28 checks); `ahm_lane_revb` PASS (29); `ahm_top` FAIL on `levels` alone (28 checks passed; the lane's own run had not judged this build's lane GDS); `ahm_top_revb` not run at this RTL (its layout unfinished) | lane sign-off run of the first run above; `runs/kept_build_run.rst` |
 
 `runs/signoff.csv` holds `ahm_lane`'s rows from its run above (its
-`--record`); `ahm_lane_revb`'s and `ahm_top`'s are from the runs of the
-raised-P rule at c9863a6 to 5924c11 (`runs/raised_p_run.rst`, where the top
-failed on slack), and `ahm_top_revb`'s are the release's.
+`--record`), `ahm_lane_revb`'s and `ahm_top`'s from their runs of
+2027-01-02 (`runs/kept_build_run.rst`; the top's run failed on `levels`
+alone), and `ahm_top_revb`'s are the
+release's.
 
 What changed since the release (each item says where it ran):
 
@@ -330,17 +356,13 @@ test.
 
 Open items, each in `signoff/pending` or below:
 
-- Item of the rebuild, not finished in either of the two runs of this RTL
-  (status above): revision B's lane ECO and sign-off, the top's ECO
-  routing, clock, setup and final stages and its sign-off, revision B's top
-  and its sign-off, the own checks and both hand-offs, at the RTL of
-  48c82e3. The last finished top layout is that
-  of c9863a6 (flow of 5924c11): SIGNOFF FAIL on slack, setup -17.2 ps at SS
-  at the report arbiter's clock-gate enable after the clock stage's swap of
-  that gate, and hold -12.8 ps at FF on three scan inputs of `u_registers`
-  (`runs/raised_p_run.rst`); 0d423f4 changes the stages for both causes,
-  and neither change has been seen on a finished top. Rows in
-  `signoff/pending`.
+- Item of the rebuild, at the RTL of 48c82e3 (status above): the lane's
+  own sign-off on this build's lane GDS and a top sign-off run after it
+  (the top's run failed on `levels` alone; the lane's passed run judged
+  the GDS of an earlier build folder with the same layout figures),
+  revision B's top and its sign-off, the own checks and both hand-offs
+  have not run to their end, and no whole `make signoff` of this flow has
+  ended. Row `rebuild_48c82e3` in `signoff/pending`.
 - Returning scenes (`runs/returning_after_scene.rst`): from reset, 14 of
   480 fresh linear-array scenes (seeds 61 to 140, 0.3 to 0.5) end with a
   sine above 0.2, and 2 of 240 planar ones end their 64th snapshot above
@@ -362,17 +384,16 @@ Open items, each in `signoff/pending` or below:
   lane's output register straight into a top register has little more than
   the clock-to-output time. After routing, 58 of them missed by up to 8.6 ps
   and took 173 hold buffers; sign-off now reads +5.0 ps at FF.
-- The ECO's routing at the top goes over the whole design (about 12 min an
-  iteration) and stopped once at a pin beside the changes without an
-  access point (DRT-1231); with its second session it took 64 min. The
-  ECO stages' pin access before the edits, their check of the edited
-  cells' access points and the routing's removal of wires that the
-  router's windows would cut on a pin's tail (1dd0eae) apply at the top
-  too, and have not run there. The tail rule (within 0.054 um of a shape's
-  end) is wider than the cut that was seen (11 nm); on revision B's lane
-  it took 237 nets, a few of them scan enable nets of about 50 pins.
-- Revision B's lane ECO, routing included, takes about 1 h 40 min on this
-  machine, and its routing (1 h 13 min at 6 threads) goes over the whole
+- The ECO's routing at the top goes over the whole design: on the top of
+  2027-01-02 it took the wires off 123 nets for the router's windows
+  besides the ECO's 541 and routed for 1 h 23 min at 8 threads (0
+  violations); revision B's top, whose ECO changes 20 cells, takes the
+  wires off 125 nets and routes the whole top again. The tail rule (within
+  0.054 um of a shape's end) is wider than the cut that was seen (11 nm);
+  on revision B's lane it took 237 nets, a few of them scan enable nets of
+  about 50 pins.
+- Revision B's lane ECO, routing included, takes about 1 h 40 min to
+  1 h 49 min on this machine, and its routing (1 h 13 min at 6 threads) goes over the whole
   lane; revision B's hold after it is +2.5 ps at FF, thinner than revision
   A's +3.1 ps.
 - Revision B's lane ECO takes two committed files by date, not content
@@ -419,6 +440,8 @@ Open items, each in `signoff/pending` or below:
   2 h 34 min and 2 h 37 min, its detailed routing alone 1 h 29 min at
   10 threads, and revision B's lane ECO's routing stopped twice at a
   pin without an access point, the second time after 1 h 25 min (`runs/high_p_rebuild.rst`).
+  On the flow of 21423fd the top's detailed routing took 1 h 46 min and
+  its ECO routing 1 h 23 min at 8 threads (`runs/kept_build_run.rst`).
 - The lane's full ECO stage (`make eco-lane`, not part of the flow) reads
   40 clock nets that are named as cells without parasitics; the lane's
   threshold-swap stage renames them before it extracts.
